@@ -1,0 +1,145 @@
+=====================
+Oxeye-LSR interface
+=====================
+
+This is what the chip sees of Oxeye-LSR at its ports and registers. The behaviour behind it is in the
+specification (Oxeye-LSR link schedule and replay). N is a link number, 0 to 3.
+
+Ports
+=====
+
+==========================  =====  ======  ==========  =====================================================
+Port                        Dir    Width   Clock       Meaning
+==========================  =====  ======  ==========  =====================================================
+clk_full                    in     1       --          FULL core clock, 941.176 ps
+clk_half                    in     1       --          HALF core clock, 1882.352 ps, edge-aligned to clk_full
+clk_sel_half                in     1       async       1 selects clk_half as the core root
+rst_core_n                  in     1       async       core reset, active low
+rx_clkN                     in     1       --          link N receive clock, mesochronous
+rst_rxN_n                   in     1       async       link N receive reset, active low
+pcs_rxN_valid               in     1       rx_clkN     a flit is present
+pcs_rxN_flit                in     144     rx_clkN     flit, tag in bits 143:128
+pcs_txN_valid               out    1       clk_core    a flit is present
+pcs_txN_flit                out    144     clk_core    flit, tag in bits 143:128
+fab_rxN_valid               out    1       clk_core    received flit to the fabric
+fab_rxN_flit                out    144     clk_core
+fab_txN_valid               in     1       clk_core    flit from the fabric to transmit
+fab_txN_flit                in     144     clk_core
+ckpt_mark                   in     1       clk_core    one-cycle pulse, start of an interval
+ckpt_rewind_valid           in     1       clk_core    one-cycle pulse, rewind request
+ckpt_rewind_epoch           in     8       clk_core    epoch to return to
+ckpt_viol_valid             out    4       clk_core    one bit a link, an event this cycle
+ckpt_viol_class             out    16      clk_core    four bits a link: early, late, missing, tag error
+ckpt_viol_epoch             out    8       clk_core    oldest epoch of this cycle's events
+ckpt_replay_busy            out    1       clk_core    a replay or its skid flits are being sent
+pt_in                       in     513     clk_core    pass-through, west edge
+pt_out                      out    513     clk_core    pass-through, east edge
+hclk                        in     1       --          AHB clock, 400 MHz
+hresetn                     in     1       async       AHB reset, active low
+ahb_hsel .. ahb_hwdata      in             hclk        AHB-Lite slave inputs
+ahb_hrdata, ahb_hreadyout,  out            hclk        AHB-Lite slave outputs
+ahb_hresp
+scan_clk                    in     1       --          scan shift clock, 100 MHz
+scan_en                     in     1       scan_clk    shift enable
+test_mode                   in     1       static      1 in every test mode
+scan_in                     in     16      scan_clk    chain inputs
+scan_out                    out    16      scan_clk    chain outputs
+==========================  =====  ======  ==========  =====================================================
+
+Every input is registered behind one buffer, and every output is driven from a register. Input delays are
+budgeted from the mean clock arrival at the registers: PCS 40% of the period, fabric and checkpoint 50%,
+pass-through 55% in and 45% out, AHB 45% of the hclk period.
+
+Register map
+============
+
+Only 32-bit accesses are supported. Any access of another size, to an address that is not listed, or a write to a
+read-only register ends with an ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+Bursts are served beat by beat. ``hprot`` and ``hmastlock`` are accepted and ignored.
+
+Global registers
+----------------
+
+========  ==========  ======  ======================================================================
+Address   Name        Access  Fields
+========  ==========  ======  ======================================================================
+0x0000    ID          RO      0x4F4C_5301
+0x0004    CONFIG      RO      7:0 EB_DEPTH, 15:8 links (4), 23:16 largest tolerance (3)
+0x0008    STATUS      RO      0 CLOCK_HALF, 1 SWITCHING, 2 REPLAY_BUSY, 7:4 link N checking
+0x000C    ERRORS      W1C     0 MARK_IN_REPLAY
+0x0010    EPOCH       RW      7:0 epoch of the current interval; writes only while every link is
+                              disarmed and no replay runs, otherwise ERROR
+0x0014    CYCLE       RO      low 32 bits of the core cycle counter
+========  ==========  ======  ======================================================================
+
+Link registers
+--------------
+
+Link N's registers start at 0x0100 + 0x40 x N.
+
+========  ==============  ======  ===============================================================
+Offset    Name            Access  Fields
+========  ==============  ======  ===============================================================
+0x00      LINKn_CTRL      RW      0 ARM
+0x04      LINKn_STATUS    RO      0 CHECKING, 1 SUSPENDED, 2 ALIGNED, 3 RX_IN_RESET
+0x08      LINKn_ERRORS    W1C     0 ALIGN, 1 REWIND_NOT_HELD, 2 SKID, 3 MARK_MISPLACED
+0x0C      START_TAG       RW      15:0 tag of the first flit of the first checked interval
+0x10      FLITS           RW      8:0 valid entries in the context (0 to 256)
+0x14      FLIGHT          RW      5:0 flight time in core cycles
+0x18      LOG_COUNT       RO      15:0 log words written
+========  ==============  ======  ===============================================================
+
+START_TAG, FLITS and FLIGHT can be written only while the link is disarmed. A write while armed ends with ERROR.
+All registers reset to 0 with ``rst_core_n``.
+
+SRAM windows
+------------
+
+=================================  ======  ==================================================================
+Address                            Access  Content
+=================================  ======  ==================================================================
+0x1000 + 0x800 x N + 8 x j         RW      context entry j of link N, bits 31:0
+0x1004 + 0x800 x N + 8 x j         RW      context entry j of link N, bits 63:32
+0x3000 + 0x400 x N + 8 x j         RO      log word j of link N, bits 31:0
+0x3004 + 0x400 x N + 8 x j         RO      log word j of link N, bits 63:32
+=================================  ======  ==================================================================
+
+The macros are written a whole 64-bit word at a time. A write to the high half (offset 4) goes into a holding
+register. A write to the low half (offset 0) writes the entry with the holding register as its high half. Reads
+of either half read the macro.
+
+Collisions
+==========
+
+================================================  ==============================================================
+Requests that meet                                Outcome
+================================================  ==============================================================
+AHB access to a context while its link is armed   ERROR response, nothing written. The checker reads the context
+                                                  in every cycle while armed.
+AHB read of a log while violations are written    The read waits (``hreadyout`` low) for a core cycle with no log
+                                                  write on that link. After 32 core cycles without one it ends
+                                                  with ERROR, so that software can disarm a dead link and read
+                                                  again.
+Rewind during a replay                            The replay starts again from the newly named epoch. The skid
+                                                  keeps its flits, which still go last.
+Mark during a rewind or replay                    Refused: no epoch step, no pointers recorded, no resumption.
+                                                  ERRORS.MARK_IN_REPLAY is set.
+Violations on several links in one cycle          All reported in that cycle, each link on its own bits.
+                                                  ``ckpt_viol_epoch`` is the oldest of their epochs.
+Missing entry and arrival on one link, one cycle  Both class bits set, one log word with both tags.
+Fabric flits in flight at a rewind                The flits sampled at edges r, r + 1 and r + 2 go to the skid
+                                                  and are sent, and retained, after the replay. A later flit
+                                                  against the rule is dropped and sets LINKn_ERRORS.SKID.
+Clock switch during traffic                       Transmit and pass-through continue in step with the root,
+                                                  which pauses low during the switch. Checking is suspended and
+                                                  resumes at the first mark after the buffers re-centre. No
+                                                  violation is raised by the switch.
+rst_core_n during an AHB access                   The access ends with ERROR. Accesses during reset end with
+                                                  ERROR.
+hresetn during an AHB access                      The core completes the access, its answer is dropped, and the
+                                                  next access after reset is served normally.
+rst_rxN_n during traffic                          Link N stops checking and forwards nothing new to the fabric
+                                                  until its rx side is out of reset and re-centred.
+rst_core_n during a replay                        The replay stops. ``pcs_txN_valid`` and ``ckpt_replay_busy``
+                                                  are low from the first edge of reset.
+================================================  ==============================================================

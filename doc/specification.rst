@@ -1,0 +1,355 @@
+===================================
+Oxeye-LSR link schedule and replay
+===================================
+
+Oxeye-LSR sits between the PCS of four scheduled chip-to-chip links and the compute fabric. The compiler fixes
+the cycle of every flit on every link, so a flit that arrives early, late, out of order or not at all means that
+the two chips no longer agree. We check every received flit against the schedule and report violations to the
+chip's checkpoint controller. We also keep every transmitted payload until two checkpoints have passed, so that
+when the controller asks for a rewind we can send the last one or two intervals of traffic again.
+
+The block is one flat level, ``oxeye_lsr``, at 1.0625 GHz (941.176 ps) in FULL mode. Each of the four links
+carries one 144-bit flit (128-bit payload, 16-bit tag) per core cycle in each direction.
+
+Overview
+========
+
+Each link has its own column of logic with four SRAM macros.
+
+.. code-block:: text
+
+   pcs_rxN --> capture --> elastic buffer --> pipeline --> checker --> fab_rxN
+               (rx_clkN)   (rx write,          |             |
+                            core read)         |             +--> event log (128x64) --> AHB
+                                               |             +--> rewind controller --> ckpt_viol_*
+                                               +-- context SRAM (256x64) <-- AHB
+
+   fab_txN --> input register --+--> output register --> pcs_txN
+                                 +--> retention (2 x 256x128) --> replay --+
+
+The shared units are the rewind controller (``lsr_rewind_ctrl``), the pass-through stream (``lsr_passthrough``),
+the AHB-Lite front end and register file, the glitch-free core clock switch and the reset synchronizers.
+
+Sizes
+-----
+
+=============================  ==========================  ==========================================
+Item                           Value                       Source
+=============================  ==========================  ==========================================
+Flit                           144 bits (payload 128,      link format
+                               tag 16 in bits 143:128)
+Checkpoint interval            256 slots = 256 core cycles checkpoint controller
+Schedule context               256 entries x 64 bits       one entry per slot of an interval
+Largest tolerance              3 slots                     2-bit field
+Event log                      128 words x 64 bits         ring
+Retention                      512 payloads x 128 bits     two 256x128 macros, address bit 8 selects
+Skid buffer                    3 flits                     fabric reacts two edges after busy
+Flight time                    0 to 63 core cycles         per-link register
+Elastic buffer depth           ``EB_DEPTH`` = 4            3 to 6 accepted
+Pass-through                   513 bits, 2 stages          ``clk_core``
+=============================  ==========================  ==========================================
+
+Tags are link sequence numbers modulo 2^16. Consecutive valid flits on one link carry consecutive tags. All tag
+arithmetic below is modulo 2^16, and "a lies in [b, c)" means ``(a - b) mod 2^16 < (c - b) mod 2^16``.
+
+Clocks and modes
+================
+
+================  =========================  ==============  ==============  ==========
+Clock             Source                     FULL            HALF            SHIFT
+================  =========================  ==============  ==============  ==========
+``clk_full``      PLL                        941.176 ps      mux input only  --
+``clk_half``      same PLL, edge-aligned     mux input only  1882.352 ps     --
+``clk_core``      switch output (root pin)   from clk_full   from clk_half   --
+``rx_clk0..3``    link PHYs, mesochronous    941.176 ps      1882.352 ps     --
+``hclk``          fabric, asynchronous       2500 ps         2500 ps         --
+``scan_clk``      tester                     --              --              10 ns
+================  =========================  ==============  ==============  ==========
+
+The schedule counts core cycles, so in HALF mode every statement below holds with the HALF period. The rx clocks
+run at the core rate with an unknown but slowly varying phase. Crossings from rx and hclk into the core are timed
+as asynchronous and bounded to one core period.
+
+Core clock switch
+-----------------
+
+The core root is ``clk_full`` or ``clk_half``, chosen by ``clk_sel_half`` (1 selects HALF), which is
+asynchronous and may change at any time. The switch is the usual glitch-free pair: each source has an ICG whose
+enable comes through two flops on that source (the second on the falling edge), and each enable is released only
+after the other source's enable has been seen low. The two gated clocks are combined in inverting stages built in
+matched pairs, so rise and fall delays cancel. The root therefore never carries a high or low pulse shorter than
+half a FULL period (470.59 ps, budgeted at 470 ps at the root pin). During a switch the root stops low for at most
+two cycles of the old source plus two of the new one.
+
+The switch reports its source in ``STATUS.CLOCK_HALF`` and a switch in progress in ``STATUS.SWITCHING``. A switch
+suspends checking on every link, as described under Suspension and resumption.
+
+Test muxes put ``scan_clk`` on the switch's own flops and on the root, on every rx root and on ``hclk`` when
+``test_mode`` is 1. In test mode the reset synchronizers are bypassed from the reset ports.
+
+Receive path and checking
+=========================
+
+Slots and intervals
+-------------------
+
+The checkpoint controller pulses ``ckpt_mark`` for one cycle at the start of every interval. Let edge m be the
+core edge at which the block samples ``ckpt_mark`` high. Slot k (0 to 255) of the interval that this mark starts
+is the core cycle that ends at edge m + 1 + k. The next mark is due at edge m + 256. A flit belongs to slot k at
+the pins when ``pcs_rxN_valid`` is sampled high at the first rising edge of ``rx_clkN`` after core edge m + k,
+up to and including edge m + 1 + k. In other words the PHY's edge follows the core edge by a phase between
+zero (exclusive) and one period (inclusive). Fabric flits into the block (``fab_txN``) belong to slot k when
+they are sampled at core edge m + 1 + k.
+
+Every interval has an epoch number. ``EPOCH`` holds the epoch of the current interval and counts up by one
+(modulo 256) at every accepted mark. It is 0 after reset and can be written while every link is disarmed and no
+replay runs.
+
+A mark that arrives while ``ckpt_replay_busy`` is high is not accepted. It does not advance the epoch, does not
+record retention pointers and does not resume checking, and it sets ``ERRORS.MARK_IN_REPLAY``. Marks are also
+expected exactly 256 cycles apart once a link is checking. A mark at any other time is still accepted for epochs
+and retention, but a checking link keeps its own slot count and sets ``LINKn_ERRORS.MARK_MISPLACED``.
+
+The schedule context
+--------------------
+
+The context SRAM of a link describes one interval, one entry per slot. Entry j describes slot j.
+
+==========  ===========  ===================================================================
+Bits        Field        Meaning
+==========  ===========  ===================================================================
+15:0        OFFSET       expected tag, as an offset from the interval's base tag
+17:16       TOL          tolerance t in slots (0 to 3)
+30:18       --           stored, not used
+31          VALID        a flit is due in this slot
+63:32       --           stored, not used
+==========  ===========  ===================================================================
+
+The due cycle of an entry is its own slot, so an idle slot is simply an entry with VALID clear, and the index
+stays in step with the interval whatever the schedule's gaps are. The interval's base tag B is the tag of its
+first valid slot, whose OFFSET is therefore 0. The next interval's base is B + ``FLITS``, where ``FLITS`` is the
+per-link register that holds the number of valid entries. The compiler must write windows in order: for valid
+entries i < j, both i - t_i < j - t_j and i + t_i < j + t_j. At most one window then closes in a slot, and the
+open windows form a queue of at most seven entries.
+
+The window of valid entry j with tolerance t is slots j - t to j + t, counted across interval boundaries, so
+entry 255 with tolerance 1 stays open into slot 0 of the next interval and entry 0 with tolerance 2 opens in slot
+254 of the previous one. Each entry keeps the epoch and base tag of its own interval.
+
+Classification
+--------------
+
+For each valid flit with tag g that belongs to slot s at the pins, in this order:
+
+1. **On time.** g equals the expected tag of an entry whose window contains s and which has not been matched yet.
+   That entry is marked matched (the oldest, if two qualify). Nothing is reported.
+2. **Early.** g lies at or beyond the next tag that the schedule has not opened yet, that is
+   ``(g - H) mod 2^16`` is between 1 and 2^15 - 1, where H is the expected tag of the newest entry whose window has
+   opened by slot s.
+3. **Late.** A missing entry is outstanding and g lies in [M, L), where M is the expected tag of the oldest entry
+   reported missing since checking last started, and L is the expected tag of the oldest entry whose window is
+   open in slot s (or H + 1 when none is open).
+4. **Tag error.** Anything else, for example a repeated tag or a tag far outside the schedule.
+
+A valid entry whose window closes (after slot j + t) without a match is **missing**. The first missing entry
+sets M, and M stays until checking starts again. A late arrival does not clear it.
+
+These rules give one event for one fault. With flits due in every slot at tolerance 1 and flit 10 lost, flit 11
+arrives in slot 11 while entry 10 is still open, matches entry 11 and is on time. Entry 10 closes after slot 11
+and is the only missing flit. A peer that slips two slots at tolerance 0 gives missing entries and then late
+arrivals, never tag errors.
+
+One link can report an arrival event and a missing entry in the same cycle. Its class mask then has two bits set.
+
+Reporting
+---------
+
+All four links report through one registered group of outputs, updated together in the same cycle:
+
+- ``ckpt_viol_valid[n]`` is high for one cycle when link n has any event in that cycle.
+- ``ckpt_viol_class[4n+3:4n]`` holds link n's class mask: bit 0 early, bit 1 late, bit 2 missing, bit 3 tag error.
+- ``ckpt_viol_epoch`` is the oldest epoch among the events of that cycle on all links.
+
+The epoch of an event is the epoch of the interval that owns the schedule entry concerned, not the interval in
+which it was seen. For a missing entry this is the entry's own interval. For a late arrival it is the interval
+of the oldest outstanding missing entry. For an early arrival or a tag error it is the interval of slot s.
+Rewinding to that epoch is always enough, because every flit before its mark was checked and found in order. When
+the reported epoch is not the current one the controller must rewind to the older checkpoint, which is why
+retention keeps two intervals.
+
+The oldest of several epochs is found by distance back from the current epoch, since every reported epoch is the
+current one or one of the two before it.
+
+Latency
+-------
+
+A violation is flagged within 9 core cycles. For an arrival, the cycles are counted from edge m + 1 + s (the
+core edge at which slot s ends) to the edge that sets ``ckpt_viol_valid``. For a missing entry they are counted
+from the edge that ends slot j + t. The planned path is 6 edges to the compare stage, one to classify and one into
+the output register, so 8.
+
+Elastic buffer and alignment
+----------------------------
+
+The elastic buffer of link n is written on ``rx_clkN`` in every rx cycle, valid or not, and read on the core
+clock in every cycle, so that the core sees the link's cycle timing unchanged. Its read pointer starts two
+entries behind the synchronized Gray write pointer whenever it is centred: after ``rst_core_n``, after the link's
+rx reset, after a clock switch, and when the link is armed.
+
+Where the rx phase lies close to the core edge, centring can leave the path one cycle shorter or longer than
+planned. The first valid flit after centring corrects this. Its slot is fixed by the schedule (the first valid
+entry of the interval in which checking starts), so if it reaches the compare stage one slot early or one slot
+late the buffer's read side is moved by one entry, and the flit is taken as on time. A first flit two or more slots
+away is not corrected. It is classified by the normal rules, and ``LINKn_ERRORS.ALIGN`` is set.
+
+Received flits go to the fabric on ``fab_rxN_valid`` and ``fab_rxN_flit`` whatever the checker decides, including
+while the link is disarmed or suspended. Their latency from the pins is fixed while the buffer stays centred.
+
+Arming
+------
+
+A link is configured while disarmed: software writes the context, ``START_TAG`` (the tag of the first flit of the
+first checked interval), ``FLITS`` and ``FLIGHT``, then sets ``LINKn_CTRL.ARM``. Checking starts with the
+interval of the next accepted mark. Clearing ARM stops checking at once. Open windows are then dropped without a
+report, and no further events are raised or logged.
+
+Suspension and resumption
+-------------------------
+
+Checking stops on every armed link, with open windows dropped and nothing reported, when:
+
+- a rewind is sampled (the flits that follow are the peer's replay),
+- ``clk_sel_half`` changes (as seen through its synchronizer), or
+- the link's own rx reset is asserted.
+
+It starts again at the first accepted mark after the cause has ended: after the rewind, once
+``ckpt_replay_busy`` has fallen; after a clock switch, once the switch reports the new source and the buffers have
+re-centred; after an rx reset, once the rx side is out of reset and the buffer has re-centred. The interval of that
+mark is then checked from its slot 0. Its base tag is one more than the tag of the last valid flit received, and
+M is cleared. After a clock switch or an rx reset the first flit also aligns the buffer, as after arming.
+
+The event log
+-------------
+
+Each cycle in which a link has an event, one word is written into its log macro at the next ring position.
+
+==========  ============  =========================================================
+Bits        Field         Meaning
+==========  ============  =========================================================
+15:0        ARRIVAL_TAG   tag of the arrival that was early, late or a tag error, else 0
+31:16       MISSING_TAG   expected tag of the missing entry, else 0
+35:32       CLASS         the class mask, as on ``ckpt_viol_class``
+43:36       EPOCH         the epoch reported for this link
+63:44       STAMP         low 20 bits of the core cycle counter when the event was flagged
+==========  ============  =========================================================
+
+``LINKn_LOG_COUNT`` counts the words written (modulo 2^16), so the newest word is at ring position
+``(LOG_COUNT - 1) mod 128``. The log overwrites its oldest word when full.
+
+Transmit path, retention and replay
+===================================
+
+Normal transmission
+-------------------
+
+A fabric flit sampled on ``fab_txN`` at edge e leaves on ``pcs_txN`` from the output register loaded at edge
+e + 2. The flit is passed unchanged, tag included. Every valid flit is also written into retention at the write
+pointer W, which then advances by one modulo 512. The link keeps S, the tag of the next valid flit, which is one
+more than the tag of the last one written.
+
+Checkpoint pointers and flight time
+-----------------------------------
+
+At every accepted mark, each link records the pair (W, S) for the new interval and keeps the pair of the interval
+before. The flight time ``FLIGHT`` (F cycles) is the time a flit takes from this block's transmit register to
+the peer's pins. The peer's interval starts when its own mark is sampled, so the flits that were still on the wire
+at that moment belong to the peer's new interval. We therefore record W and S as they were F cycles before the
+mark: W - n and S - n, where n is the number of valid flits written in the F cycles before the mark. With F = 0
+the recorded pointer is that of the first flit sampled at edge m + 1 or later.
+
+An epoch is held while every flit from its recorded pointer onward is still in the ring, that is while fewer than
+509 flits (512 less the skid) have been written since the pointer was recorded. With F cycles of flight, a
+rewind to the older of the two epochs must therefore arrive within 253 - F cycles of the newer mark when flits
+are sent in every cycle.
+
+Rewind and replay
+-----------------
+
+The controller asks for a rewind by raising ``ckpt_rewind_valid`` for one cycle with ``ckpt_rewind_epoch``. Let
+edge r sample it. Every link then:
+
+1. Stops normal transmission. Flits sampled at edge r - 1 or earlier still leave normally.
+2. Finds the recorded pair (P, T) of the named epoch. If the link does not hold that epoch it sets
+   ``LINKn_ERRORS.REWIND_NOT_HELD`` and sends no replay.
+3. Sends the retained flits from address P up to the last flit sampled before edge r, one per cycle, with tag
+   T + ((address - P) mod 512). The first replayed flit is in the output register at edge r + 7 at the latest
+   (r + 5 planned).
+4. Then sends the skid buffer's flits, each written into retention (advancing W and S) as it leaves.
+
+``ckpt_replay_busy`` rises at edge r + 1 and falls at the edge that loads the last link's last replayed or skid
+flit into the output register. ``pcs_txN_valid`` is low between the last normal flit and the first replayed one,
+and on links that have no replay to send.
+
+The fabric sees ``ckpt_replay_busy`` two edges late. Its rule is: a flit may be presented at edge e only if
+``ckpt_replay_busy`` was low after edge e - 2. So the flits sampled at edges r, r + 1 and r + 2 may still arrive,
+and they go into the three-entry skid buffer, never into the macro while replay reads it. A flit presented against
+the rule is dropped and sets ``LINKn_ERRORS.SKID``.
+
+A rewind sampled while a replay runs starts the replay again from the newly named epoch. Nothing has been written
+into retention since the first rewind, and the skid keeps its flits, which are still sent last. A mark must not
+come while ``ckpt_replay_busy`` is high, and across the link it must not come until the replay has ended at both
+ends of every link. A mark that breaks this rule on our side is refused (see Slots and intervals).
+
+While the replay runs the receive side is suspended on every link, so the peer's replayed flits are not checked.
+Checking resumes at the first accepted mark after the replay, with the base tag taken from the last flit received.
+
+Pass-through
+============
+
+``pt_in[512:0]`` enters a register at the west edge (stage 1, near x = W/3 in the mid-height band), then a second
+register (stage 2, near x = 2W/3), and ``pt_out`` is driven from stage 2. The data sampled at edge e appears on
+``pt_out`` after edge e + 1. Neither stage is reset.
+
+Register interface
+==================
+
+The AHB-Lite port on ``hclk`` reaches the core-side register file through a request and acknowledge handshake.
+Every access that reaches the core holds ``ahb_hreadyout`` low for a few hclk cycles. The register map, the SRAM
+windows, and the outcome of every collision are in the interface description (Oxeye-LSR interface, sections
+Register map and Collisions).
+
+Resets
+======
+
+Each reset port is asserted asynchronously into its own synchronizer and released on that domain's clock after
+two edges. All other flops use synchronous resets. No port accepts a transfer while the logic behind it is in
+reset: the fabric and PCS inputs are ignored, ``pcs_txN_valid``, ``fab_rxN_valid``, ``ckpt_viol_valid`` and
+``ckpt_replay_busy`` are low, and an AHB access either waits or ends with an error response.
+
+=============  ==================================================================  ==========
+Reset          What it alone does                                                  Minimum
+=============  ==================================================================  ==========
+rst_core_n     Clears every core-side register: links disarmed, configuration to   40 ns
+               defaults, epoch 0, retention pointers, skid, replay, log counts,
+               the core side of the AHB bridge. The clock switch returns to
+               clk_full, so the core clock runs during reset. Macro contents are
+               kept but no epoch is held. An AHB access to the core ends with an
+               error response while the core is in reset.
+rst_rxN_n      Clears link N's capture and buffer write side. The core side        40 ns
+               suspends checking on link N and re-centres the buffer when the rx
+               side is out of reset. Other links are not affected.
+hresetn        Clears the AHB slave and the hclk side of the bridge. An access in  40 ns
+               flight to the core completes there, and its answer is dropped. The
+               first access after hresetn is served normally.
+=============  ==================================================================  ==========
+
+The minimum of 40 ns covers the longest chain that a reset must clear: the synchronizer of the slowest clock it
+meets (hclk, 2.5 ns) for three edges, the handshake's partner synchronizer in the other domain for three more,
+and sixteen HALF core cycles for the core pipelines (30.1 ns), with margin.
+
+Test
+====
+
+Full scan with 16 chains, four per link column, balanced by flop count. Scan ports stand in the RTL, with
+``scan_out`` tied low there, and the chains are inserted after floorplan. Clock gates take ``test_mode`` on
+their test enable.
