@@ -105,7 +105,8 @@ Every interval has an epoch number. ``EPOCH`` holds the epoch of the current int
 (modulo 256) at every accepted mark. It is 0 after reset and can be written while every link is disarmed and no
 replay runs.
 
-A mark that arrives while ``ckpt_replay_busy`` is high is not accepted. It does not advance the epoch, does not
+A mark that arrives while ``ckpt_replay_busy`` is high, or that is sampled at the same edge as a rewind or at
+the edge after it (before busy can rise), is not accepted. It does not advance the epoch, does not
 record retention pointers and does not resume checking, and it sets ``ERRORS.MARK_IN_REPLAY``. Marks are also
 expected exactly 256 cycles apart once a link is checking. A mark at any other time is still accepted for epochs
 and retention, but a checking link keeps its own slot count and sets ``LINKn_ERRORS.MARK_MISPLACED``.
@@ -192,25 +193,38 @@ Elastic buffer and alignment
 ----------------------------
 
 The elastic buffer of link n is written on ``rx_clkN`` in every rx cycle, valid or not, and read on the core
-clock in every cycle, so that the core sees the link's cycle timing unchanged. Its read pointer starts two
-entries behind the synchronized Gray write pointer whenever it is centred: after ``rst_core_n``, after the link's
-rx reset, after a clock switch, and when the link is armed.
+clock in every cycle, so that the core sees the link's cycle timing unchanged. Its storage is on ``rx_clkN`` and
+its read multiplexer on the core side. The rx side's Gray write pointer reaches the core through a two-flop
+synchronizer. Whenever the buffer is centred (after ``rst_core_n``, after the link's rx reset, after a clock
+switch, and when the link is armed) the read pointer is started at the synchronized write pointer itself, so it
+trails the rx side's pointer by the two synchronizer stages. A word is then at least one core period old when it
+is read, and three entries are enough.
 
 Where the rx phase lies close to the core edge, centring can leave the path one cycle shorter or longer than
 planned. The first valid flit after centring corrects this. Its slot is fixed by the schedule (the first valid
-entry of the interval in which checking starts), so if it reaches the compare stage one slot early or one slot
-late the buffer's read side is moved by one entry, and the flit is taken as on time. A first flit two or more slots
-away is not corrected. It is classified by the normal rules, and ``LINKn_ERRORS.ALIGN`` is set.
+entry of the interval in which checking starts). If it reaches the compare stage one slot early or one slot late,
+a tap in a short tag delay line ahead of the checker is moved by one stage, and the flit is taken as on time. No
+flit is lost or repeated, and the fabric's latency does not change. A first flit two or more slots away is not
+corrected. It is classified by the normal rules, and ``LINKn_ERRORS.ALIGN`` is set. The flit that aligns is the
+first valid one after centring, so the peer must send nothing between centring and the first valid slot of the
+interval in which checking starts. This holds naturally after a clock switch and an rx reset, because the links
+retrain then, and software arms a link before its traffic starts. A flit that arrives in that gap sets ALIGN.
 
-Received flits go to the fabric on ``fab_rxN_valid`` and ``fab_rxN_flit`` whatever the checker decides, including
-while the link is disarmed or suspended. Their latency from the pins is fixed while the buffer stays centred.
+With the path aligned, a flit reaches the compare stage 6 edges after the edge that ends its slot and its
+event is in the output register 8 edges after it. Received flits go to the fabric on ``fab_rxN_valid`` and
+``fab_rxN_flit`` whatever the checker decides, including while the link is disarmed or suspended, 3 edges after
+the edge that ends their slot (4 when the rx edge coincides with the core edge). While a clock switch runs or the
+link's rx side is in reset, and until the buffer has re-centred, nothing is forwarded, so up to three flits that
+were in the buffer when the switch began are dropped.
 
 Arming
 ------
 
 A link is configured while disarmed: software writes the context, ``START_TAG`` (the tag of the first flit of the
 first checked interval), ``FLITS`` and ``FLIGHT``, then sets ``LINKn_CTRL.ARM``. Checking starts with the
-interval of the next accepted mark. Clearing ARM stops checking at once. Open windows are then dropped without a
+interval of the next accepted mark. The link needs about six cycles after ARM to centre its buffer and fetch the first
+context entries, and a mark that comes earlier is not taken. The first checked interval is checked from its slot
+0. Windows that open before slot 0 count as open from slot 0, and flits before it are not checked. Clearing ARM stops checking at once. Open windows are then dropped without a
 report, and no further events are raised or logged.
 
 Suspension and resumption
@@ -222,11 +236,14 @@ Checking stops on every armed link, with open windows dropped and nothing report
 - ``clk_sel_half`` changes (as seen through its synchronizer), or
 - the link's own rx reset is asserted.
 
+A suspension acts in the cycle in which the link sees its cause, so the flits of the last few slots still in
+the pipeline are not checked. An event already in the classify register is still reported and logged.
+
 It starts again at the first accepted mark after the cause has ended: after the rewind, once
 ``ckpt_replay_busy`` has fallen; after a clock switch, once the switch reports the new source and the buffers have
 re-centred; after an rx reset, once the rx side is out of reset and the buffer has re-centred. The interval of that
-mark is then checked from its slot 0. Its base tag is one more than the tag of the last valid flit received, and
-M is cleared. After a clock switch or an rx reset the first flit also aligns the buffer, as after arming.
+mark is then checked from its slot 0. Its base tag is one more than the tag of the last valid flit that reached the
+compare stage before slot 0, and M is cleared. After a clock switch or an rx reset the first flit also aligns the buffer, as after arming.
 
 The event log
 -------------
@@ -243,7 +260,8 @@ Bits        Field         Meaning
 63:44       STAMP         low 20 bits of the core cycle counter when the event was flagged
 ==========  ============  =========================================================
 
-``LINKn_LOG_COUNT`` counts the words written (modulo 2^16), so the newest word is at ring position
+The stamp is the cycle counter in the cycle in which ``ckpt_viol_valid`` is high. The word reaches the macro
+two edges later, and ``LINKn_LOG_COUNT`` steps then. ``LINKn_LOG_COUNT`` counts the words written (modulo 2^16), so the newest word is at ring position
 ``(LOG_COUNT - 1) mod 128``. The log overwrites its oldest word when full.
 
 Transmit path, retention and replay
@@ -286,6 +304,9 @@ edge r sample it. Every link then:
    (r + 5 planned).
 4. Then sends the skid buffer's flits, each written into retention (advancing W and S) as it leaves.
 
+A link that does not hold the named epoch still sends its skid flits, from edge r + 5. ``ckpt_replay_busy`` stays
+high for at least four cycles after any rewind, even when no link has anything to send.
+
 ``ckpt_replay_busy`` rises at edge r + 1 and falls at the edge that loads the last link's last replayed or skid
 flit into the output register. ``pcs_txN_valid`` is low between the last normal flit and the first replayed one,
 and on links that have no replay to send.
@@ -295,7 +316,9 @@ The fabric sees ``ckpt_replay_busy`` two edges late. Its rule is: a flit may be 
 and they go into the three-entry skid buffer, never into the macro while replay reads it. A flit presented against
 the rule is dropped and sets ``LINKn_ERRORS.SKID``.
 
-A rewind sampled while a replay runs starts the replay again from the newly named epoch. Nothing has been written
+A rewind sampled while a replay runs starts the replay again from the newly named epoch. Reads already in flight are dropped, the output is idle for three cycles, and the new
+replay runs up to the current write pointer, which includes any skid flits already sent, since they were
+retained as they left. Nothing has been written
 into retention since the first rewind, and the skid keeps its flits, which are still sent last. A mark must not
 come while ``ckpt_replay_busy`` is high, and across the link it must not come until the replay has ended at both
 ends of every link. A mark that breaks this rule on our side is refused (see Slots and intervals).
@@ -353,3 +376,121 @@ Test
 Full scan with 16 chains, four per link column, balanced by flop count. Scan ports stand in the RTL, with
 ``scan_out`` tied low there, and the chains are inserted after floorplan. Clock gates take ``test_mode`` on
 their test enable.
+
+Timing budget
+=============
+
+At 941.176 ps the setup uncertainty is 3% of the period (28.24 ps) and every path carries a 5% derate, early
+and late. That leaves about 870 ps of logic and wire between two registers at the slow corner (SS, 0.63 V,
+100 C). Hold is judged at SS and FF with 8 ps of uncertainty.
+
+Port delays are budgets from the mean clock arrival at the port registers, as a share of the period of the
+clock that launches or captures them. What remains inside the block is:
+
+====================  ============  ==========================  ===============
+Group                 Outside       Inside, FULL                Inside, HALF
+====================  ============  ==========================  ===============
+PCS in and out        40%           565 ps                      1129 ps
+Fabric                50%           471 ps                      941 ps
+Checkpoint            50%           471 ps                      941 ps
+Pass-through in       55%           424 ps                      847 ps
+Pass-through out      45%           518 ps                      1035 ps
+AHB-Lite (hclk)       45%           1375 ps                     1375 ps
+====================  ============  ==========================  ===============
+
+Every port is registered directly behind one buffer, so the inside budgets hold a wire and a buffer, not logic.
+The pass-through crosses about 292 um in three segments of about 97 um (pin to stage 1, stage 1 to stage 2,
+stage 2 to pin), against 424, 870 and 518 ps.
+
+The macros have only a typical timing view. We derate it by 10%, so a read takes about 240 ps from the clock
+(218 ps typical) and the address needs 55 ps of setup. Every macro output goes into a flop beside the macro
+before any logic, and every macro input comes from a flop, so a macro path never shares a cycle with logic.
+
+Crossings from ``rx_clkN`` and ``hclk`` into the core, and every asynchronous input, are bounded by a maximum
+delay of one core period (941 ps, in every mode) with no hold check. The same bound keeps the bits of a Gray
+pointer within one core period of each other, so the synchronized pointer is never more than one step off.
+
+Latencies
+---------
+
+=================================  ===========  ======  ====================================================
+Path                               Planned      Limit   Stages
+=================================  ===========  ======  ====================================================
+Violation flag                     8 cycles     9       6 edges to the compare stage, classify, output
+First replayed flit                5 cycles     7       input, broadcast, macro address, macro read into a
+                                                        flop, output
+=================================  ===========  ======  ====================================================
+
+The replay chain has two cycles to spare, one of which is kept for the 230 um from the rewind controller at
+mid-north to the southern retention macros.
+
+Sizing
+------
+
+Retention must hold two intervals, because a violation found up to 9 cycles after a mark may belong to the
+interval before it. Two intervals of 256 flits fill the 512-entry ring. Recording the pointers F cycles early
+and the three skid entries use part of that margin, which gives the rule of 253 - F cycles for a rewind to the
+older epoch.
+
+The skid buffer has three entries because the fabric reacts to ``ckpt_replay_busy`` two edges after the edge that
+sets it, which is itself one edge after the rewind is sampled.
+
+The elastic buffer needs at least three entries: the read pointer trails the rx side's pointer by the two
+synchronizer stages, and the synchronizer adds up to one more cycle of uncertainty. Each entry costs four 145-bit registers for the
+four links. ``EB_DEPTH`` is set within 3 to 6 to bring the placed design nearest the planned 46,000 cells, and it
+changes neither throughput nor latency.
+
+Clocking
+========
+
+The core tree is built below the clock switch and its test muxes. Its insertion delay is at most 380 ps from
+the ``clk_full`` and ``clk_half`` ports through the mux, budgeted as 40 ps from the ports to the mux, 90 ps in
+the muxes and 250 ps in the tree. The rx trees are at most 350 ps. Skew is at most 80 ps in every domain and
+mode. The mux and every core and rx clock buffer are LVT or SLVT, and clock wires are estimated on M5, which has
+a third of the resistance that the platform assumes for clock wires.
+
+The core trunk runs from the clock ports at mid-north down into the mid-height band and along it east and west,
+then branches north and south into the link columns. The SRAM clock pins are joined to the register tree after
+it is built, so that a macro is clocked with the flops around it rather than on a tree of its own.
+
+Both mux inputs are routed with equal length, so the two modes see the same latency below the mux, and each
+mode's constraints carry their own source latency. One tree then meets the port budgets from either source.
+
+Half of the FULL period is 470.59 ps, and the switch simulation requires no pulse under 470 ps at the root pin.
+That leaves 0.59 ps of duty-cycle distortion from the port to the root, budgeted at 0.5 ps at SS and FF. This is
+why the switch and test muxes are built from inverting stages in matched pairs with equal loads.
+
+Floorplan
+=========
+
+The core is a 2:1 rectangle with its long side east-west, sized for 52% starting utilization with the macros
+counted. With about 6,700 um2 of standard cells after scan and 15,489 um2 of macros that is about 292 by
+146 um. The outline is fixed from the first real synthesis and held from RTL freeze.
+
+=====================  ==============  =============  ==================================================
+Macro                  Size (um)       Count          Place
+=====================  ==============  =============  ==================================================
+fakeram_256x128        16.72 x 84.0    8              south edge, two per link column at its sides
+fakeram_256x64         16.72 x 42.0    4              north edge, context, west side in links 0 and 1,
+                                                      east side in links 2 and 3
+fakeram7_128x64        16.72 x 21.6    4              north edge, log, the other side of the column
+=====================  ==============  =============  ==================================================
+
+Each link owns a column about 73 um wide, link 0 at the west. Its macros stand at the column's two sides, flush
+with the core edge and turned (R0 or MY) so that their pins face the column's centre. The centre is a channel
+about 40 um wide that carries the link's logic, with the receive capture, elastic buffer and transmit output near
+the south pins and the checker and fabric ports near the north. The logs of links 1 and 2 meet at mid-north,
+which leaves rows below them for the rewind controller, the AHB units and the clock switch, beside their pins.
+
+Between the southern and northern macros a band about 20 um high crosses the whole block. It holds the two
+pass-through stages (near W/3 and 2W/3) and the core clock trunk. The pass-through wires run on M6 over the macros
+where needed.
+
+Pins are on M5 and M7 on the north and south edges and on M4 and M6 on the west and east edges. PCS pins sit
+under their link column on the south edge with the link's rx clock and reset beside them. Fabric pins sit over
+their link column on the north edge. Checkpoint, AHB-Lite, clock and reset pins sit at north middle, and each
+scan chain's ends sit on the north edge over its column.
+
+Signals use M1 to M7. M8 and M9 carry the power grid, with M1 and M2 rails and M5 and M6 straps joined up through
+M7. The grid pitch follows from 2% static drop per rail with the macro powers of the specification (3.0 mW per
+256x128, 2.0 mW per 256x64 and 1.2 mW per 128x64, 36.8 mW in all) added to the workload's own power.
