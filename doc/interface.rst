@@ -53,8 +53,8 @@ pass-through 55% in and 45% out, AHB 45% of the hclk period.
 Register map
 ============
 
-Only 32-bit accesses are supported. Any access of another size, to an address that is not listed, or a write to a
-read-only register ends with an ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
+Only 32-bit accesses to word-aligned addresses are supported. Any access of another size, to an unaligned or
+unlisted address, or a write to a read-only register ends with an ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY.
 Bursts are served beat by beat. ``hprot`` and ``hmastlock`` are accepted and ignored.
 
 Global registers
@@ -131,13 +131,23 @@ Fabric flits in flight at a rewind                The flits sampled at edges r, 
                                                   and are sent, and retained, after the replay. A later flit
                                                   against the rule is dropped and sets LINKn_ERRORS.SKID.
 Clock switch during traffic                       Transmit and pass-through continue in step with the root,
-                                                  which pauses low during the switch. Checking is suspended and
-                                                  resumes at the first mark after the buffers re-centre. No
-                                                  violation is raised by the switch.
-rst_core_n during an AHB access                   The access ends with ERROR. Accesses during reset end with
-                                                  ERROR.
-hresetn during an AHB access                      The core completes the access, its answer is dropped, and the
-                                                  next access after reset is served normally.
+                                                  which pauses low during the switch. The links retrain, so no
+                                                  flit arrives from the start of the switch until the first valid
+                                                  slot of the interval in which checking resumes. Checking is
+                                                  suspended and resumes at the first mark after the buffers
+                                                  re-centre. No violation is raised by the switch.
+rst_core_n during an AHB access                   The access ends with ERROR. A new access during core reset
+                                                  waits up to 8 hclk cycles for the reset to end and is then
+                                                  served, or ends with ERROR. An answer that the core gives in the
+                                                  few ns before a reset reaches the hclk side may arrive as OKAY or
+                                                  as ERROR (the order is free); the access did complete.
+EPOCH write and an accepted mark, same edge       The written value stands.
+W1C clear and a new error, same cycle             The error stays set.
+hresetn during an AHB access                      The core completes the access, and its answer is dropped. A
+                                                  transfer sampled in the last hclk cycle of reset is served once
+                                                  reset ends. One sampled earlier in reset, or at the first edge
+                                                  after it, ends with ERROR. From the second edge on, transfers are
+                                                  served normally.
 rst_rxN_n during traffic                          Link N stops checking and forwards nothing new to the fabric
                                                   until its rx side is out of reset and re-centred.
 rst_core_n during a replay                        The replay stops. ``pcs_txN_valid`` and ``ckpt_replay_busy``

@@ -45,7 +45,7 @@ Event log                      128 words x 64 bits         ring
 Retention                      512 payloads x 128 bits     two 256x128 macros, address bit 8 selects
 Skid buffer                    3 flits                     fabric reacts two edges after busy
 Flight time                    0 to 63 core cycles         per-link register
-Elastic buffer depth           ``EB_DEPTH`` = 4            3 to 6 accepted
+Elastic buffer depth           ``EB_DEPTH`` = 3            3 to 6 accepted
 Pass-through                   513 bits, 2 stages          ``clk_core``
 =============================  ==========================  ==========================================
 
@@ -76,7 +76,11 @@ Core clock switch
 The core root is ``clk_full`` or ``clk_half``, chosen by ``clk_sel_half`` (1 selects HALF), which is
 asynchronous and may change at any time. The switch is the usual glitch-free pair: each source has an ICG whose
 enable comes through two flops on that source (the second on the falling edge), and each enable is released only
-after the other source's enable has been seen low. The two gated clocks are combined in inverting stages built in
+after the other source's enable has been seen low. The select itself is first taken into one flop on the
+``clk_full`` side, and both sides decide on that copy, because two edge-aligned sources could otherwise sample a
+changing select differently and enable both gates for a cycle. A third ICG, always enabled, sits between the two
+inverting combine stages, so that every cell on the FULL path has an identical partner in the opposite phase and
+the ICG's own rise and fall difference (2 to 6 ps at SS) cancels. The two gated clocks are combined in inverting stages built in
 matched pairs, so rise and fall delays cancel. The root therefore never carries a high or low pulse shorter than
 half a FULL period (470.59 ps, budgeted at 470 ps at the root pin). During a switch the root stops low for at most
 two cycles of the old source plus two of the new one.
@@ -146,7 +150,7 @@ For each valid flit with tag g that belongs to slot s at the pins, in this order
    That entry is marked matched (the oldest, if two qualify). Nothing is reported.
 2. **Early.** g lies at or beyond the next tag that the schedule has not opened yet, that is
    ``(g - H) mod 2^16`` is between 1 and 2^15 - 1, where H is the expected tag of the newest entry whose window has
-   opened by slot s.
+   opened by slot s (the base tag less one before any window has opened).
 3. **Late.** A missing entry is outstanding and g lies in [M, L), where M is the expected tag of the oldest entry
    reported missing since checking last started, and L is the expected tag of the oldest entry whose window is
    open in slot s (or H + 1 when none is open).
@@ -178,8 +182,10 @@ Rewinding to that epoch is always enough, because every flit before its mark was
 the reported epoch is not the current one the controller must rewind to the older checkpoint, which is why
 retention keeps two intervals.
 
-The oldest of several epochs is found by distance back from the current epoch, since every reported epoch is the
-current one or one of the two before it.
+The oldest of several epochs is found by distance back from the current epoch, taken modulo 4. Every epoch of a
+missing, early or tag-error event is the current one or one of the two before it. A late event carries the epoch
+of M, which is older only if the controller let a missing flit pass without a rewind for three intervals, and its
+age is then read modulo 4. While ``ckpt_viol_valid`` is zero, ``ckpt_viol_class`` and ``ckpt_viol_epoch`` are zero.
 
 Latency
 -------
@@ -205,10 +211,11 @@ planned. The first valid flit after centring corrects this. Its slot is fixed by
 entry of the interval in which checking starts). If it reaches the compare stage one slot early or one slot late,
 a tap in a short tag delay line ahead of the checker is moved by one stage, and the flit is taken as on time. No
 flit is lost or repeated, and the fabric's latency does not change. A first flit two or more slots away is not
-corrected. It is classified by the normal rules, and ``LINKn_ERRORS.ALIGN`` is set. The flit that aligns is the
-first valid one after centring, so the peer must send nothing between centring and the first valid slot of the
-interval in which checking starts. This holds naturally after a clock switch and an rx reset, because the links
-retrain then, and software arms a link before its traffic starts. A flit that arrives in that gap sets ALIGN.
+corrected. It is classified by the normal rules, and ``LINKn_ERRORS.ALIGN`` is set. After arming, traffic may already run, so the flit that aligns is the one that carries ``START_TAG``, and the
+flits before it are ignored for alignment. After a clock switch or an rx reset the links retrain, and the peer
+sends nothing from the start of the switch or reset until the first valid slot of the interval in which checking
+resumes. The first valid flit after centring then aligns the path. If no aligning flit arrives within three
+slots after the first valid slot, ALIGN is set and the path keeps its nominal tap.
 
 With the path aligned, a flit reaches the compare stage 6 edges after the edge that ends its slot and its
 event is in the output register 8 edges after it. Received flits go to the fabric on ``fab_rxN_valid`` and
@@ -224,7 +231,8 @@ A link is configured while disarmed: software writes the context, ``START_TAG`` 
 first checked interval), ``FLITS`` and ``FLIGHT``, then sets ``LINKn_CTRL.ARM``. Checking starts with the
 interval of the next accepted mark. The link needs about six cycles after ARM to centre its buffer and fetch the first
 context entries, and a mark that comes earlier is not taken. The first checked interval is checked from its slot
-0. Windows that open before slot 0 count as open from slot 0, and flits before it are not checked. Clearing ARM stops checking at once. Open windows are then dropped without a
+0. Centring restarts the buffer's read pointer, so when it happens with traffic running one flit on ``fab_rxN``
+may be dropped or repeated. Windows that open before slot 0 count as open from slot 0, and flits before it are not checked. Clearing ARM stops checking at once. Open windows are then dropped without a
 report, and no further events are raised or logged.
 
 Suspension and resumption
@@ -236,8 +244,8 @@ Checking stops on every armed link, with open windows dropped and nothing report
 - ``clk_sel_half`` changes (as seen through its synchronizer), or
 - the link's own rx reset is asserted.
 
-A suspension acts in the cycle in which the link sees its cause, so the flits of the last few slots still in
-the pipeline are not checked. An event already in the classify register is still reported and logged.
+A suspension acts in the cycle in which the link sees its cause, so the flits whose slots ended in the six
+edges before it, still in the pipeline, are not checked, and neither are windows that close then. An event already in the classify register is still reported and logged.
 
 It starts again at the first accepted mark after the cause has ended: after the rewind, once
 ``ckpt_replay_busy`` has fallen; after a clock switch, once the switch reports the new source and the buffers have
@@ -273,7 +281,7 @@ Normal transmission
 A fabric flit sampled on ``fab_txN`` at edge e leaves on ``pcs_txN`` from the output register loaded at edge
 e + 2. The flit is passed unchanged, tag included. Every valid flit is also written into retention at the write
 pointer W, which then advances by one modulo 512. The link keeps S, the tag of the next valid flit, which is one
-more than the tag of the last one written.
+more than the tag of the last one written (0 after reset).
 
 Checkpoint pointers and flight time
 -----------------------------------
@@ -304,8 +312,8 @@ edge r sample it. Every link then:
    (r + 5 planned).
 4. Then sends the skid buffer's flits, each written into retention (advancing W and S) as it leaves.
 
-A link that does not hold the named epoch still sends its skid flits, from edge r + 5. ``ckpt_replay_busy`` stays
-high for at least four cycles after any rewind, even when no link has anything to send.
+A link that does not hold the named epoch still sends its skid flits, from edge r + 5. When no link has anything to
+send, ``ckpt_replay_busy`` falls at edge r + 5. Skid flits follow the last replayed flit without a gap.
 
 ``ckpt_replay_busy`` rises at edge r + 1 and falls at the edge that loads the last link's last replayed or skid
 flit into the output register. ``pcs_txN_valid`` is low between the last normal flit and the first replayed one,
@@ -316,10 +324,10 @@ The fabric sees ``ckpt_replay_busy`` two edges late. Its rule is: a flit may be 
 and they go into the three-entry skid buffer, never into the macro while replay reads it. A flit presented against
 the rule is dropped and sets ``LINKn_ERRORS.SKID``.
 
-A rewind sampled while a replay runs starts the replay again from the newly named epoch. Reads already in flight are dropped, the output is idle for three cycles, and the new
-replay runs up to the current write pointer, which includes any skid flits already sent, since they were
-retained as they left. Nothing has been written
-into retention since the first rewind, and the skid keeps its flits, which are still sent last. A mark must not
+A rewind sampled while a replay runs starts the replay again from the newly named epoch. Reads already in
+flight are dropped, the output is idle for three cycles, and the new replay runs up to the current write pointer,
+which includes any skid flits already sent, since they were retained as they left. Skid flits not yet sent stay in
+the skid and still go last. A mark must not
 come while ``ckpt_replay_busy`` is high, and across the link it must not come until the replay has ended at both
 ends of every link. A mark that breaks this rule on our side is refused (see Slots and intervals).
 
@@ -336,7 +344,11 @@ register (stage 2, near x = 2W/3), and ``pt_out`` is driven from stage 2. The da
 Register interface
 ==================
 
-The AHB-Lite port on ``hclk`` reaches the core-side register file through a request and acknowledge handshake.
+The AHB-Lite port on ``hclk`` reaches the core-side register file through a four-phase request and
+acknowledge handshake. The core shows two levels to the hclk side, engaged and acknowledge, and the hclk side
+raises a new request only when both are low. A toggle handshake could not be reset from one side alone, since
+after ``hresetn`` the core side would see a false new request. The address and data are held stable while they
+cross.
 Every access that reaches the core holds ``ahb_hreadyout`` low for a few hclk cycles. The register map, the SRAM
 windows, and the outcome of every collision are in the interface description (Oxeye-LSR interface, sections
 Register map and Collisions).
@@ -438,7 +450,8 @@ sets it, which is itself one edge after the rewind is sampled.
 The elastic buffer needs at least three entries: the read pointer trails the rx side's pointer by the two
 synchronizer stages, and the synchronizer adds up to one more cycle of uncertainty. Each entry costs four 145-bit registers for the
 four links. ``EB_DEPTH`` is set within 3 to 6 to bring the placed design nearest the planned 46,000 cells, and it
-changes neither throughput nor latency.
+changes neither throughput nor latency. The first synthesis at depth 4 gave 54,921 cells (Yosys, before placement), above the
+planned 46,000, so the depth is set to 3, the setting nearest the plan. The placed counts are in the run records.
 
 Clocking
 ========

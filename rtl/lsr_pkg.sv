@@ -8,7 +8,7 @@ package lsr_pkg;
   localparam int FLIT_W = PAYLOAD_W + TAG_W;
 
   // elastic buffer entries per link, 3 to 6
-  localparam int EB_DEPTH = 4;
+  localparam int EB_DEPTH = 3;
 
   // schedule context, log and retention
   localparam int SLOTS = 256;

@@ -111,11 +111,14 @@ module lsr_rewind_ctrl
   logic [1:0]                      pair_distance [2];
   logic [EPOCH_W-1:0]              pair_epoch [2];
   logic [EPOCH_W-1:0]              oldest_epoch;
+  logic [EPOCH_W-1:0]              link_epoch;
 
   always_comb begin
+    link_epoch = '0;
     for (int n = 0; n < LINKS; n++) begin
       flagged[n] = |link_viol_class[n];
-      distance[n] = epoch[1:0] - link_viol_epoch[n][1:0];
+      link_epoch = link_viol_epoch[n];
+      distance[n] = epoch[1:0] - link_epoch[1:0];
     end
 
     for (int p = 0; p < 2; p++) begin

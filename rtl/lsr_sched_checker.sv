@@ -142,6 +142,8 @@ module lsr_sched_checker
   // alignment
   logic                 align_pending;
   logic                 align_window;
+  logic                 align_tag_ok;
+  logic                 align_expire;
   logic                 first_known;
   logic [SLOT_W-1:0]    first_slot;
   logic                 align_event;
@@ -492,9 +494,12 @@ module lsr_sched_checker
     end
   end
 
-  // alignment of the path by the first flit after centring
-  assign align_event = align_pending & in_valid;
+  // Only a flit inside the first slots of the session can align the path. After arming, traffic may already
+  // run, so the aligning flit is the one that carries START_TAG; after a resume the link has been quiet.
+  assign align_tag_ok = ~session_fresh | (in_tag == start_tag);
   assign align_ok = session & align_window & first_known & ~stop;
+  assign align_event = align_pending & in_valid & align_ok & align_tag_ok;
+  assign align_expire = align_pending & align_ok & (sigma_late == first_slot + 8'd3) & ~align_event;
   assign align_on = align_ok & (sigma == first_slot);
   assign align_late = align_ok & (sigma_late == first_slot);
   assign align_early = align_ok & (sigma_early == first_slot);
@@ -539,6 +544,9 @@ module lsr_sched_checker
         align_pending <= 1'b0;
         aligned <= align_on | align_late | align_early;
         err_align <= ~(align_on | align_late | align_early);
+      end else if (align_expire) begin
+        align_pending <= 1'b0;
+        err_align <= 1'b1;
       end
     end
   end
