@@ -244,8 +244,12 @@ Checking stops on every armed link, with open windows dropped and nothing report
 - ``clk_sel_half`` changes (as seen through its synchronizer), or
 - the link's own rx reset is asserted.
 
-A suspension acts in the cycle in which the link sees its cause, so the flits whose slots ended in the six
-edges before it, still in the pipeline, are not checked, and neither are windows that close then. An event already in the classify register is still reported and logged.
+A rewind suspends checking only after every slot that ended by the edge that sampled it has been classified,
+so an arrival or a window close before the rewind is still reported and logged. Otherwise a missing flit of the
+previous interval, still in the pipeline when another link's violation caused the rewind, would never be
+repaired. A clock switch, an rx reset or a disarm acts in the cycle in which the link sees it, so the flits whose
+slots ended in the six edges before it, still in the pipeline, are not checked, and neither are windows that close
+then. An event already in the classify register is still reported and logged.
 
 It starts again at the first accepted mark after the cause has ended: after the rewind, once
 ``ckpt_replay_busy`` has fallen; after a clock switch, once the switch reports the new source and the buffers have
@@ -290,8 +294,10 @@ At every accepted mark, each link records the pair (W, S) for the new interval a
 before. The flight time ``FLIGHT`` (F cycles) is the time a flit takes from this block's transmit register to
 the peer's pins. The peer's interval starts when its own mark is sampled, so the flits that were still on the wire
 at that moment belong to the peer's new interval. We therefore record W and S as they were F cycles before the
-mark: W - n and S - n, where n is the number of valid flits written in the F cycles before the mark. With F = 0
-the recorded pointer is that of the first flit sampled at edge m + 1 or later.
+mark: W - n and S - n, where n is the number of valid flits written in the F cycles before the mark. A flit sampled at edge e is
+written into retention at edge e + 2, together with its output-register load, and the interval boundary is taken
+at the output register: flits loaded at edge m + 3 - F or later belong to the new interval. With F = 0 the
+recorded pointer is therefore that of the first flit sampled at edge m + 1 or later.
 
 An epoch is held while every flit from its recorded pointer onward is still in the ring, that is while fewer than
 509 flits (512 less the skid) have been written since the pointer was recorded. With F cycles of flight, a
@@ -329,7 +335,15 @@ flight are dropped, the output is idle for three cycles, and the new replay runs
 which includes any skid flits already sent, since they were retained as they left. Skid flits not yet sent stay in
 the skid and still go last. A mark must not
 come while ``ckpt_replay_busy`` is high, and across the link it must not come until the replay has ended at both
-ends of every link. A mark that breaks this rule on our side is refused (see Slots and intervals).
+ends of every link. A mark that breaks this rule on our side is refused (see Slots and intervals), so
+``ERRORS.MARK_IN_REPLAY`` means that the two ends of a link are out of step. The controller must also:
+
+- name in a rewind during a replay the same epoch or an older one, since the violations of two epochs can reach it
+  newest first;
+- count a fall of ``ckpt_replay_busy`` as the end of a replay only after it has seen busy high after edge r + 1 of
+  that rewind, since busy is a level;
+- deliver marks and rewinds to both ends of a link within 5 + F cycles of each other, or the far end checks
+  replayed flits.
 
 While the replay runs the receive side is suspended on every link, so the peer's replayed flits are not checked.
 Checking resumes at the first accepted mark after the replay, with the base tag taken from the last flit received.

@@ -226,8 +226,23 @@ module lsr_sched_checker
   logic [EPOCH_W-1:0]   m_epoch;
   logic                 susp;
 
+  localparam int REWIND_LAG = 6;
+  logic [REWIND_LAG-1:0] rewind_delay;
+  logic                 rewind_stop;
+
   // session start and stop
-  assign stop = ~arm | rewind | hold;
+  // A rewind stops checking only once the flits of every slot that ended by the edge that sampled it have
+  // been classified, so that a fault seen just before the rewind is still reported and repaired.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rewind_delay <= '0;
+    end else begin
+      rewind_delay <= {rewind_delay[REWIND_LAG-2:0], rewind};
+    end
+  end
+
+  assign rewind_stop = rewind_delay[REWIND_LAG-1];
+  assign stop = ~arm | rewind_stop | hold;
   assign ready = (preload_count == 2'd3) & ~a_token & ~m_token & ~f_token & ~b_token;
   assign start = mark & ~session & ~stop & centred & ready;
 
@@ -277,7 +292,7 @@ module lsr_sched_checker
   always_ff @(posedge clk) begin
     if (rst | ~arm) begin
       susp <= 1'b0;
-    end else if (rewind | hold) begin
+    end else if (rewind_stop | hold) begin
       susp <= 1'b1;
     end else if (start) begin
       susp <= 1'b0;

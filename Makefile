@@ -1,0 +1,65 @@
+# Oxeye-LSR build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+# Implementation flow
+FLOW_WORK ?= build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/oxeye_lsr/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/oxeye_lsr/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/oxeye_lsr/base
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 and DFFLQx4 have no scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  $(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)')
+
+.PHONY: synth floorplan place flow-ci check-floorplan
+
+synth:
+	$(ORFS) synth
+	$(PYTHON_EXE) scripts/cells_per_module.py $(FLOW_RESULTS)/1_2_yosys.v > $(FLOW_REPORTS)/synth_cells_per_module.txt
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+# CI places the design (global, then detailed placement) and checks it.
+flow-ci: floorplan
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks
+	$(PYTHON_EXE) scripts/flow_health.py $(FLOW_LOGS)
+
+check-floorplan:
+	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --start-odb $(FLOW_RESULTS)/2_1_floorplan.odb \
+	  --chains $(FLOW_REPORTS)/scan_chains.txt --config flow/config.mk
+
+# Models, vectors and simulation checks
+.PHONY: model vectors bench xcheck layout-image
+
+# The Murphi models run outside CI; rumur comes from Debian's package of that name.
+model:
+	@command -v rumur >/dev/null || { echo "rumur is not installed (Debian package rumur)"; exit 1; }
+	$(MAKE) -C model model
+
+vectors:
+	$(PYTHON_EXE) model/gen_vectors.py
+
+bench:
+	signoff run signoff/oxeye_lsr.toml --only lock,design,bench --out build/signoff-bench
+
+xcheck:
+	bash scripts/run_xcheck.sh
+
+# Picture of a stage's database: make layout-image STAGE=3_place PNG=runs/images/x.png
+STAGE ?= 3_place
+PNG ?= build/layout.png
+layout-image:
+	LAYOUT_ODB=$(STAGE).odb LAYOUT_PNG=$(abspath $(PNG)) QT_QPA_PLATFORM=offscreen \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image OPENROAD_CMD="openroad -exit"

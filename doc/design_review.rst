@@ -1,0 +1,127 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who had no part in it. They were given
+only the requirements and the plan, worked concrete cases through it, and reported only faults that they could
+show with a failing case. The plan was fixed for each one. A second reading of the fixed plan found six more
+cases, R11 to R16, from the plan alone, with nothing run. Test names of the form ``+test=NAME`` are testbench
+runs of ``oxeye_lsr_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A single violation port carried one event a cycle. Four links missing one slot, or a missing entry and
+       a bad flit on one link in the same cycle, flagged the later events at 10 to 12 cycles against 9, and the
+       log needed two writes in a cycle.
+     - high
+     - ``ckpt_viol_valid[3:0]`` with a four-bit class mask per link, registered together. One log word holds
+       both events of a cycle.
+     - ``+test=viol_all_links``, ``+test=viol_two_classes``, figure ``flag_latency_cycles``
+   * - R2
+     - A peer two slots late at tolerance 0: flit k arrived while entry k+2 was current and k+1 was the last
+       missing entry, so it was classed as a tag error, never late.
+     - high
+     - Late is a tag between the oldest unmatched missing tag and the current expected tag (16-bit modular
+       compare).
+     - ``+test=slip_1_2_3``
+   * - R3
+     - The latency from the pins to the compare stage was 5 or 6 edges by rx phase while the mark was fixed,
+       and the checker restarted at the mark with old flits in its pipeline. One phase flagged a whole
+       interval, and an on-time stream shifted by one cycle gave a tag error at every mark.
+     - high
+     - One fixed latency of 6 edges, set when a link is armed or re-centred. The mark is delayed by the same 6
+       edges, and the entry index runs on across marks, so windows can cross a mark.
+     - ``+test=rx_phase_sweep``, ``+test=recentre``, ``+test=shift_across_mark``
+   * - R4
+     - Fabric flits sampled one to three edges after a rewind were written into retention while replay read
+       the same single-port macro (replay from address 0, write pointer at 40, both in macro 0). Dropping them
+       instead lost flits.
+     - high
+     - A three-entry skid buffer per link. Replay reads up to the last flit written before the rewind, then
+       sends the skid entries and writes each into retention as it leaves. Busy falls when the skid is empty.
+     - retention model (``make -C model model``), ``+test=rewind_fabric_in_flight``
+   * - R5
+     - Retention indexed by slot with an idle slot 2: replay sent a stale payload tagged 0x1002 and the real
+       0x1002 payload tagged 0x1003.
+     - high
+     - Only valid flits are written. Each mark records the write pointer and next sequence number, and replay
+       rebuilds the tag as that number plus the address distance modulo 512.
+     - retention model, ``+test=replay_with_gaps``
+   * - R6
+     - Half the FULL period is 470.59 ps. The rise and fall delays of the ICG and the OR gate differ by 3.7 to
+       7.5 ps at SS, so the root's high pulse was about 465 to 467 ps in every FULL cycle, before any switch.
+     - high
+     - The switch and test muxes are built from inverting stages in matched pairs with equal loads, with a
+       duty-cycle budget of 0.5 ps at SS and FF.
+     - gate-level switch simulation with SDF at SS and FF
+   * - R7
+     - Core insertion delay of 400 to 540 ps against 380 ps, from about 150 ps in an RVT mux and about 270 um
+       from mid-north to the south flops of link 0.
+     - high
+     - LVT or SLVT mux and clock buffers (explicit CTS buffer list), clock wires estimated on M5, budget of
+       40 + 90 + 250 ps, trunk along the mid-height band.
+     - insertion-delay script on the routed design, each mode
+   * - R8
+     - SHIFT defined neither ``clk_full`` nor ``clk_half``, so the switch's own synchronizer flops were
+       unclocked and could not shift, and the falling-edge flops would have been swapped to rising-edge scan
+       flops.
+     - medium
+     - Test muxes on ``clk_full`` and ``clk_half`` ahead of the switch. Falling-edge flops map to ``SDFLx1``.
+     - ``signoff`` constraint check in ``shift``, scan shift simulation
+   * - R9
+     - Mid-north lay under the log of link 1 and the context of link 2, 21.6 to 42 um deep, which left no rows
+       for the rewind controller, the AHB units and the clock mux beside their 124 pins.
+     - medium
+     - Context macros on the west in links 0 and 1 and on the east in links 2 and 3, so the two log macros meet
+       at mid-north. The shared units sit below them and in the band, and pins cross the logs on M5 and M7.
+     - floorplan check in CI, layout picture
+   * - R10
+     - Chains stitched within columns: about 550 flops in column 0 and 728 in columns 1 and 2, 32% apart
+       against 5%.
+     - medium
+     - Chains balanced by count (about 640 each). Columns 0 and 3 take the nearest pass-through and mid-north
+       flops along the band.
+     - scan check in CI (chain lengths), scan shift simulation
+   * - R11
+     - A flit lost or late near a mark was reported with the epoch in which it was seen, so the controller
+       rewound to a checkpoint newer than the fault.
+     - high
+     - A violation reports the epoch of the interval that owns the schedule entry.
+     - messages model, ``+test=viol_epoch_owner``
+   * - R12
+     - A replay from the previous checkpoint could last past the next mark, and a mark taken during it broke
+       recovery.
+     - high
+     - No mark is issued until replay has ended at both ends of every link. A mark during a replay is refused,
+       and checking resumes at the first mark after it.
+     - messages and retention models, ``+test=mark_in_replay``
+   * - R13
+     - Flits still on the wire when the peer took its mark were not replayed, because they belonged to the
+       peer's new interval.
+     - high
+     - A programmable flight time F. The pointers are recorded as they were F cycles before the mark.
+     - retention model (F of 0 to 2), ``+test=replay_flight``
+   * - R14
+     - An AHB read of the log waited for a cycle without a log write and could hold the bus for ever on a
+       dead link, which writes a missing entry in every cycle.
+     - medium
+     - The read ends with an ERROR response after 32 core cycles without a free cycle.
+     - ``+test=ahb_log_timeout``
+   * - R15
+     - A context indexed by flit number could not describe idle slots.
+     - high
+     - The context is indexed by slot, with a valid bit per entry.
+     - ``+test=sched_idle_slots``
+   * - R16
+     - With a non-zero tolerance, one lost flit made every later flit a violation.
+     - high
+     - Every arrival is compared with every open window, and each entry has a matched bit.
+     - ``+test=tolerance_lost_flit``

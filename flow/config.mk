@@ -1,0 +1,80 @@
+# Oxeye-LSR in ASAP7, OpenROAD-flow-scripts settings by stage
+
+export PLATFORM         = asap7
+export DESIGN_NAME      = oxeye_lsr
+export DESIGN_NICKNAME  = oxeye_lsr
+
+export PROJECT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR                = $(PROJECT_ROOT)/flow
+MACRO_NAMES             = fakeram_256x128 fakeram_256x64 fakeram7_128x64
+
+export NUM_CORES        = 8
+
+# Sources and constraints
+# The RTL list comes from design.json, package first.
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES              := $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))")
+endif
+export VERILOG_FILES    = $(addprefix $(PROJECT_ROOT)/,$(RTL_FILES))
+export SDC_FILE         = $(PROJECT_ROOT)/constraints/oxeye_lsr_full.sdc
+export OXEYE_SDC        = $(SDC_FILE)
+export OXEYE_SCAN_FREE  = 1
+
+# Macros
+export ADDITIONAL_LEFS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# Libraries and corners
+# LVT comes first, so flops, ties and clock buffers are LVT.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# Synthesis
+export SYNTH_SCRIPT            = $(FLOW_DIR)/synth.tcl
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 941
+export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_R
+export CLOCK_GATE_MIN_FLOPS    = 4
+
+# Floorplan
+# The core is sized by floorplan_size.tcl, not by CORE_UTILIZATION.
+export START_UTILIZATION  = 0.52
+export CORE_ASPECT        = 2
+export CORE_MARGIN_UM     = 1.08
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS     = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H        = M4 M6
+export IO_PLACER_V        = M5 M7
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_HALO_UM      = 1.08
+export MACRO_ROWS_HALO_X  = $(MACRO_HALO_UM)
+export MACRO_ROWS_HALO_Y  = $(MACRO_HALO_UM)
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
+export SCAN_CHAINS            = 16
+
+# Clock tree and repair
+# Port budgets follow the built tree, so timing is repaired only after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 10
+
+# Routing
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7

@@ -1,0 +1,29 @@
+# Power grid: M1 and M2 rails, M5 and M6 straps, M7 linking up to the M8 and M9 grid
+
+# Supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# Core grid
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M9}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {10.8} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {10.8} -offset {0.513}
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.544} -pitch {21.6} -offset {2.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.6} -pitch {21.6} -offset {4.0}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+
+# pdngen's default via arrays break the deck's cut spacing above M6.
+add_pdn_connect -grid {core} -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid {core} -layers {M7 M8}
+add_pdn_connect -grid {core} -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM supply pins are M4 bars across the macro, joined to the M5 straps above them.
+define_pdn_grid -name {sram} -voltage_domains {CORE} -macro -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} -default
+add_pdn_connect -grid {sram} -layers {M4 M5}

@@ -1,0 +1,21 @@
+====
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow corner (SS, 0.63 V, 100 C) in mode
+``full`` with 5% derates, 3% setup uncertainty and 10% on the macros. At placement the clocks are ideal and wires
+are estimated from placement. "Functional" leaves out the scan data inputs, whose shift paths are timed against
+the functional clocks in the flow's constraints only so that hold repair covers them (shift timing itself is the
+``shift`` mode's). Cells are placed standard cells, without taps, endcaps and macros.
+
+===  ==========  ============  =========  ========  ===========  ==========  =====  ========  ===  =========  ======
+Run  Commit      Stage         WNS (ps)   TNS (ps)  Functional   Hold (ps)   Over-  DRC      Std  Core       EB
+                                                    WNS (ps)                 flow   count    cells (um)     depth
+===  ==========  ============  =========  ========  ===========  ==========  =====  ========  ===  =========  ======
+r01  (working)   placement     -112.38    -279.1    not split    not run     --     --        --   309.96 x   4
+                                                                                                 154.98
+r02  see record  placement     -112.66    -278.2    0.00 (worst  not run     --     --        56,  307.80 x   3
+                                                    +137.8)                                      376  153.90
+===  ==========  ============  =========  ========  ===========  ==========  =====  ========  ===  =========  ======
+
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_.

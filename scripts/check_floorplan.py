@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+"""Holds the placed design and the flow settings to the floorplan and scan plan.
+
+Facts come from floorplan_facts.tcl run in openroad on each database, or from a JSON file of
+the same form (--facts, --start-facts), as the tests in tests/cases do.
+"""
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+SRAM_WIDTH = 16.72
+NORTH_SOUTH_LAYERS = {'M5', 'M7'}
+WEST_EAST_LAYERS = {'M4', 'M6'}
+SHARED_PINS = re.compile(r'(clk_full|clk_half|clk_sel_half|rst_core_n|hclk|hresetn|scan_clk|scan_en|test_mode|ckpt_\w+|ahb_\w+)(\[\d+\])?$')
+TOLERANCE = 0.002
+
+
+def facts_of(odb):
+    handle, path = tempfile.mkstemp(suffix='.json')
+    os.close(handle)
+    tcl = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'floorplan_facts.tcl')
+    env = dict(os.environ, FACTS_ODB=odb, FACTS_JSON=path)
+    run = subprocess.run(['openroad', '-no_init', '-no_splash', '-exit', '-threads', '1', tcl],
+                         env=env, capture_output=True, text=True, timeout=900)
+    if run.returncode != 0:
+        sys.exit(f'check_floorplan: openroad failed on {odb}\n{run.stdout[-2000:]}{run.stderr[-2000:]}')
+    with open(path) as stream:
+        facts = json.load(stream)
+    os.unlink(path)
+    return facts
+
+
+def settings_of(config):
+    settings = {}
+    for line in open(config):
+        match = re.match(r'\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$', line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.passed = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passed += 1
+        else:
+            self.failures.append(message)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
+
+
+def check_settings(check, settings):
+    wanted = {'START_UTILIZATION': '0.52', 'CORE_ASPECT': '2', 'MAX_ROUTING_LAYER': 'M7',
+              'IO_PLACER_H': 'M4 M6', 'IO_PLACER_V': 'M5 M7', 'SCAN_CHAINS': '16'}
+    for name, value in wanted.items():
+        check.expect(settings.get(name) == value, f'setting {name} is {settings.get(name)!r}, planned {value!r}')
+    check.expect(float(settings.get('MACRO_HALO_UM', '0')) > 0, 'setting MACRO_HALO_UM gives no halo')
+
+
+def check_start(check, start):
+    core = start['core']
+    width, height = core[2] - core[0], core[3] - core[1]
+    check.expect(abs(width / height - 2.0) < 0.005, f'core is {width:.2f} x {height:.2f} um, not 2:1')
+    cell_area = sum(area for _, master, area, _ in start['cells'] if not master.startswith('TAPCELL'))
+    macro_area = sum((m['box'][2] - m['box'][0]) * (m['box'][3] - m['box'][1]) for m in start['macros'])
+    utilization = 100.0 * (cell_area + macro_area) / (width * height)
+    check.expect(51.0 <= utilization <= 52.5, f'starting utilization {utilization:.2f}%, planned 52%')
+    return utilization
+
+
+def macro_role(name):
+    match = re.search(r'u_link(\d)\W.*u_(ctx|log|ret)_ram(\d?)\W.*u_macro$', name)
+    if not match:
+        return None
+    link, kind, number = int(match.group(1)), match.group(2), match.group(3)
+    if kind == 'ret':
+        side = 'west' if number == '0' else 'east'
+    else:
+        context_west = link < 2
+        side = 'west' if (kind == 'ctx') == context_west else 'east'
+    return link, kind, side
+
+
+def check_macros(check, placed, halo):
+    core = placed['core']
+    column = (core[2] - core[0]) / 4
+    check.expect(len(placed['macros']) == 16, f'{len(placed["macros"])} macros, planned 16')
+    for macro in placed['macros']:
+        name, box, orient = macro['name'], macro['box'], macro['orient']
+        role = macro_role(name)
+        check.expect(role is not None, f'{name}: not a planned macro')
+        if role is None:
+            continue
+        link, kind, side = role
+        check.expect(orient in ('R0', 'MY'), f'{name}: orientation {orient}, only R0 and MY are planned')
+        check.expect(macro['status'] in ('FIRM', 'LOCKED', 'COVER'), f'{name}: placement status {macro["status"]}')
+        if kind == 'ret':
+            check.expect(abs(box[1] - core[1]) < TOLERANCE, f'{name}: not flush with the south core edge')
+        else:
+            check.expect(abs(box[3] - core[3]) < TOLERANCE, f'{name}: not flush with the north core edge')
+        west_edge = core[0] + link * column
+        if side == 'west':
+            check.expect(abs(box[0] - west_edge) < TOLERANCE, f'{name}: not on the west side of column {link}')
+        else:
+            check.expect(abs(box[2] - (west_edge + column)) < TOLERANCE, f'{name}: not on the east side of column {link}')
+        # fakeram pins are on the master's west edge, so R0 faces them west and MY east.
+        facing = 'west' if orient == 'R0' else 'east'
+        centre = west_edge + column / 2
+        toward = 'east' if (box[0] + box[2]) / 2 < centre else 'west'
+        check.expect(facing == toward, f'{name}: pins face {facing}, away from the column centre')
+        check.expect(macro['halo'] is not None and min(macro['halo']) >= halo - TOLERANCE,
+                     f'{name}: halo {macro["halo"]}, planned {halo} um each side')
+        keep_out = [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]
+        intruders = [cell for cell, master, _, cell_box in placed['cells'] if overlaps(cell_box, keep_out)]
+        check.expect(not intruders, f'{name}: {len(intruders)} cells inside its halo, such as {intruders[:3]}')
+    for first in placed['macros']:
+        for second in placed['macros']:
+            if first['name'] < second['name']:
+                check.expect(not overlaps(first['box'], second['box']), f'{first["name"]} overlaps {second["name"]}')
+
+
+def pin_place(pin, die):
+    shapes = pin['shapes']
+    if not shapes:
+        return None, None, None
+    box = shapes[0]['box']
+    x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+    distances = {'west': x - die[0], 'east': die[2] - x, 'south': y - die[1], 'north': die[3] - y}
+    return min(distances, key=distances.get), (x if min(distances, key=distances.get) in ('north', 'south') else y), shapes[0]['layer']
+
+
+def pin_region(name, core):
+    column = (core[2] - core[0]) / 4
+    channel = lambda link: (core[0] + link * column + SRAM_WIDTH, core[0] + (link + 1) * column - SRAM_WIDTH)
+    match = re.match(r'(pcs_(rx|tx)(\d)_\w+|rx_clk(\d)|rst_rx(\d)_n)(\[\d+\])?$', name)
+    if match:
+        link = int(next(group for group in match.groups()[2:5] if group is not None))
+        return 'south', channel(link)
+    match = re.match(r'fab_(rx|tx)(\d)_\w+(\[\d+\])?$', name)
+    if match:
+        return 'north', channel(int(match.group(2)))
+    match = re.match(r'scan_(in|out)\[(\d+)\]$', name)
+    if match:
+        return 'north', channel(int(match.group(2)) // 4)
+    if SHARED_PINS.match(name):
+        middle = core[0] + 2 * column
+        return 'north', (middle - SRAM_WIDTH, middle + SRAM_WIDTH)
+    if name.startswith('pt_in'):
+        return 'west', (core[1], core[3])
+    if name.startswith('pt_out'):
+        return 'east', (core[1], core[3])
+    return None, None
+
+
+def check_pins(check, placed):
+    die, core = placed['die'], placed['core']
+    for pin in placed['pins']:
+        name = pin['name']
+        edge, along, layer = pin_place(pin, die)
+        planned, span = pin_region(name, core)
+        check.expect(planned is not None, f'pin {name}: no planned group')
+        check.expect(edge is not None, f'pin {name}: not placed')
+        if planned is None or edge is None:
+            continue
+        check.expect(edge == planned, f'pin {name}: on the {edge} edge, planned {planned}')
+        check.expect(span[0] - TOLERANCE <= along <= span[1] + TOLERANCE,
+                     f'pin {name}: at {along:.2f} um, planned {span[0]:.2f} to {span[1]:.2f}')
+        layers = NORTH_SOUTH_LAYERS if planned in ('north', 'south') else WEST_EAST_LAYERS
+        check.expect(layer in layers, f'pin {name}: on {layer}, planned {sorted(layers)}')
+        for shape in pin['shapes']:
+            level = int(shape['layer'][1:]) if re.match(r'M\d$', shape['layer']) else 99
+            check.expect(level <= 7, f'pin {name}: shape on {shape["layer"]}, above M7')
+
+
+def check_chains(check, report):
+    lengths = [int(match.group(1)) for match in re.finditer(r'^chain\s+\d+\s+(\d+) flops', open(report).read(), re.M)]
+    check.expect(len(lengths) == 16, f'{len(lengths)} scan chains, planned 16')
+    if lengths:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        check.expect(spread <= 0.05, f'scan chains from {min(lengths)} to {max(lengths)} flops, over 5% apart')
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument('--odb', help='placed database')
+    parser.add_argument('--start-odb', help='database after the floorplan step, for the starting utilization')
+    parser.add_argument('--facts', help='facts of the placed design as JSON, in place of --odb')
+    parser.add_argument('--start-facts', help='facts after the floorplan step as JSON, in place of --start-odb')
+    parser.add_argument('--chains', required=True, help='scan chain report from scan_stitch.tcl')
+    parser.add_argument('--config', required=True, help='flow settings (config.mk)')
+    options = parser.parse_args()
+    if not (options.odb or options.facts) or not (options.start_odb or options.start_facts):
+        parser.error('give the placed design and the floorplan (as --odb/--facts and --start-odb/--start-facts)')
+    for path in (options.odb, options.start_odb, options.facts, options.start_facts, options.chains, options.config):
+        if path and not os.path.exists(path):
+            sys.exit(f'check_floorplan: {path} does not exist')
+
+    placed = json.load(open(options.facts)) if options.facts else facts_of(options.odb)
+    start = json.load(open(options.start_facts)) if options.start_facts else facts_of(options.start_odb)
+    settings = settings_of(options.config)
+
+    check = Check()
+    check_settings(check, settings)
+    utilization = check_start(check, start)
+    check_macros(check, placed, float(settings.get('MACRO_HALO_UM', '0')))
+    check_pins(check, placed)
+    check_chains(check, options.chains)
+
+    print(f'starting utilization {utilization:.2f}%, {len(placed["macros"])} macros, {len(placed["pins"])} pins, {len(placed["cells"])} cells')
+    for failure in check.failures[:60]:
+        print(f'FAIL {failure}')
+    if len(check.failures) > 60:
+        print(f'FAIL ... and {len(check.failures) - 60} more')
+    print(f'floorplan check: {check.passed} passed, {len(check.failures)} failed')
+    sys.exit(1 if check.failures else 0)
+
+
+if __name__ == '__main__':
+    main()

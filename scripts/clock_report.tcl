@@ -1,0 +1,124 @@
+# Clock insertion delay and skew of a built tree, one corner a session
+#
+# Run through ORFS's run target with one corner loaded, for example
+#   make -C $FLOW_HOME DESIGN_CONFIG=.../flow/config.mk WORK_HOME=... CORNERS=slow \
+#     CLOCK_REPORT_ODB=.../4_1_cts.odb CLOCK_REPORT_MODE=full run RUN_SCRIPT=.../scripts/clock_report.tcl
+# CLOCK_REPORT_SPEF names extracted parasitics; without it they are estimated from placement.
+# The session exits with status 1 when a figure is over its limit or cannot be measured.
+
+proc fail {message} {
+  puts "CLOCK REPORT FAIL $message"
+  exit 1
+}
+
+foreach name {CLOCK_REPORT_ODB CLOCK_REPORT_MODE CORNERS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+}
+if {[llength $::env(CORNERS)] != 1} {
+  fail "load exactly one corner (CORNERS=slow or CORNERS=fast), not '$::env(CORNERS)'"
+}
+set corner $::env(CORNERS)
+set mode $::env(CLOCK_REPORT_MODE)
+set sdc [file normalize [file join [file dirname [info script]] .. constraints oxeye_lsr_$mode.sdc]]
+if {$mode ni {full half} || ![file exists $sdc]} {
+  fail "mode '$mode' has no functional constraints"
+}
+if {![file exists $::env(CLOCK_REPORT_ODB)]} {
+  fail "no database $::env(CLOCK_REPORT_ODB)"
+}
+
+# Limits in ps
+set insertion_limit {clk_core 380 rx_clk0 350 rx_clk1 350 rx_clk2 350 rx_clk3 350}
+set skew_limit 80
+set domains {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
+
+# Design, constraints and parasitics
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CLOCK_REPORT_ODB)
+set ::clock_tree_built 1
+read_sdc $sdc
+source $::env(LAYER_PARASITICS_FILE)
+if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
+  if {![file exists $::env(CLOCK_REPORT_SPEF)]} {
+    fail "no parasitics $::env(CLOCK_REPORT_SPEF)"
+  }
+  read_spef $::env(CLOCK_REPORT_SPEF)
+  set parasitics [file tail $::env(CLOCK_REPORT_SPEF)]
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+set_propagated_clock [all_clocks]
+
+# Sinks of each clock: register clock pins and SRAM clock pins
+set block [ord::get_db_block]
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend sram_pins [get_pins -quiet [$inst getName]/clk]
+  }
+}
+
+# Latency is the late arrival of the rising clock edge at each sink, from the clock's source port,
+# so the core figure includes the ports, the test muxes and the clock switch.
+puts "Clock report: [file tail $::env(CLOCK_REPORT_ODB)], mode $mode, corner $corner, $parasitics"
+puts [format "%-10s %7s %9s %9s %9s %7s %9s %9s  %s" domain sinks "min ps" "mean ps" "max ps" "skew" "limit" "skew lim" "latest sink"]
+set failures 0
+foreach domain $domains {
+  set clock [get_clocks -quiet $domain]
+  if {$clock eq ""} {
+    fail "clock $domain is not defined in mode $mode"
+  }
+  set sinks [all_registers -clock $clock -clock_pins]
+  foreach pin $sram_pins {
+    if {$pin ne "" && [lsearch -exact [get_property $pin clocks] $clock] >= 0} {
+      lappend sinks $pin
+    }
+  }
+  if {[llength $sinks] == 0} {
+    fail "$domain reaches no register"
+  }
+
+  set latencies {}
+  set latest ""
+  foreach pin $sinks {
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || $path eq ""} {
+      fail "$domain has no clock arrival at [get_full_name $pin]"
+    }
+    set arrival [sta::time_sta_ui [$path arrival]]
+    if {![string is double -strict $arrival] || $arrival > 1e6} {
+      fail "$domain arrival at [get_full_name $pin] is not a number ($arrival)"
+    }
+    if {$latest eq "" || $arrival > [lindex $latest 0]} {
+      set latest [list $arrival [get_full_name $pin]]
+    }
+    lappend latencies $arrival
+  }
+  set low [tcl::mathfunc::min {*}$latencies]
+  set high [tcl::mathfunc::max {*}$latencies]
+  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+  set skew [expr {$high - $low}]
+
+  set limit "-"
+  if {[dict exists $insertion_limit $domain]} {
+    set limit [dict get $insertion_limit $domain]
+    if {$high > $limit} {
+      incr failures
+      puts "CLOCK REPORT OVER $domain insertion [format %.1f $high] ps against $limit ps"
+    }
+  }
+  if {$skew > $skew_limit} {
+    incr failures
+    puts "CLOCK REPORT OVER $domain skew [format %.1f $skew] ps against $skew_limit ps"
+  }
+  puts [format "%-10s %7d %9.1f %9.1f %9.1f %7.1f %9s %9s  %s" $domain [llength $sinks] $low $mean $high $skew $limit $skew_limit [lindex $latest 1]]
+}
+
+if {$failures} {
+  fail "$failures figures over their limits"
+}
+puts "CLOCK REPORT PASS mode $mode corner $corner"

@@ -1,0 +1,34 @@
+# Layout picture of a stage's database, written as PNG. Run inside openroad -gui under ORFS's `run` target:
+# LAYOUT_ODB names the database, LAYOUT_PNG the picture.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(LAYOUT_ODB) [file rootname $::env(LAYOUT_ODB)].sdc
+
+proc draw {} {
+  gui::clear_highlights -1
+  gui::clear_selections
+  gui::fit
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible true
+  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+
+  # one colour a link, shared logic left plain
+  set colours {0 1 2 3}
+  foreach link {0 1 2 3} colour $colours {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match "u_link${link}/*" [$inst getName]]} {
+        gui::highlight_inst [$inst getName] $colour
+      }
+    }
+  }
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / 600.0}] $::env(LAYOUT_PNG)
+}
+
+if {[gui::enabled]} { draw } else { gui::show "draw" false }
