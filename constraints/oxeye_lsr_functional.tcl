@@ -24,6 +24,13 @@ set idle_gate [expr {$core_source eq "clk_full" ? "u_gate_half" : "u_gate_full"}
 set idle_source [expr {$core_source eq "clk_full" ? "clk_half" : "clk_full"}]
 set_sense -type clock -stop_propagation -clocks [get_clocks $idle_source] [switch_gate_pin $idle_gate]
 
+# The switch's enable flops run on the source clocks and reach the core only through u_status_sync, a two-flop
+# synchronizer of a quasi-static status. Timed as synchronous, the path would set a source edge against the core
+# tree's insertion, so it is bounded like an asynchronous crossing and has no hold check.
+set status_inputs [get_pins u_clock_switch*u_status_sync*stage1*/D]
+set_max_delay -ignore_clock_latency $bound -from [get_clocks {clk_full clk_half}] -to $status_inputs
+set_false_path -hold -from [get_clocks {clk_full clk_half}] -to $status_inputs
+
 # Receive clocks
 foreach link {0 1 2 3} {
   create_clock -name rx_clk$link -period $rx_period [get_ports rx_clk$link]
@@ -116,3 +123,10 @@ set_max_delay -ignore_clock_latency $bound -from [get_clocks hclk] -to [get_cloc
 set_max_delay -ignore_clock_latency $bound -from [get_clocks clk_core] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
+
+# Scan chains cross from one functional clock to another only through lockup latches into a scan input, and
+# shift on scan_clk alone. These pairs have no other path, so they are bounded like the crossings above, no hold.
+foreach {from to} {rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk rx_clk1 hclk rx_clk2 clk_full hclk clk_half hclk} {
+  set_max_delay -ignore_clock_latency $bound -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}

@@ -6,7 +6,7 @@ The architecture plan was reviewed before any design work by reviewers who had n
 only the requirements and the plan, worked concrete cases through it, and reported only faults that they could
 show with a failing case. The plan was fixed for each one. A second reading of the fixed plan found six more
 cases, R11 to R16, from the plan alone, with nothing run. Test names of the form ``+test=NAME`` are testbench
-runs of ``oxeye_lsr_tb``.
+runs of ``oxeye_lsr_tb``. Later changes found by the Murphi models got the same treatment, as R17 and R18.
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,14 @@ runs of ``oxeye_lsr_tb``.
      - high
      - ``ckpt_viol_valid[3:0]`` with a four-bit class mask per link, registered together. One log word holds
        both events of a cycle.
-     - ``+test=viol_all_links``, ``+test=viol_two_classes``, figure ``flag_latency_cycles``
+     - ``+test=faults`` (four links in one cycle, two classes on one link), figure ``flag_latency_cycles``
    * - R2
      - A peer two slots late at tolerance 0: flit k arrived while entry k+2 was current and k+1 was the last
        missing entry, so it was classed as a tag error, never late.
      - high
      - Late is a tag between the oldest unmatched missing tag and the current expected tag (16-bit modular
        compare).
-     - ``+test=slip_1_2_3``
+     - ``+test=slips``
    * - R3
      - The latency from the pins to the compare stage was 5 or 6 edges by rx phase while the mark was fixed,
        and the checker restarted at the mark with old flits in its pipeline. One phase flagged a whole
@@ -39,7 +39,7 @@ runs of ``oxeye_lsr_tb``.
      - high
      - One fixed latency of 6 edges, set when a link is armed or re-centred. The mark is delayed by the same 6
        edges, and the entry index runs on across marks, so windows can cross a mark.
-     - ``+test=rx_phase_sweep``, ``+test=recentre``, ``+test=shift_across_mark``
+     - ``+test=align`` (phases, wander, re-centring), ``+test=slips`` (a shift within tolerance across a mark)
    * - R4
      - Fabric flits sampled one to three edges after a rewind were written into retention while replay read
        the same single-port macro (replay from address 0, write pointer at 40, both in macro 0). Dropping them
@@ -47,81 +47,95 @@ runs of ``oxeye_lsr_tb``.
      - high
      - A three-entry skid buffer per link. Replay reads up to the last flit written before the rewind, then
        sends the skid entries and writes each into retention as it leaves. Busy falls when the skid is empty.
-     - retention model (``make -C model model``), ``+test=rewind_fabric_in_flight``
+     - retention model (``make model``), ``+test=rewind`` (fabric flits around the rewind)
    * - R5
      - Retention indexed by slot with an idle slot 2: replay sent a stale payload tagged 0x1002 and the real
        0x1002 payload tagged 0x1003.
      - high
      - Only valid flits are written. Each mark records the write pointer and next sequence number, and replay
        rebuilds the tag as that number plus the address distance modulo 512.
-     - retention model, ``+test=replay_with_gaps``
+     - retention model, ``+test=rewind`` (an interval with gaps)
    * - R6
      - Half the FULL period is 470.59 ps. The rise and fall delays of the ICG and the OR gate differ by 3.7 to
        7.5 ps at SS, so the root's high pulse was about 465 to 467 ps in every FULL cycle, before any switch.
      - high
      - The switch and test muxes are built from inverting stages in matched pairs with equal loads, with a
        duty-cycle budget of 0.5 ps at SS and FF.
-     - gate-level switch simulation with SDF at SS and FF
+     - gate-level switch simulation with SDF at SS and FF (not written yet)
    * - R7
      - Core insertion delay of 400 to 540 ps against 380 ps, from about 150 ps in an RVT mux and about 270 um
        from mid-north to the south flops of link 0.
      - high
      - LVT or SLVT mux and clock buffers (explicit CTS buffer list), clock wires estimated on M5, budget of
        40 + 90 + 250 ps, trunk along the mid-height band.
-     - insertion-delay script on the routed design, each mode
+     - ``scripts/clock_report.tcl`` on the routed design in each mode (not run yet: no routed design)
    * - R8
      - SHIFT defined neither ``clk_full`` nor ``clk_half``, so the switch's own synchronizer flops were
        unclocked and could not shift, and the falling-edge flops would have been swapped to rising-edge scan
        flops.
      - medium
      - Test muxes on ``clk_full`` and ``clk_half`` ahead of the switch. Falling-edge flops map to ``SDFLx1``.
-     - ``signoff`` constraint check in ``shift``, scan shift simulation
+     - ``signoff --early`` in ``shift`` (CI), scan shift simulation (not written yet)
    * - R9
      - Mid-north lay under the log of link 1 and the context of link 2, 21.6 to 42 um deep, which left no rows
        for the rewind controller, the AHB units and the clock mux beside their 124 pins.
      - medium
      - Context macros on the west in links 0 and 1 and on the east in links 2 and 3, so the two log macros meet
        at mid-north. The shared units sit below them and in the band, and pins cross the logs on M5 and M7.
-     - floorplan check in CI, layout picture
+     - floorplan check in CI, layout picture of run r02
    * - R10
      - Chains stitched within columns: about 550 flops in column 0 and 728 in columns 1 and 2, 32% apart
        against 5%.
      - medium
      - Chains balanced by count (about 640 each). Columns 0 and 3 take the nearest pass-through and mid-north
        flops along the band.
-     - scan check in CI (chain lengths), scan shift simulation
+     - floorplan and scan check in CI (chain lengths), scan shift simulation (not written yet)
    * - R11
      - A flit lost or late near a mark was reported with the epoch in which it was seen, so the controller
        rewound to a checkpoint newer than the fault.
      - high
      - A violation reports the epoch of the interval that owns the schedule entry.
-     - messages model, ``+test=viol_epoch_owner``
+     - messages model, ``+test=faults`` (entry 255 lost across a mark)
    * - R12
      - A replay from the previous checkpoint could last past the next mark, and a mark taken during it broke
        recovery.
      - high
      - No mark is issued until replay has ended at both ends of every link. A mark during a replay is refused,
        and checking resumes at the first mark after it.
-     - messages and retention models, ``+test=mark_in_replay``
+     - messages and retention models, ``+test=rewind`` (a mark during a replay)
    * - R13
      - Flits still on the wire when the peer took its mark were not replayed, because they belonged to the
        peer's new interval.
      - high
      - A programmable flight time F. The pointers are recorded as they were F cycles before the mark.
-     - retention model (F of 0 to 2), ``+test=replay_flight``
+     - retention model (F of 0 to 2), ``+test=rewind`` (flight times)
    * - R14
      - An AHB read of the log waited for a cycle without a log write and could hold the bus for ever on a
        dead link, which writes a missing entry in every cycle.
      - medium
      - The read ends with an ERROR response after 32 core cycles without a free cycle.
-     - ``+test=ahb_log_timeout``
+     - ``+test=slips`` (log read on a dead link)
    * - R15
      - A context indexed by flit number could not describe idle slots.
      - high
      - The context is indexed by slot, with a valid bit per entry.
-     - ``+test=sched_idle_slots``
+     - ``+test=faults`` (idle slots)
    * - R16
      - With a non-zero tolerance, one lost flit made every later flit a violation.
      - high
      - Every arrival is compared with every open window, and each entry has a matched bit.
-     - ``+test=tolerance_lost_flit``
+     - ``+test=faults`` (tolerance 1, one lost flit)
+   * - R17
+     - A missing entry of the previous interval was still in the checker's pipeline when a rewind, caused by
+       another link, was sampled. Stopping the checker at once dropped it, so its interval was never repaired
+       (messages model, fault DROP_PENDING_AT_REWIND).
+     - high
+     - A rewind stops checking only after every slot that ended by the edge that sampled it has been
+       classified and reported.
+     - messages model, ``+test=rewind``
+   * - R18
+     - A rewind naming the previous epoch was sampled at edge r and a mark at r + 1, before busy rose. The mark
+       was accepted and the named epoch became two back (retention model, fault MARK_REFUSED_ONLY_WHEN_BUSY).
+     - high
+     - A mark sampled at the same edge as a rewind or the edge after it is refused.
+     - retention model, ``+test=rewind``

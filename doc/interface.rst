@@ -131,9 +131,10 @@ Fabric flits in flight at a rewind                The flits sampled at edges r, 
                                                   and are sent, and retained, after the replay. A later flit
                                                   against the rule is dropped and sets LINKn_ERRORS.SKID.
 Clock switch during traffic                       Transmit and pass-through continue in step with the root,
-                                                  which pauses low during the switch. The links retrain, so no
-                                                  flit arrives from the start of the switch until the first valid
-                                                  slot of the interval in which checking resumes. Checking is
+                                                  which pauses low during the switch. Receive traffic stops at
+                                                  least three slots before the select changes, and no flit
+                                                  arrives from then until the first valid slot of the interval in
+                                                  which checking resumes (specification, Core clock switch). Checking is
                                                   suspended and resumes at the first mark after the buffers
                                                   re-centre. No violation is raised by the switch.
 rst_core_n during an AHB access                   The access ends with ERROR. A new access during core reset

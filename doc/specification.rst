@@ -88,6 +88,20 @@ two cycles of the old source plus two of the new one.
 The switch reports its source in ``STATUS.CLOCK_HALF`` and a switch in progress in ``STATUS.SWITCHING``. A switch
 suspends checking on every link, as described under Suspension and resumption.
 
+A live switch follows this procedure, so that no flit is lost and no false violation is raised:
+
+1. The chip stops every link's traffic into the block at least ``EB_DEPTH`` slots (three) before it changes
+   ``clk_sel_half``, so that the elastic buffers are empty of valid flits when the switch begins.
+2. ``clk_sel_half`` changes. The root pauses low for up to two cycles of each source, the PHYs retrain to the new
+   rate, and the block suspends checking on every link.
+3. When the switch reports the new source, the buffers re-centre.
+4. Traffic resumes at the first valid slot of an interval that starts after the re-centring, with the tag that
+   follows the last one sent. Checking resumes with that interval, and its first flit aligns the path.
+
+The transmit path and the pass-through carry on through the switch in step with the root. Flits that are still in
+an elastic buffer when the switch begins are dropped, and the checker then expects a tag that the peer has
+already sent, so breaking step 1 raises false early and missing violations after the switch.
+
 Test muxes put ``scan_clk`` on the switch's own flops and on the root, on every rx root and on ``hclk`` when
 ``test_mode`` is 1. In test mode the reset synchronizers are bypassed from the reset ports.
 

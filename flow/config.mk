@@ -69,12 +69,16 @@ export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/supplies.tcl
 export SCAN_CHAINS            = 16
 
 # Clock tree and repair
-# Port budgets follow the built tree, so timing is repaired only after the SDC is read again.
+# SRAM clock pins leave the core net before the tree and join it after (cts.tcl, post_cts.tcl). Port budgets
+# follow the built tree, so timing is repaired only after the SDC is read again.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 10
 
 # Routing
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl

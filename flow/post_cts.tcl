@@ -1,7 +1,10 @@
 # After the tree
 
 # SRAMs onto the register tree
-# Each SRAM clock pin joins the leaf net, below its former net, whose driver is nearest to the pin.
+# Each SRAM clock pin joins the tree two levels above the leaf nearest to it, below its former net. The SRAMs
+# then clock about two buffers ahead of their flops, which covers part of their 50 ps input hold. Their inputs
+# come straight from flops, so the setup they give up is spare.
+set sram_levels 2
 set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
   lassign $entry name root
@@ -44,8 +47,16 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no register leaf below $root for $name"
   }
+  set leaf [$best getName]
+  for {set level 0} {$level < $sram_levels} {incr level} {
+    set upper [[[[$best getFirstOutput] getInst] findITerm A] getNet]
+    if {[$upper getName] eq $root} {
+      break
+    }
+    set best $upper
+  }
   $pin connect $best
-  puts "SRAM $name clock on [$best getName], driver [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+  puts "SRAM $name clock on [$best getName], above $leaf [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
 }
 estimate_parasitics -placement
 

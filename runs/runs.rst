@@ -12,10 +12,12 @@ the functional clocks in the flow's constraints only so that hold repair covers 
 Run  Commit      Stage         WNS (ps)   TNS (ps)  Functional   Hold (ps)   Over-  DRC      Std  Core       EB
                                                     WNS (ps)                 flow   count    cells (um)     depth
 ===  ==========  ============  =========  ========  ===========  ==========  =====  ========  ===  =========  ======
-r01  (working)   placement     -112.38    -279.1    not split    not run     --     --        --   309.96 x   4
+r01  a2d1644+    placement     -112.38    -279.1    not split    not run     --     --        --   309.96 x   4
                                                                                                  154.98
-r02  see record  placement     -112.66    -278.2    0.00 (worst  not run     --     --        56,  307.80 x   3
+r02  0e924c3     placement     -112.66    -278.2    0.00 (worst  not run     --     --        56,  307.80 x   3
                                                     +137.8)                                      376  153.90
 ===  ==========  ============  =========  ========  ===========  ==========  =====  ========  ===  =========  ======
+
+A commit with + is that commit with RTL edits still in the working tree.
 
 Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_.

@@ -1,8 +1,8 @@
 # Clock insertion delay and skew of a built tree, one corner a session
 #
-# Run through ORFS's run target with one corner loaded, for example
-#   make -C $FLOW_HOME DESIGN_CONFIG=.../flow/config.mk WORK_HOME=... CORNERS=slow \
-#     CLOCK_REPORT_ODB=.../4_1_cts.odb CLOCK_REPORT_MODE=full run RUN_SCRIPT=.../scripts/clock_report.tcl
+# Usage, with one corner a session (slow or fast):
+#   CLOCK_REPORT_ODB=build/flow_full/results/asap7/oxeye_lsr/base/4_1_cts.odb CLOCK_REPORT_MODE=full \
+#   CLOCK_REPORT_CORNER=slow openroad -exit -no_splash -threads 6 scripts/clock_report.tcl
 # CLOCK_REPORT_SPEF names extracted parasitics; without it they are estimated from placement.
 # The session exits with status 1 when a figure is over its limit or cannot be measured.
 
@@ -11,22 +11,43 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {CLOCK_REPORT_ODB CLOCK_REPORT_MODE CORNERS} {
+foreach name {CLOCK_REPORT_ODB CLOCK_REPORT_MODE CLOCK_REPORT_CORNER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
 }
-if {[llength $::env(CORNERS)] != 1} {
-  fail "load exactly one corner (CORNERS=slow or CORNERS=fast), not '$::env(CORNERS)'"
-}
-set corner $::env(CORNERS)
+set corner $::env(CLOCK_REPORT_CORNER)
 set mode $::env(CLOCK_REPORT_MODE)
-set sdc [file normalize [file join [file dirname [info script]] .. constraints oxeye_lsr_$mode.sdc]]
+set root [file normalize [file join [file dirname [info script]] ..]]
+set sdc $root/constraints/oxeye_lsr_$mode.sdc
 if {$mode ni {full half} || ![file exists $sdc]} {
   fail "mode '$mode' has no functional constraints"
 }
 if {![file exists $::env(CLOCK_REPORT_ODB)]} {
   fail "no database $::env(CLOCK_REPORT_ODB)"
+}
+if {![info exists ::env(PLATFORM_DIR)]} {
+  set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+  set ::env(PLATFORM_DIR) $flow_home/platforms/asap7
+}
+
+# Liberty of the corner: the three Vt flavours and the SRAMs
+if {$corner ni {slow fast}} {
+  fail "corner '$corner' is neither slow nor fast"
+}
+set process [dict get {slow SS fast FF} $corner]
+set libraries {}
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      fail "expected one $group $vt $process library, found [llength $found]"
+    }
+    lappend libraries [lindex $found 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64} {
+  lappend libraries $::env(PLATFORM_DIR)/lib/NLDM/$macro.lib
 }
 
 # Limits in ps
@@ -35,12 +56,13 @@ set skew_limit 80
 set domains {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
 
 # Design, constraints and parasitics
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+foreach library $libraries {
+  read_liberty $library
+}
 read_db $::env(CLOCK_REPORT_ODB)
 set ::clock_tree_built 1
 read_sdc $sdc
-source $::env(LAYER_PARASITICS_FILE)
+source $root/flow/set_rc.tcl
 if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   if {![file exists $::env(CLOCK_REPORT_SPEF)]} {
     fail "no parasitics $::env(CLOCK_REPORT_SPEF)"

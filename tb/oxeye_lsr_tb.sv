@@ -1,13 +1,17 @@
 `timescale 1ns / 1ps
-// Runs, one plusargs entry each (the runner adds +period_ns):
+// Runs, one plusargs entry each (the runner adds +period_ns; +trace prints flags, forwarding and switches):
 //   +test=workload     sustained FULL traffic on all links both ways, one late rewind; throughput and latency figures
 //   +test=faults       each class, four links in one cycle, two classes in one cycle, epochs at a mark, idle slots
-//   +test=slips        slips of 1, 2 and 3 slots, a shift within tolerance across a mark, log read on a dead link
-//   +test=align        rx phases at both ends of the slot, phase wander, re-centring by re-arming and by rx reset
-//   +test=rewind       gaps, flits in flight, flight times, previous and unheld epochs, rewind and mark in replay, skid
+//   +test=slips        slips of 1, 2 and 3 slots, a shift within tolerance across a mark, log read on a dead link,
+//                      a late epoch four intervals old against a missing entry of the interval before
+//   +test=align        rx phases at both ends of the slot, phase wander, re-centring by re-arming and by rx reset,
+//                      an aligning flit two slots late
+//   +test=rewind       gaps, flits in flight, flight times, previous and unheld epochs, rewind and mark in replay,
+//                      marks at the rewind's edge and the edge after it, skid
 //   +test=half         HALF mode from reset, with faults and a rewind
-//   +test=switch       live switch FULL to HALF to FULL under traffic
-//   +test=ahb          register map, bad size and address, collisions, bursts with BUSY, EPOCH during replay
+//   +test=switch       live switch FULL to HALF to FULL under traffic (+switch_exact_start: peers stop at the select)
+//   +test=ahb          register map, bad size and address, collisions, bursts with BUSY, EPOCH during replay,
+//                      EPOCH write against a mark and a clearing write against a new error, edge by edge
 //   +test=resets +verilator+rand+reset+2 +verilator+seed+5   minimum-length resets from a random start, each alone
 //   +test=reset_steps  rst_core_n and hresetn asserted in each cycle of an AHB transfer to the core
 module oxeye_lsr_tb;

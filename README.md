@@ -24,9 +24,9 @@ work, and every target that needs them stands open in `signoff/pending`.
 | Transmit throughput, four links | 4.0 flits/cycle, 544 Gb/s | 4.000 flits/cycle, 544 Gb/s | bench `+test=workload` |
 | Violation flag latency | at most 9 core cycles | 8 | bench `+test=faults` |
 | First replayed flit | at most 7 core cycles | 5 | bench `+test=workload`, `+test=rewind` |
-| Placed setup at SS, `full`, within about 5% of 941 ps | WNS no worse than about -47 ps | functional 0.00 ps (worst +137.8 ps); all paths -112.66 ps on three scan-shift endpoints | r02 |
-| Starting utilization | 52% | 51.90% (307.80 x 153.90 um core) | r02 |
-| Cells | about 46,000 planned, 92,000 limit | 56,376 placed standard cells (53,438 synthesized), `EB_DEPTH` = 3 | r02 |
+| Placed setup at SS, `full`, within about 5% of 941 ps | WNS no worse than about -47 ps | functional 0.00 ps (worst +137.8 ps); all paths -112.66 ps on three scan-shift endpoints | r02, 0e924c3 |
+| Starting utilization | 52% | 51.90% (307.80 x 153.90 um core) | r02, 0e924c3 |
+| Cells | about 46,000 planned, 92,000 limit | 56,376 placed standard cells (53,438 synthesized), `EB_DEPTH` = 3 | r02, 0e924c3 |
 | Setup and hold in every mode, SS and FF, routed | no negative slack | not run (no routed database) | open |
 | Insertion delay core / rx, skew | 380 / 350 ps, 80 ps | not run (no clock tree) | open |
 | SLVT share | at most 32% of cells | 19.8% after synthesis (r01), not measured on a routed design | open |
@@ -65,7 +65,7 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs `signoff run signoff/oxeye_lsr.toml --only lock,design,bench`, the flow through detailed placement with
+It runs `signoff run signoff/oxeye_lsr.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement with
 its own health checks (constraints that match nothing, unconstrained endpoints, illegal macros, unconnected
 supplies), `signoff run --early` on the placed database, the floorplan and scan-plan check (and shows that check
 failing on a wrong placement), and the four-state Icarus run (and shows it failing with a reset left undriven).
