@@ -7,6 +7,11 @@ and global and detailed placement with the flow of the same day. The RTL was sti
 a copy taken mid-afternoon. Its purpose was to count cells and to see whether the floorplan of the specification
 holds the logic.
 
+.. image:: images/r01_place.png
+   :width: 100%
+
+Links 0 to 3 are coloured green, yellow, cyan and magenta, shared logic grey.
+
 Figures
 =======
 
