@@ -16,8 +16,10 @@ r01  a2d1644+    placement     -112.38    -279.1    not split    not run     -- 
                                                                                                  154.98
 r02  0e924c3     placement     -112.66    -278.2    0.00 (worst  not run     --     --        56,  307.80 x   3
                                                     +137.8)                                      376  153.90
+r03  0ba966e     placement     0.00       0.00      0.00 (worst  not run     --     --        56,  307.80 x   3
+                                                    +138.8)                                      371  153.90
 ===  ==========  ============  =========  ========  ===========  ==========  =====  ========  ===  =========  ======
 
 A commit with + is that commit with RTL edits still in the working tree.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_.

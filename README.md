@@ -20,13 +20,13 @@ work, and every target that needs them stands open in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Receive throughput, four links | 4.0 flits/cycle, 544 Gb/s | 4.000 flits/cycle, 544 Gb/s | bench `+test=workload` (`signoff --only bench`) |
-| Transmit throughput, four links | 4.0 flits/cycle, 544 Gb/s | 4.000 flits/cycle, 544 Gb/s | bench `+test=workload` |
-| Violation flag latency | at most 9 core cycles | 8 | bench `+test=faults` |
-| First replayed flit | at most 7 core cycles | 5 | bench `+test=workload`, `+test=rewind` |
-| Placed setup at SS, `full`, within about 5% of 941 ps | WNS no worse than about -47 ps | functional 0.00 ps (worst +137.8 ps); all paths -112.66 ps on three scan-shift endpoints | r02, 0e924c3 |
-| Starting utilization | 52% | 51.90% (307.80 x 153.90 um core) | r02, 0e924c3 |
-| Cells | about 46,000 planned, 92,000 limit | 56,376 placed standard cells (53,438 synthesized), `EB_DEPTH` = 3 | r02, 0e924c3 |
+| Receive throughput, four links | 4.0 flits/cycle, 544 Gb/s | 4.000 flits/cycle, 544 Gb/s | bench `+test=workload` (`signoff --only bench`), 0ba966e |
+| Transmit throughput, four links | 4.0 flits/cycle, 544 Gb/s | 4.000 flits/cycle, 544 Gb/s | bench `+test=workload`, 0ba966e |
+| Violation flag latency | at most 9 core cycles | 8 | bench `+test=faults`, 0ba966e |
+| First replayed flit | at most 7 core cycles | 5 | bench `+test=workload`, `+test=rewind`, 0ba966e |
+| Placed setup at SS, `full`, within about 5% of 941 ps | WNS no worse than about -47 ps | 0.00 ps, worst endpoint +138.8 ps (all paths, scan flops and clock gates in) | r03, 0ba966e |
+| Starting utilization | 52% | 51.90% (307.80 x 153.90 um core) | r03, 0ba966e |
+| Cells | about 46,000 planned, 92,000 limit | 56,371 placed standard cells (53,438 synthesized at `EB_DEPTH` = 3; 55,024 at 4) | r03, 0ba966e |
 | Setup and hold in every mode, SS and FF, routed | no negative slack | not run (no routed database) | open |
 | Insertion delay core / rx, skew | 380 / 350 ps, 80 ps | not run (no clock tree) | open |
 | SLVT share | at most 32% of cells | 19.8% after synthesis (r01), not measured on a routed design | open |
