@@ -150,7 +150,11 @@ hresetn during an AHB access                      The core completes the access,
                                                   after it, ends with ERROR. From the second edge on, transfers are
                                                   served normally.
 rst_rxN_n during traffic                          Link N stops checking and forwards nothing new to the fabric
-                                                  until its rx side is out of reset and re-centred.
+                                                  until its rx side is out of reset and re-centred. Flits still in
+                                                  its elastic buffer are dropped, so the reset belongs to
+                                                  retraining, with traffic stopped three slots before it; a peer
+                                                  that keeps sending through it sees false early and missing
+                                                  events after the resume.
 rst_core_n during a replay                        The replay stops. ``pcs_txN_valid`` and ``ckpt_replay_busy``
                                                   are low from the first edge of reset.
 ================================================  ==============================================================

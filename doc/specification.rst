@@ -400,7 +400,9 @@ rst_core_n     Clears every core-side register: links disarmed, configuration to
                error response while the core is in reset.
 rst_rxN_n      Clears link N's capture and buffer write side. The core side        40 ns
                suspends checking on link N and re-centres the buffer when the rx
-               side is out of reset. Other links are not affected.
+               side is out of reset. Other links are not affected. It is applied
+               while the link retrains, with its traffic stopped at least three
+               slots before, as for a clock switch.
 hresetn        Clears the AHB slave and the hclk side of the bridge. An access in  40 ns
                flight to the core completes there, and its answer is dropped. The
                first access after hresetn is served normally.

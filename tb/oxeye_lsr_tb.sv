@@ -5,14 +5,16 @@
 //   +test=slips        slips of 1, 2 and 3 slots, a shift within tolerance across a mark, log read on a dead link,
 //                      a late epoch four intervals old against a missing entry of the interval before
 //   +test=align        rx phases at both ends of the slot, phase wander, re-centring by re-arming and by rx reset,
-//                      an aligning flit two slots late
+//                      an aligning flit two slots late, one slot late and early on every link, an rx reset of
+//                      each link alone in mid-interval and across a mark
 //   +test=rewind       gaps, flits in flight, flight times, previous and unheld epochs, rewind and mark in replay,
-//                      marks at the rewind's edge and the edge after it, skid
+//                      marks at the rewind's edge and the edge after it, skid, replay or skid on one link only
 //   +test=half         HALF mode from reset, with faults and a rewind
 //   +test=switch       live switch FULL to HALF to FULL under traffic (+switch_exact_start: peers stop at the select)
 //   +test=ahb          register map, bad size and address, collisions, bursts with BUSY, EPOCH during replay,
 //                      EPOCH write against a mark and a clearing write against a new error, edge by edge
-//   +test=resets +verilator+rand+reset+2 +verilator+seed+5   minimum-length resets from a random start, each alone
+//   +test=resets +verilator+rand+reset+2 +verilator+seed+5   minimum-length resets from a random start, each alone,
+//                      links armed before the first mark after a core reset
 //   +test=reset_steps  rst_core_n and hresetn asserted in each cycle of an AHB transfer to the core
 module oxeye_lsr_tb;
   import lsr_pkg::FLIT_W;
@@ -309,6 +311,8 @@ module oxeye_lsr_tb;
   logic [15:0] peer_base [LINKS];
   int peer_rewind_edge;
   int peer_shift [LINKS];
+  bit release_marks_at_arm;
+  int align_skew [LINKS];
   int peer_drop_edge [LINKS];
   bit peer_quiet [LINKS];
   int peer_resume_after [LINKS];
@@ -514,7 +518,7 @@ module oxeye_lsr_tb;
     end
     if (core_release_edge > e) core_release_edge = e;
 
-    // received slots that end at this edge
+    // received slots that end at this edge; a path aligned one slot early or late checks its neighbour
     for (int n = 0; n < LINKS; n++) begin
       slot = peer_plan[n][e % 16];
       if (slot.valid) begin
@@ -523,6 +527,7 @@ module oxeye_lsr_tb;
         f.slot_edge = e;
         forward[n].push_back(f);
       end
+      slot = peer_plan[n][(e + align_skew[n] + 16) % 16];
       if (checkers[n].checking) begin
         if (checkers[n].step(slot.valid, slot.flit[143:128], ev)) begin
           ev.ref_edge = e;
@@ -1332,6 +1337,10 @@ module oxeye_lsr_tb;
       forward_slack_until[n] = core_edges + 32;
       arm_pending[n] = 1;
     end
+    if (release_marks_at_arm) begin
+      marks_hold = 0;
+      release_marks_at_arm = 0;
+    end
     if (core_edges > start_mark - 12) fail("bench: arming took longer than one interval");
     wait_edge(start_mark + 2);
   endtask
@@ -1745,9 +1754,19 @@ module oxeye_lsr_tb;
     run_vector_arming();
     cut = new[LINKS];
     foreach (cut[n]) cut[n] = vector_slots;
+    if (name == "faults") begin
+      $display("CASE R1 simultaneous violations on all four links, two classes on one link in one cycle");
+      $display("CASE R11 entry 255 lost across a mark reports the epoch of its own interval");
+      $display("CASE R15 idle slots in the schedule context");
+      $display("CASE R16 one lost flit at tolerance 1 raises one event");
+    end else begin
+      $display("CASE R2 peer slips of one, two and three slots classed late, never tag errors");
+      $display("CASE R3 a shift within tolerance across a mark");
+    end
 
     if (name == "slips") begin
       ahb_result_t r;
+      $display("CASE R14 log read on a dead link ends with ERROR");
       // link 0 writes its log in every cycle from here: a log read waits 32 cycles, then ends with ERROR
       wait_edge(vector_origin + 1 + SLOTS + 80);
       ahb_access(log_addr(0, 0, 0), 0, '0, 3'b010, r);
@@ -1787,7 +1806,7 @@ module oxeye_lsr_tb;
     for (int n = 0; n < LINKS; n++) begin
       drop_log_base[n] = log_total[n];
       for (int k = 60 + 20 * n; k < SLOTS - 20; k++) begin
-        if (context_words[n][grid_slot(base_mark + 1 + k)][31]) begin
+        if (context_words[n][grid_slot(base_mark + 1 + k - peer_shift[n])][31]) begin
           peer_drop_edge[n] = base_mark + 1 + k;
           break;
         end
@@ -1820,6 +1839,7 @@ module oxeye_lsr_tb;
     write_contexts();
     for (int n = 0; n < LINKS; n++) write_link_config(n);
     start_traffic(30);
+    $display("CASE R3 rx phases at both ends of the slot, phase wander, re-centring by re-arming");
     arm_links(4'hF);
     inject_drops(0);
     expect_drops_flagged();
@@ -1841,6 +1861,7 @@ module oxeye_lsr_tb;
     check_status_checking(4'hF);
     inject_drops(0);
     expect_drops_flagged();
+    rx_resets_each_link();
 
     // link 0's peer two slots late when it is armed: its START_TAG flit is not corrected, the stream is
     // classified as it arrives and ALIGN is set
@@ -1850,9 +1871,95 @@ module oxeye_lsr_tb;
     link_errors[0][ERR_ALIGN] = 1;
     wait_edge(next_mark_after(core_edges) + 40);
     disarm_link(0);
+    check_logs();
+    check_errors();
+    peer_shift[0] = 0;
+    align_by_one_slot();
     quiet_end();
     check_logs();
     check_errors();
+  endtask
+
+  // Every link alone, first in mid-interval and then held across a mark, which must not resume checking.
+  // The peer goes quiet four slots ahead of each reset, because the flits still in the buffer are dropped
+  // and the resumed base follows the last flit that reached the checker. Drops after each round show that
+  // checking came back on every link.
+  task automatic rx_resets_each_link();
+    $display("CASE R3 re-centring by an rx reset of each link alone, in mid-interval and across a mark");
+    for (int n = 0; n < LINKS; n++) begin
+      wait_edge(next_mark_after(core_edges) + 100);
+      peer_stop(n, core_edges);
+      wait_cycles(4);
+      rx_reset(n, 40.0);
+    end
+    wait_edge(next_mark_after(core_edges) + 4);
+    check_status_checking(4'hF);
+    inject_drops(0);
+    expect_drops_flagged();
+    for (int n = 0; n < LINKS; n++) begin
+      int mark_edge;
+      mark_edge = next_mark_after(core_edges + 31);
+      wait_edge(mark_edge - 24);
+      peer_stop(n, core_edges);
+      wait_cycles(4);
+      rx_reset(n, 40.0);
+      if (checkers[n].checking) fail($sformatf("bench: link %0d resumed during its rx reset", n));
+    end
+    wait_edge(next_mark_after(core_edges) + 4);
+    check_status_checking(4'hF);
+    inject_drops(0);
+    expect_drops_flagged();
+    check_logs();
+    check_errors();
+  endtask
+
+  // A schedule at tolerance 0 whose first valid slot differs per link, with idle slots at both ends of the
+  // interval so that no flit crosses a mark when the peer is one slot off.
+  function automatic void one_slot_context(int n, int first);
+    logic [31:0] words [SLOTS];
+    int count;
+    count = 0;
+    for (int j = 0; j < SLOTS; j++) begin
+      words[j] = 32'h0;
+      if (j >= first && j < SLOTS - 6 && (j % 7) != 5) begin
+        words[j] = {1'b1, 13'h0, 2'd0, 16'(count)};
+        count++;
+      end
+      context_words[n][j] = words[j];
+    end
+    checkers[n].load(words);
+  endfunction
+
+  // The aligning flit one slot late, then one slot early, on every link: the path takes it as on time, so a
+  // schedule at tolerance 0 raises nothing, and a lost flit afterwards is still found.
+  task automatic align_by_one_slot();
+    int first_slot [LINKS] = '{2, 8, 17, 33};
+    $display("CASE R3 aligning flit one slot late and one slot early on every link");
+    for (int n = 0; n < LINKS; n++) if (armed[n]) disarm_link(n);
+    for (int n = 0; n < LINKS; n++) one_slot_context(n, first_slot[n]);
+    write_contexts();
+    for (int n = 0; n < LINKS; n++) write_link_config(n);
+    foreach (rx_phase[n]) begin
+      rx_phase[n] = 0.5;
+      wander_step[n] = 0.0;
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int n = 0; n < LINKS; n++) begin
+        peer_shift[n] = (k == 0) ? 1 : -1;
+        align_skew[n] = peer_shift[n];
+      end
+      arm_links(4'hF);
+      check_status_checking(4'hF);
+      inject_drops(0);
+      expect_drops_flagged();
+      for (int n = 0; n < LINKS; n++) disarm_link(n);
+      check_logs();
+      check_errors();
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      peer_shift[n] = 0;
+      align_skew[n] = 0;
+    end
   endtask
 
   bit rx_status_check;
@@ -1932,6 +2039,10 @@ module oxeye_lsr_tb;
     fabric_pattern_on = 1;
 
     // first rewind, to the current epoch, with fabric flits around it; the second during its replay
+    $display("CASE R4 fabric flits around a rewind go to the skid and leave after the replay");
+    $display("CASE R5 replay of an interval with gaps rebuilds each tag from the recorded pair");
+    $display("CASE R13 flight times of 0 to 63 cycles move the recorded pointers");
+    $display("CASE R17 events of slots ended by the rewind's edge are still reported");
     rewind_at(fabric_pattern_origin + first, 0);
     for (int n = 0; n < LINKS; n++) compare_replay(n, 0, expect_words, history_base[n]);
     rewind_at(fabric_pattern_origin + second, 1);
@@ -1969,6 +2080,7 @@ module oxeye_lsr_tb;
     check_errors();
 
     // a mark during a replay is refused
+    $display("CASE R12 a mark during a replay is refused and checking resumes after it");
     mark_new = next_mark_after(core_edges + 8) + SLOTS;
     force_mark_edge = mark_new + 100;
     rewind_at(mark_new + 60, 1);
@@ -1982,6 +2094,7 @@ module oxeye_lsr_tb;
     end
     check_errors();
 
+    $display("CASE R18 marks at the rewind's edge and the edge after it are refused");
     // marks at the rewind's edge and at the edge after it come before busy can rise: both are refused and
     // record no pointers, so a rewind to the current epoch afterwards still starts at the last accepted mark
     for (int k = 0; k < 2; k++) begin
@@ -1993,6 +2106,27 @@ module oxeye_lsr_tb;
       reg_expect(REG_EPOCH, 32'(epoch), 32'hFF, $sformatf(" (EPOCH after a mark %0d edges after a rewind)", k));
       check_errors();
       rewind_at(core_edges + 30, 0);
+      wait_replay_done();
+      check_errors();
+    end
+
+    // only one link has anything to send: first a replay and its skid, then the skid alone
+    $display("CASE R4 rewind with replay and skid flits on one link only, for each link");
+    for (int k = 0; k < 2 * LINKS; k++) begin
+      int only;
+      only = k % LINKS;
+      mark_new = next_mark_after(core_edges + 8) + SLOTS;
+      for (int n = 0; n < LINKS; n++) begin
+        fabric_quiet_from[n] = mark_new - flight[n] - 8;
+        fabric_quiet_to[n] = mark_new + 60;
+      end
+      if (k < LINKS) fabric_quiet_from[only] = mark_new + 60;
+      else fabric_quiet_to[only] = mark_new + 39;
+      rewind_at(mark_new + 40, 0);
+      for (int n = 0; n < LINKS; n++) begin
+        if ((replay_count[n] > 0) != (k < LINKS && n == only))
+          fail($sformatf("bench: link %0d has %0d flits to replay", n, replay_count[n]));
+      end
       wait_replay_done();
       check_errors();
     end
@@ -2439,8 +2573,11 @@ module oxeye_lsr_tb;
     rewind_at(core_edges + 2, 0);
     wait_replay_done();
     check_errors();
-    marks_hold = 0;
+
+    // every link armed before the first mark after the core reset, so checking starts with that mark
+    $display("CASE R3 links armed before the first mark after a core reset");
     for (int n = 0; n < LINKS; n++) write_link_config(n);
+    release_marks_at_arm = 1;
     arm_links(4'hF);
     inject_drops(0);
     expect_drops_flagged();
@@ -2568,6 +2705,7 @@ module oxeye_lsr_tb;
       checkers[n] = new();
       retention[n] = new();
       peer_shift[n] = 0;
+      align_skew[n] = 0;
       peer_drop_edge[n] = -1;
       fabric_force_edge[n] = -1;
       fabric_quiet_from[n] = -1;
@@ -2631,6 +2769,7 @@ module oxeye_lsr_tb;
     grid0 = -1;
     marks_on = 0;
     marks_hold = 0;
+    release_marks_at_arm = 0;
     force_mark_edge = -1;
     rewind_edge = -1;
     busy_fall_edge = -100;
