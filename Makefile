@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   $(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)')
 
-.PHONY: synth floorplan place flow-ci check-floorplan
+.PHONY: synth floorplan place cts route flow-ci check-floorplan
 
 synth:
 	$(ORFS) synth
@@ -29,6 +29,13 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+
+# Clock trees and routing (not part of CI)
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
 
 # CI places the design (global, then detailed placement) and checks it.
 flow-ci: floorplan

@@ -1,8 +1,8 @@
 # Before the tree
 
 # SRAM clock pins off the core net
-# The builder would put the SRAMs and every clock gate on a macro tree of their own, clocked well apart from
-# the registers. The pins are joined to the register tree's leaves in post_cts.tcl.
+# The builder would give the SRAMs a macro tree of their own, clocked well apart from the registers. Each pin
+# is hung on the register tree in post_cts.tcl.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {

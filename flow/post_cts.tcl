@@ -1,11 +1,13 @@
 # After the tree
 
 # SRAMs onto the register tree
-# Each SRAM clock pin joins the tree two levels above the leaf nearest to it, below its former net. The SRAMs
-# then clock about two buffers ahead of their flops, which covers part of their 50 ps input hold. Their inputs
-# come straight from flops, so the setup they give up is spare.
+# Each SRAM clock pin (25 fF) gets a buffer of its own beside it, fed two levels above the register leaf nearest
+# to the pin. The SRAM then clocks about one level ahead of its flops, which covers part of its 50 ps input hold.
+# Its inputs come straight from flops, so the setup it gives up is spare.
 set sram_levels 2
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
   lassign $entry name root
   set inst [$block findInst $name]
@@ -36,8 +38,7 @@ foreach entry $::sram_clock_pins {
     if {$registers == 0} {
       continue
     }
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found x y
+    lassign [[$net getFirstOutput] getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best $net
@@ -47,6 +48,7 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "no register leaf below $root for $name"
   }
+
   set leaf [$best getName]
   for {set level 0} {$level < $sram_levels} {incr level} {
     set upper [[[[$best getFirstOutput] getInst] findITerm A] getNet]
@@ -55,8 +57,17 @@ foreach entry $::sram_clock_pins {
     }
     set best $upper
   }
-  $pin connect $best
-  puts "SRAM $name clock on [$best getName], above $leaf [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+
+  set label [string map {/ _} $name]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$label]
+  set local [odb::dbNet_create $block clknet_sram_$label]
+  $local setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $local
+  $pin connect $local
+  puts "SRAM $name clock buffered from [$best getName], above $leaf [format %.1f [expr {$best_distance / double($dbu)}]] um away"
 }
 estimate_parasitics -placement
 
@@ -64,5 +75,10 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(OXEYE_SDC)
 
+# Timing repair
+# The platform bars the fractional-drive cells to ease routing, and with them the HB delay cells. Hold repair
+# gets the delay cells back, since scan and SRAM inputs otherwise take a chain of plain buffers each.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
+global_connect

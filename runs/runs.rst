@@ -18,8 +18,11 @@ r02  0e924c3     placement     -112.66    -278.2    0.00 (worst  not run     -- 
                                                     +137.8)                                      376  153.90
 r03  0ba966e     placement     0.00       0.00      0.00 (worst  not run     --     --        56,  307.80 x   3
                                                     +138.8)                                      371  153.90
+r04  9223505     global route  +10.4      0.00      +10.4        +5.0 (FF,   0      not run   --   307.80 x   3
+                 (after CTS)                                     placement                       153.90
+                                                                 RC)
 ===  ==========  ============  =========  ========  ===========  ==========  =====  ========  ===  =========  ======
 
 A commit with + is that commit with RTL edits still in the working tree.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_.

@@ -38,8 +38,8 @@ if {$corner ni {slow fast}} {
 set process [dict get {slow SS fast FF} $corner]
 set libraries {}
 foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120} {
+    set found [glob -nocomplain $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
     if {[llength $found] != 1} {
       fail "expected one $group $vt $process library, found [llength $found]"
     }

@@ -15,8 +15,9 @@ retention macros (south) and its context and log macros (north); shared logic in
 ## Status
 
 The design is **not signed off**. The RTL and the testbench are complete at full size, and the design is placed
-with functional setup met at the slow corner. The clock tree, routing, GDS and the full sign-off run are the next
-work, and every target that needs them stands open in `signoff/pending`.
+with setup met at the slow corner. The clock trees are built and globally routed with no overflow (run r04),
+but the core tree misses its insertion-delay and skew limits. Detailed routing, GDS and the full sign-off run are
+the next work, and every target that needs them stands open in `signoff/pending`.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -27,12 +28,20 @@ work, and every target that needs them stands open in `signoff/pending`.
 | Placed setup at SS, `full`, within about 5% of 941 ps | WNS no worse than about -47 ps | 0.00 ps, worst endpoint +138.8 ps (all paths, scan flops and clock gates in) | r03, 0ba966e |
 | Starting utilization | 52% | 51.90% (307.80 x 153.90 um core) | r03, 0ba966e |
 | Cells | about 46,000 planned, 92,000 limit | 56,371 placed standard cells (53,438 synthesized at `EB_DEPTH` = 3; 55,024 at 4) | r03, 0ba966e |
-| Setup and hold in every mode, SS and FF, routed | no negative slack | not run (no routed database) | open |
-| Insertion delay core / rx, skew | 380 / 350 ps, 80 ps | not run (no clock tree) | open |
+| Setup and hold in every mode, SS and FF, routed | no negative slack | at global route in `full`: setup +10.4 ps (SS), hold +5.0 ps (FF, estimated RC); not routed yet | r04 |
+| Insertion delay core / rx, skew | 380 / 350 ps, 80 ps | after the tree at SS: core 650 ps, skew 99 ps (missed); rx 319 ps, skew 28 ps; not yet on a routed design | r04 |
 | SLVT share | at most 32% of cells | 19.8% after synthesis (r01), not measured on a routed design | open |
 | Static IR drop | 2% per rail | not run | open |
 | Gray pointer skew into the core | one core period | constrained by `set_max_delay`, not measured | open |
 | Clock switch gate-level simulation | no root pulse under 470 ps | not run | open |
+
+Verification at commit 0c0c5d2: the ten bench runs pass (`signoff --only lock,design,bench`), coverage is 97.7%
+of lines and 97.4% of branches, and the mutant bars are met with five survivors still without a test
+(`lsr_tx_retention` `start_wait1`, the reset values of the checker's `cur_iv` and the buffer's `wr_gray`, the
+checker's look-ahead `ahead_d + 4` and the `rebase` stop term). The two Murphi models pass (`make model`) and each
+of their eight deliberately wrong readings of the specification fails. A live clock switch or an rx reset with
+receive traffic still running drops the flits in the elastic buffer and then raises false violations, so the
+specification requires the traffic to stop three slots before (Core clock switch).
 
 Figures name their run in `runs/` (the run table is `runs/runs.rst`). The macros have only typical timing
 views, so every figure that involves them is an estimate.
