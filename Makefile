@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   $(if $(RTL_FILES),RTL_FILES='$(RTL_FILES)')
 
-.PHONY: synth floorplan place cts route flow-ci check-floorplan
+.PHONY: synth floorplan place cts route final flow-ci check-floorplan
 
 synth:
 	$(ORFS) synth
@@ -36,6 +36,9 @@ cts: place
 
 route: cts
 	$(ORFS) route
+
+final: route
+	$(ORFS) finish
 
 # CI places the design (global, then detailed placement) and checks it.
 flow-ci: floorplan
@@ -70,3 +73,37 @@ PNG ?= build/layout.png
 layout-image:
 	LAYOUT_ODB=$(STAGE).odb LAYOUT_PNG=$(abspath $(PNG)) QT_QPA_PLATFORM=offscreen \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image OPENROAD_CMD="openroad -exit"
+
+# Clock insertion delay and skew of the routed design, each mode at each corner, one corner a session
+CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+.PHONY: clock-report
+clock-report:
+	@mkdir -p build/reports
+	status=0; for mode in full half; do for corner in slow fast; do \
+	  CLOCK_REPORT_ODB=$(CLOCK_ODB) CLOCK_REPORT_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner \
+	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > build/reports/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -E "^(clk_core|rx_clk|hclk|CLOCK REPORT)" build/reports/clock_$${mode}_$${corner}.log; \
+	done; done; exit $$status
+
+# Whole sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the
+# project's own checks. Every part runs; the target fails if any of them failed.
+SIGNOFF_OUT ?= build/signoff/oxeye_lsr
+.PHONY: signoff own-checks
+signoff: final
+	status=0; \
+	signoff run signoff/oxeye_lsr.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: clock-report check-floorplan check-slvt gray-skew-all
+
+.PHONY: gray-skew-all
+gray-skew-all:
+	status=0; for mode in full half; do for corner in slow fast; do \
+	  $(MAKE) --no-print-directory check-gray-skew GRAY_SKEW_MODE=$$mode GRAY_SKEW_CORNER=$$corner \
+	    > build/reports/gray_skew_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  tail -n 2 build/reports/gray_skew_$${mode}_$${corner}.log; \
+	done; done; exit $$status
+
+include flow/checks.mk

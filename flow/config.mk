@@ -62,6 +62,9 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY          = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/pre_resize.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/post_resize.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -82,3 +85,7 @@ export SETUP_SLACK_MARGIN     = 10
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+
+# Final
+# The fakeram macros have no layout, so the GDS keeps them as empty cells.
+export GDS_ALLOW_EMPTY        = fakeram.*

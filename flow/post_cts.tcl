@@ -1,12 +1,49 @@
 # After the tree
 
+# Switch kept free of tree buffers
+# The builder buffers the nets inside the clock switch, since its flops are sinks of the source clocks. Those
+# buffers sit on the path from the ports to the root and add to the core's insertion delay, so they are taken
+# out again and each net is driven by its own switch cell, as drawn.
+set block [ord::get_db_block]
+set removed 0
+while {1} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set source [[$driver getInst] getName]
+    set kind [[[$driver getInst] getMaster] getName]
+    if {[string match u_clock_switch/* $source] && $source ne "u_clock_switch/u_core_mux/u_root" &&
+        [regexp {^(NAND2|NOR2|ICG)} $kind]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} break
+  foreach inst $found {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    puts "Switch: removing tree buffer [$inst getName] from [$input getName]"
+    foreach sink [$output getITerms] {
+      if {[$sink getInst] eq $inst} continue
+      $sink disconnect
+      $sink connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "Switch: $removed tree buffers removed"
+
 # SRAMs onto the register tree
 # Each SRAM clock pin (25 fF) gets a buffer of its own beside it, fed two levels above the register leaf nearest
 # to the pin. The SRAM then clocks about one level ahead of its flops, which covers part of its 50 ps input hold.
 # Its inputs come straight from flops, so the setup it gives up is spare.
 set sram_levels 2
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach entry $::sram_clock_pins {
   lassign $entry name root
