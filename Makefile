@@ -96,7 +96,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: clock-report check-floorplan check-slvt gray-skew-all
+own-checks: clock-report check-floorplan check-slvt gray-skew-all scan-shift
 
 .PHONY: gray-skew-all
 gray-skew-all:
@@ -107,3 +107,4 @@ gray-skew-all:
 	done; done; exit $$status
 
 include flow/checks.mk
+include flow/scan_shift.mk

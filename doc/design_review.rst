@@ -139,3 +139,11 @@ runs of ``oxeye_lsr_tb``. Later changes found by the Murphi models got the same 
      - high
      - A mark sampled at the same edge as a rewind or the edge after it is refused.
      - retention model, ``+test=rewind``
+   * - R19
+     - The specification said that a fabric flit presented against the busy rule is always dropped. The RTL
+       judges the rule per link, so a link whose own replay has ended sends such a flit normally while
+       another link still holds ``ckpt_replay_busy`` high.
+     - low
+     - The specification and the interface now state the per-link rule, which the RTL implements. The flit is
+       legal to send, since that link's replay and skid are complete.
+     - not yet covered by a bench case; the bench's rewinds keep all links in step

@@ -129,7 +129,9 @@ Violations on several links in one cycle          All reported in that cycle, ea
 Missing entry and arrival on one link, one cycle  Both class bits set, one log word with both tags.
 Fabric flits in flight at a rewind                The flits sampled at edges r, r + 1 and r + 2 go to the skid
                                                   and are sent, and retained, after the replay. A later flit
-                                                  against the rule is dropped and sets LINKn_ERRORS.SKID.
+                                                  against the rule is dropped and sets LINKn_ERRORS.SKID while
+                                                  the link's own replay runs, and is sent normally once the
+                                                  link's own replay has ended.
 Clock switch during traffic                       Transmit and pass-through continue in step with the root,
                                                   which pauses low during the switch. Receive traffic stops at
                                                   least three slots before the select changes, and no flit

@@ -342,7 +342,9 @@ and on links that have no replay to send.
 The fabric sees ``ckpt_replay_busy`` two edges late. Its rule is: a flit may be presented at edge e only if
 ``ckpt_replay_busy`` was low after edge e - 2. So the flits sampled at edges r, r + 1 and r + 2 may still arrive,
 and they go into the three-entry skid buffer, never into the macro while replay reads it. A flit presented against
-the rule is dropped and sets ``LINKn_ERRORS.SKID``.
+the rule is dropped and sets ``LINKn_ERRORS.SKID`` while that link's own replay and skid are still running. Each
+link judges the rule from its own replay, so once a link has sent its last replayed and skid flit it sends a
+fabric flit normally, even while ``ckpt_replay_busy`` is still high for another link.
 
 A rewind sampled while a replay runs starts the replay again from the newly named epoch. Reads already in
 flight are dropped, the output is idle for three cycles, and the new replay runs up to the current write pointer,
@@ -417,7 +419,9 @@ Test
 
 Full scan with 16 chains, four per link column, balanced by flop count. Scan ports stand in the RTL, with
 ``scan_out`` tied low there, and the chains are inserted after floorplan. Clock gates take ``test_mode`` on
-their test enable.
+their test enable. ``scan_en`` (about 16,000 scan flops) and ``test_mode`` (clock gates, clock muxes and reset
+bypasses) are buffered as trees by design repair at placement. Both change only while the clocks are stopped
+between shift and capture, so their delay is bounded by one core period and has no hold check.
 
 Timing budget
 =============
@@ -496,6 +500,12 @@ The core trunk runs from the clock ports at mid-north down into the mid-height b
 then branches north and south into the link columns. The SRAM clock pins are joined to the register tree after
 it is built, so that a macro is clocked with the flops around it rather than on a tree of its own.
 
+The switch and its test muxes sit in a small region (8.64 um by ten rows) right under the two log macros at
+mid-north, about 25 um from the clock ports, and no tree buffer is left inside it. The RTL draws the switch
+from x1 cells. The flow sizes each matched pair up together before the tree is built (the three clock gates
+to SLVT x2, the three mux output NANDs to SLVT x2), and it turns the clock gates that synthesis inserts into
+their SLVT twins, so that the 130 gated branches do not set the depth of the whole tree.
+
 Both mux inputs are routed with equal length, so the two modes see the same latency below the mux, and each
 mode's constraints carry their own source latency. One tree then meets the port budgets from either source.
 
@@ -535,5 +545,7 @@ their link column on the north edge. Checkpoint, AHB-Lite, clock and reset pins 
 scan chain's ends sit on the north edge over its column.
 
 Signals use M1 to M7. M8 and M9 carry the power grid, with M1 and M2 rails and M5 and M6 straps joined up through
-M7. The grid pitch follows from 2% static drop per rail with the macro powers of the specification (3.0 mW per
+M7. The block is fed from the chip's bump array over it, 43.2 um by 39 um with the two rails alternating like
+a checkerboard (28 bumps, 14 a rail). Each bump lands on a pad over the nearest M9 strap of its rail, and the
+sign-off configuration lists three feed points under each pad. The grid pitch follows from 2% static drop per rail with the macro powers of the specification (3.0 mW per
 256x128, 2.0 mW per 256x64 and 1.2 mW per 128x64, 36.8 mW in all) added to the workload's own power.

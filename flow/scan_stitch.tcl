@@ -88,6 +88,9 @@ proc port_net {name} {
 }
 
 # DLLx1 holds through the high phase after a rising-edge flop, DHLx1 through the low phase after a falling-edge one.
+# A lockup goes only between flops of the same edge on different trees. Between a falling-edge flop and a
+# rising-edge one the path is already half a period long, and a latch there would open on the capturing edge
+# and hold a bit of its own, which lengthens the chain by one.
 set lockup_master(H) [$db findMaster DLLx1_ASAP7_75t_L]
 set lockup_master(L) [$db findMaster DHLx1_ASAP7_75t_L]
 set lockups 0
@@ -111,11 +114,11 @@ foreach group [cut [lsort -integer -index 1 $flops] $groups] {
     set names {}
     foreach flop $order {
       lassign $flop inst x y tree
-      if {$previous_tree ne "" && $tree ne $previous_tree} {
+      if {$previous_tree ne "" && $tree ne $previous_tree && [lindex $tree 1] eq [lindex $previous_tree 1]} {
         set latch [odb::dbInst_create $block $lockup_master([lindex $previous_tree 1]) scan_lockup_$lockups]
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
-        set latch_out [odb::dbNet_create $block scan_lockup_$lockups]
+        set latch_out [odb::dbNet_create $block scan_lockup_${lockups}_q]
         [$latch findITerm D] connect $source
         [$latch findITerm CLK] connect $previous_clock
         [$latch findITerm Q] connect $latch_out

@@ -8,8 +8,9 @@
 //                      an aligning flit two slots late, one slot late and early on every link, an rx reset of
 //                      each link alone in mid-interval and across a mark
 //   +test=rewind       gaps, flits in flight, flight times, previous and unheld epochs, rewind and mark in replay,
-//                      marks at the rewind's edge and the edge after it, skid, replay or skid on one link only
-//   +test=half         HALF mode from reset, with faults and a rewind
+//                      marks at the rewind's edge and the edge after it, skid, replay or skid on one link only,
+//                      a lone skid flit at r + 2, repeated tags at tolerances 1 to 3
+//   +test=half         HALF mode from reset, with faults and a rewind, repeated tags at every entry position
 //   +test=switch       live switch FULL to HALF to FULL under traffic (+switch_exact_start: peers stop at the select)
 //   +test=ahb          register map, bad size and address, collisions, bursts with BUSY, EPOCH during replay,
 //                      EPOCH write against a mark and a clearing write against a new error, edge by edge
@@ -314,6 +315,8 @@ module oxeye_lsr_tb;
   bit release_marks_at_arm;
   int align_skew [LINKS];
   int peer_drop_edge [LINKS];
+  int peer_repeat_edge [LINKS][8];
+  int peer_repeat_back [LINKS][8];
   bit peer_quiet [LINKS];
   int peer_resume_after [LINKS];
   bit vector_on;
@@ -416,6 +419,7 @@ module oxeye_lsr_tb;
     result.flit = '0;
     if (grid0 < 0 || peer_quiet[link]) return result;
     edge_shifted = slot_edge - peer_shift[link];
+    for (int i = 0; i < 8; i++) if (slot_edge == peer_repeat_edge[link][i]) edge_shifted -= peer_repeat_back[link][i];
     slot = grid_slot(edge_shifted);
     word = context_words[link][slot];
     v = slot_edge - vector_origin - 1;
@@ -1930,6 +1934,43 @@ module oxeye_lsr_tb;
     checkers[n].load(words);
   endfunction
 
+  // With a missing entry outstanding, the peer resends the flit of an entry that has matched, in the last slot
+  // of its window, where that entry is the oldest open one. Its tag is then the late limit itself, so the flit is
+  // a tag error and not late. In the next interval every link does this once for each of the eight entry
+  // positions, widest tolerance first, with the repeats at least eight slots apart so that no window holds two.
+  task automatic inject_repeats();
+    int mark_edge;
+    int latest;
+    $display("CASE R2 a repeated tag of the oldest open entry after a lost flit is a tag error, not late");
+    mark_edge = next_mark_after(core_edges);
+    latest = 0;
+    for (int n = 0; n < LINKS; n++) begin
+      int count;
+      bit covered [8];
+      int repeat_slot [8];
+      if (!checkers[n].missing_set) fail($sformatf("bench: link %0d has no missing entry outstanding for the repeats", n));
+      count = 0;
+      foreach (covered[i]) covered[i] = 0;
+      for (int tol = MAX_TOL; tol > 0; tol--) begin
+        for (int j = 0; j + tol < SLOTS; j++) begin
+          bit apart;
+          if (!context_words[n][j][31] || int'(context_words[n][j][17:16]) != tol || covered[j % 8]) continue;
+          apart = 1;
+          for (int i = 0; i < count; i++) if (j + tol > repeat_slot[i] - 8 && j + tol < repeat_slot[i] + 8) apart = 0;
+          if (!apart) continue;
+          covered[j % 8] = 1;
+          repeat_slot[count] = j + tol;
+          peer_repeat_edge[n][count] = mark_edge + 1 + j + tol + peer_shift[n];
+          peer_repeat_back[n][count] = tol;
+          if (peer_repeat_edge[n][count] > latest) latest = peer_repeat_edge[n][count];
+          count++;
+        end
+      end
+      if (count > 0 && count < 8) fail($sformatf("bench: link %0d has repeats for only %0d entry positions", n, count));
+    end
+    wait_edge(latest + MAX_TOL + FLAG_LIMIT + 4);
+  endtask
+
   // The aligning flit one slot late, then one slot early, on every link: the path takes it as on time, so a
   // schedule at tolerance 0 raises nothing, and a lost flit afterwards is still found.
   task automatic align_by_one_slot();
@@ -2069,11 +2110,14 @@ module oxeye_lsr_tb;
     wait_replay_done();
     check_errors();
 
-    // an epoch no longer held by any link
+    // An epoch no longer held by any link. The one flit on each link, sampled at r + 2 after two idle edges,
+    // goes to the skid and leaves at r + 5, not as a normal flit at r + 4.
+    $display("CASE R4 a skid flit sampled at r + 2 alone, with no replay, leaves at r + 5");
     mark_new = next_mark_after(core_edges + 8) + SLOTS;
     for (int n = 0; n < LINKS; n++) begin
       fabric_quiet_from[n] = mark_new + 90;
       fabric_quiet_to[n] = mark_new + 110;
+      fabric_force_edge[n] = mark_new + 102;
     end
     rewind_at(mark_new + 100, 2);
     wait_replay_done();
@@ -2143,6 +2187,7 @@ module oxeye_lsr_tb;
     check_status_checking(4'hF);
     inject_drops(0);
     expect_drops_flagged();
+    inject_repeats();
     force_mark_edge = next_mark_after(core_edges) + 100;
     wait_edge(force_mark_edge + 4);
     for (int n = 0; n < LINKS; n++) begin
@@ -2193,6 +2238,7 @@ module oxeye_lsr_tb;
     check_status_checking(4'hF);
     inject_drops(0);
     expect_drops_flagged();
+    inject_repeats();
     quiet_end();
     check_logs();
     check_errors();
@@ -2707,6 +2753,10 @@ module oxeye_lsr_tb;
       peer_shift[n] = 0;
       align_skew[n] = 0;
       peer_drop_edge[n] = -1;
+      for (int i = 0; i < 8; i++) begin
+        peer_repeat_edge[n][i] = -1;
+        peer_repeat_back[n][i] = 0;
+      end
       fabric_force_edge[n] = -1;
       fabric_quiet_from[n] = -1;
       fabric_quiet_to[n] = -2;
