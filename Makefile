@@ -96,7 +96,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: clock-report check-floorplan check-slvt gray-skew-all scan-shift
+own-checks: clock-report check-floorplan check-slvt gray-skew-all scan-shift switch-sim
 
 .PHONY: gray-skew-all
 gray-skew-all:
@@ -108,3 +108,4 @@ gray-skew-all:
 
 include flow/checks.mk
 include flow/scan_shift.mk
+include flow/switch_sim.mk
