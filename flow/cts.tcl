@@ -19,9 +19,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Disconnected [llength $::sram_clock_pins] SRAM clock pins"
 
 # Clock switch and clock gates sized for the tree
-# The RTL draws the switch from x1 cells. Each matched pair is sized up together here (both gates, the two
-# source mux outputs and the balancing gate), and the mux output into the root buffer gets a x2 NAND, since at
-# SS the x1 cells and the RVT gates cost about 100 ps of the core's insertion budget. The clock gates that
+# The RTL draws the switch from x1 cells, which at SS cost about 100 ps of the core's insertion budget. Each
+# matched pair is sized up together here: the three clock gates, and both NANDs of each mux. Sizing only a
+# mux's output NAND left the pair 1.9 ps apart in rise and fall at FF, against the 0.5 ps budget. The clock gates that
 # synthesis inserts are RVT; their SLVT twins shorten every gated branch.
 set db [ord::get_db]
 set resized 0
@@ -31,7 +31,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   set target ""
   if {[regexp {^u_clock_switch/u_gate_(full|half|balance)/u_icg$} $name]} {
     set target ICGx2_ASAP7_75t_SL
-  } elseif {[regexp {^u_clock_switch/u_(full|half|core)_mux/u_root$} $name]} {
+  } elseif {[regexp {^u_clock_switch/u_(full|half|core)_mux/u_(functional|root)$} $name]} {
     set target NAND2x2_ASAP7_75t_SL
   } elseif {$master eq "ICGx1_ASAP7_75t_R"} {
     set target ICGx1_ASAP7_75t_SL

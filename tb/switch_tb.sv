@@ -200,9 +200,11 @@ module switch_tb;
     if (full_highs < expected || full_lows < expected) begin
       note_failure($sformatf("too few steady FULL pulses (%0d high, %0d low)", full_highs, full_lows));
     end
+    // Distortion is how far a steady FULL pulse moves from half the period, which is half the difference
+    // between the high and the low pulse. It is the same figure as the static |fall - rise| delay difference.
     distortion = 0.0;
     if (full_highs > 0 && full_lows > 0) begin
-      distortion = full_high_sum / full_highs - full_low_sum / full_lows;
+      distortion = (full_high_sum / full_highs - full_low_sum / full_lows) / 2.0;
       if (distortion > DISTORTION_LIMIT || distortion < -DISTORTION_LIMIT) begin
         note_failure($sformatf("distortion %.3f ps in steady FULL", distortion));
       end
