@@ -147,3 +147,20 @@ runs of ``oxeye_lsr_tb``. Later changes found by the Murphi models got the same 
      - The specification and the interface now state the per-link rule, which the RTL implements. The flit is
        legal to send, since that link's replay and skid are complete.
      - not yet covered by a bench case; the bench's rewinds keep all links in step
+   * - R20
+     - The clock switch took ``clk_sel_half`` into one flop and fed that flop to both sides' enable logic, so a
+       metastable first stage reached two flops (sign-off crossings check on the first routed netlist, run r05).
+     - medium
+     - The select passes a two-flop synchronizer on the ``clk_full`` side, and only its second stage feeds both
+       sides. A switch takes one ``clk_full`` cycle longer.
+     - crossings check; ``+test=switch``, ``+test=half``
+   * - R21
+     - The AHB slave read the first stage of the ``hresetn`` synchronizer to know the cycle before the release,
+       so a metastable first stage reached the slave's state (crossings check, run r05).
+     - medium
+     - The ``hresetn`` synchronizer has three stages and the lookahead comes from the last two. The other
+       synchronizers keep two stages. With three on every reset, minimum-length rx resets from a random start
+       gave false violations (``+test=resets``), so the rx reset release and the core's two-stage view of it
+       keep their present depths.
+     - crossings check; ``+test=ahb``, ``+test=reset_steps``, ``+test=resets``
+

@@ -76,8 +76,8 @@ Core clock switch
 The core root is ``clk_full`` or ``clk_half``, chosen by ``clk_sel_half`` (1 selects HALF), which is
 asynchronous and may change at any time. The switch is the usual glitch-free pair: each source has an ICG whose
 enable comes through two flops on that source (the second on the falling edge), and each enable is released only
-after the other source's enable has been seen low. The select itself is first taken into one flop on the
-``clk_full`` side, and both sides decide on that copy, because two edge-aligned sources could otherwise sample a
+after the other source's enable has been seen low. The select itself is first taken through a two-flop
+synchronizer on the ``clk_full`` side, and both sides decide on that copy, because two edge-aligned sources could otherwise sample a
 changing select differently and enable both gates for a cycle. A third ICG, always enabled, sits between the two
 inverting combine stages, so that every cell on the FULL path has an identical partner in the opposite phase and
 the ICG's own rise and fall difference (2 to 6 ps at SS) cancels. The two gated clocks are combined in inverting stages built in
@@ -387,7 +387,8 @@ Resets
 ======
 
 Each reset port is asserted asynchronously into its own synchronizer and released on that domain's clock after
-two edges. All other flops use synchronous resets. No port accepts a transfer while the logic behind it is in
+two edges, or three for ``hresetn``. The third stage lets the AHB slave know the cycle before the release without
+reading the first stage, which may be metastable. All other flops use synchronous resets. No port accepts a transfer while the logic behind it is in
 reset: the fabric and PCS inputs are ignored, ``pcs_txN_valid``, ``fab_rxN_valid``, ``ckpt_viol_valid`` and
 ``ckpt_replay_busy`` are low, and an AHB access either waits or ends with an error response.
 

@@ -1,10 +1,10 @@
 // Glitch-free core clock switch between clk_full and clk_half.
 // Each source has a clock gate whose enable passes a rising-edge and a falling-edge flop on that source, and an
 // enable is raised only once the other source's flops have been seen low, so the root stops low between the two.
-// The select is first taken into one flop on the clk_full side, and both sides decide on that copy. The gated
-// clocks are joined by a NOR, a balancing clock gate and a second NOR, so that every cell on the FULL path has an
-// identical partner in the opposite phase and the root keeps the source's duty cycle. A reset requests clk_full,
-// so the core clock runs while the core is in reset.
+// The select is first taken through a two-flop synchronizer on the clk_full side, and both sides decide on that
+// copy. The gated clocks are joined by a NOR, a balancing clock gate and a second NOR, so that every cell on the
+// FULL path has an identical partner in the opposite phase and the root keeps the source's duty cycle. A reset
+// requests clk_full, so the core clock runs while the core is in reset.
 module lsr_clock_switch (
   input  logic clk_full,
   input  logic clk_half,
@@ -20,6 +20,7 @@ module lsr_clock_switch (
   logic full_source;
   logic half_source;
   logic select_request;
+  logic select_sample;
   logic select_full;
   logic full_sync;
   logic full_enable;
@@ -50,9 +51,10 @@ module lsr_clock_switch (
   assign select_request = select_half && !rst_core;
 
   // The two sources are edge-aligned, so a select sampled by both at the same edge could resolve differently
-  // on each side and enable both gates. One synchronizer flop gives both sides the same value.
+  // on each side and enable both gates. One two-flop synchronizer gives both sides the same value.
   always_ff @(posedge full_source) begin
-    select_full <= select_request;
+    select_sample <= select_request;
+    select_full <= select_sample;
   end
 
   // half_enable changes at a clk_full rising edge and is seen here one edge late, so half_sync is checked too

@@ -1,5 +1,9 @@
-// Reset synchronizer: asynchronous assert, release after two clock edges, port bypass in test mode
-module lsr_reset_sync (
+// Reset synchronizer: asynchronous assert, release after STAGES clock edges, port bypass in test mode.
+// With three stages it also gives the cycle before the release, taken from the last two stages, since the first
+// may be metastable. With two stages that output is held low.
+module lsr_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -9,6 +13,7 @@ module lsr_reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic synced;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -20,10 +25,25 @@ module lsr_reset_sync (
     end
   end
 
-  // in test mode the tester drives every reset from its port
-  assign rst = test_mode ? !rst_n : second_stage;
+  if (STAGES == 3) begin : g_lookahead
+    logic third_stage;
 
-  // the cycle whose closing edge releases the reset
-  assign last_cycle = !test_mode && !first_stage && second_stage;
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        third_stage <= 1'b1;
+      end else begin
+        third_stage <= second_stage;
+      end
+    end
+
+    assign synced = third_stage;
+    assign last_cycle = !test_mode && !second_stage && third_stage;
+  end else begin : g_plain
+    assign synced = second_stage;
+    assign last_cycle = 1'b0;
+  end
+
+  // in test mode the tester drives every reset from its port
+  assign rst = test_mode ? !rst_n : synced;
 
 endmodule

@@ -198,7 +198,10 @@ module oxeye_lsr
     .clk_out        (hclk_root)
   );
 
-  lsr_reset_sync u_rst_hclk (
+  // The AHB slave reads the cycle before the release, which needs a third stage.
+  lsr_reset_sync #(
+    .STAGES (3)
+  ) u_rst_hclk (
     .clk        (hclk_root),
     .rst_n      (hresetn),
     .test_mode  (test_mode),
