@@ -85,6 +85,9 @@ export SETUP_SLACK_MARGIN     = 10
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+# Detailed routing stops after six passes. In r05 the count fell from 25,265 to 2,071 by then and only by about
+# 40 a pass after, all of it at the pin edges of the four log macros, which need wider pin channels.
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # Final
 # The fakeram macros have no layout, so the GDS keeps them as empty cells.

@@ -1117,9 +1117,13 @@ module oxeye_lsr_tb;
   logic [31:0] seen_rdata;
   bit error_first;
   int ahb_settle;
+  bit ahb_reset_seen;
 
+  // From a random start the slave's outputs mean nothing until hresetn has been asserted once, and hclk's first
+  // step from X to 0 at time 0 counts as a falling edge, so nothing is checked before the first reset.
   always @(negedge hclk) begin : ahb_master
-    if (hresetn !== 1'b1) begin
+    if (hresetn !== 1'b1 || !ahb_reset_seen) begin
+      if (hresetn === 1'b0) ahb_reset_seen = 1;
       if (ahb_data_busy) ahb_finish(ahb_data.id, 0, 1, '0);
       if (ahb_address_busy) ahb_finish(ahb_address.id, 0, 1, '0);
       ahb_data_busy = 0;
@@ -1184,7 +1188,7 @@ module oxeye_lsr_tb;
     seen_ready = (ahb_hreadyout === 1'b1);
     seen_resp = (ahb_hresp === 1'b1);
     seen_rdata = ahb_hrdata;
-    if (hresetn === 1'b1 && ahb_settle == 0 && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)))
+    if (hresetn === 1'b1 && ahb_reset_seen && ahb_settle == 0 && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)))
       fail("AHB HREADYOUT or HRESP unknown");
   end
 
