@@ -54,14 +54,17 @@ proc cut {items count} {
   return $parts
 }
 
-# Flops of one chain: by tree, then serpentine rows of 5 um from north to south
+# Flops of one chain: falling-edge flops first, then by tree, then serpentine rows of 5 um from north to south.
+# A falling-edge flop behind a rising-edge one would take its bit in the same scan cycle, so the chain would
+# shift one stage short; ahead of it, each flop holds one bit.
 proc chain_order {flops band} {
   set keyed {}
   foreach flop $flops {
     lassign $flop inst x y tree
     set row [expr {-($y / $band)}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $tree $row $along $flop]
+    set key "[expr {[lindex $tree 1] eq "L" ? 0 : 1}] $tree"
+    lappend keyed [list $key $row $along $flop]
   }
   set sorted [lsort -integer -index 2 $keyed]
   set sorted [lsort -integer -index 1 $sorted]
@@ -76,6 +79,22 @@ proc safe_end {order} {
   set last [lindex $order end]
   if {[llength $order] > 1 && [regexp {stage1|_q1\W} [[lindex $last 0] getName]]} {
     set order [lreplace $order end-1 end $last [lindex $order end-1]]
+  }
+  return $order
+}
+
+# A lockup latch behind a synchronizer's first stage would give that stage a second load, as a chain end does.
+# Such a flop trades places with the flop before it on the same tree.
+proc safe_lockups {order} {
+  for {set index 1} {$index < [llength $order]} {incr index} {
+    set last [lindex $order [expr {$index - 1}]]
+    set tree [lindex $last 3]
+    set next_tree [lindex [lindex $order $index] 3]
+    if {$tree eq $next_tree || [lindex $tree 1] ne [lindex $next_tree 1]} continue
+    if {![regexp {stage1|_q1\W} [[lindex $last 0] getName]] || $index < 2} continue
+    set before [lindex $order [expr {$index - 2}]]
+    if {[lindex $before 3] ne $tree} continue
+    set order [lreplace $order [expr {$index - 2}] [expr {$index - 1}] $last $before]
   }
   return $order
 }
@@ -101,7 +120,7 @@ puts $listing "# Scan chains as stitched by scan_stitch.tcl: chain number, then 
 
 foreach group [cut [lsort -integer -index 1 $flops] $groups] {
   foreach strip [cut [lsort -integer -index 1 $group] [expr {$chains / $groups}]] {
-    set order [safe_end [chain_order $strip $band]]
+    set order [safe_end [safe_lockups [chain_order $strip $band]]]
 
     # scan_in to the first flop
     set source [[port_net scan_in\[$chain\]] getNet]
