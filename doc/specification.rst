@@ -418,7 +418,9 @@ and sixteen HALF core cycles for the core pipelines (30.1 ns), with margin.
 Test
 ====
 
-Full scan with 16 chains, four per link column, balanced by flop count. Scan ports stand in the RTL, with
+Full scan with 16 chains, four per link column, balanced by flop count. Each chain starts with its falling-edge
+flops, and a lockup latch stands only between flops of the same edge on different clock trees, so every chain
+shifts exactly as many stages as it has flops. Scan ports stand in the RTL, with
 ``scan_out`` tied low there, and the chains are inserted after floorplan. Clock gates take ``test_mode`` on
 their test enable. ``scan_en`` (about 16,000 scan flops) and ``test_mode`` (clock gates, clock muxes and reset
 bypasses) are buffered as trees by design repair at placement. Both change only while the clocks are stopped

@@ -21,8 +21,14 @@ r03  0ba966e     placement     0.00       0.00      0.00 (worst  not run     -- 
 r04  9223505     global route  +10.4      0.00      +10.4        +5.0 (FF,   0      not run   --   307.80 x   3
                  (after CTS)                                     placement                       153.90
                                                                  RC)
+r05  baf3c54     GDS and       -73.0      -73.0     0.00 (worst  -8.4 (FF,   0      1,996     65,  307.80 x   3
+     (sign-off   sign-off                           +58.2,       extracted)         router,   451  153.90
+     at                                             flow)                           148 deck
+     5b7e558)
 ===  ==========  ============  =========  ========  ===========  ==========  =====  ========  ===  =========  ======
 
-A commit with + is that commit with RTL edits still in the working tree.
+A commit with + is that commit with RTL edits still in the working tree. From r05 the figures are the sign-off
+command's, on extracted parasitics: its setup miss is a scan-input path that the kit's scan flop times whatever
+``scan_en`` is, and its functional setup slack is the flow's final report.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_.
