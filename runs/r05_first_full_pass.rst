@@ -83,7 +83,10 @@ Sign-off
 baf3c54 with the bench's AHB start-up fix and the routing setting of 65b7606, in a checkout whose ``build/flow``
 held this run. Its verdict was SIGNOFF FAIL. Sixteen checks failed only because the pending list still held rows
 from before the run, with nothing failing under them (``remove the row``). The list was then set to this run's
-misses and the whole run repeated on the same database. MISSES_SECOND
+misses and the whole run repeated on the same database. That second run took 30.5 minutes and ended::
+
+   SIGNOFF OPEN oxeye_lsr (not signed off): 21 passed; open: crossings, routing, ir, drc, lvs, slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ========================  ==============================================================================
 Check                     r05 result

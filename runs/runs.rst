@@ -21,7 +21,7 @@ r03  0ba966e     placement     0.00       0.00      0.00 (worst  not run     -- 
 r04  9223505     global route  +10.4      0.00      +10.4        +5.0 (FF,   0      not run   --   307.80 x   3
                  (after CTS)                                     placement                       153.90
                                                                  RC)
-r05  baf3c54     GDS and       -73.0      -73.0     0.00 (worst  -8.4 (FF,   0      1,996     65,  307.80 x   3
+r05  baf3c54     GDS and       -73.0      -73.0     0.00 (worst  -8.4 (FF,   0      2,003     65,  307.80 x   3
      (sign-off   sign-off                           +58.2,       extracted)         router,   451  153.90
      at                                             flow)                           148 deck
      5b7e558)

@@ -15,7 +15,8 @@ retention macros (south) and its context and log macros (north); shared logic in
 ## Status
 
 The design is **not signed off**. Run r05 took it from a clean build to a routed, filled GDS and through the whole
-sign-off in `full`, `half` and `shift`. Its verdict and every miss are in `runs/r05_first_full_pass.rst` and
+sign-off in `full`, `half` and `shift`. It ended in SIGNOFF OPEN (21 checks pass; crossings, routing, ir, drc, lvs, slack, clocks and electrical
+open). Its figures and every miss are in `runs/r05_first_full_pass.rst` and
 `signoff/pending`. The design is one flat level with no hardened partition, so there is no hierarchy to time
 across and no flat-timing script.
 
@@ -42,7 +43,7 @@ test, named in its commit.
 | Starting utilization | 52% | 51.90% (core 307.80 x 153.90 um) | r05, `make check-floorplan` |
 | Cells | about 46,000 planned, 92,000 limit | 65,451 placed standard cells after routing (53,438 synthesized) | r05 |
 | Static IR drop | 2% per rail | 8.16% VDD, 8.50% VSS (missed) | r05 sign-off |
-| Routing, DRC, LVS | clean | 1,996 router markers, 148 deck markers, 97 shorts, all at the log macros' pin edges | r05 sign-off |
+| Routing, DRC, LVS | clean | 2,003 router markers (1,996 in the router's own report), 148 deck markers, 97 shorts, all at the log macros' pin edges | r05 sign-off |
 | Scan shift through 16 chains | every chain | 15 pass; chain 7 two stages short | r05, `make scan-shift` |
 
 Coverage is 98.3% of lines and 98.0% of branches, and the mutant check passes with two survivors, both shown
