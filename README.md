@@ -15,9 +15,9 @@ retention macros (south) and its context and log macros (north); shared logic in
 ## Status
 
 The design is **not signed off**. Run r05 took it from a clean build to a routed, filled GDS and through the whole
-sign-off in `full`, `half` and `shift`. It ended in SIGNOFF OPEN (21 checks pass; crossings, routing, ir, drc, lvs, slack, clocks and electrical
-open). Its figures and every miss are in `runs/r05_first_full_pass.rst` and
-`signoff/pending`. The design is one flat level with no hardened partition, so there is no hierarchy to time
+sign-off in `full`, `half` and `shift`. It ended in SIGNOFF OPEN: 21 checks pass, and crossings, routing, ir,
+drc, lvs, slack, clocks and electrical are open. Its figures and every miss are in `runs/r05_first_full_pass.rst`
+and `signoff/pending`. The design is one flat level with no hardened partition, so there is no hierarchy to time
 across and no flat-timing script.
 
 **RTL freeze.** The RTL is frozen at commit bef48a3. That commit made the last two changes that the first
