@@ -46,8 +46,19 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.
 route: cts
 	$(ORFS) route
 
+# The routed database gets the clock switch trim (flow/switch_trim.tcl) as an ECO stage before the final
+# report and the GDS. A trim that does not pass leaves the routed database as it is, and make switch-sim
+# judges it.
 final: route
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_switch_trim.odb || \
+	  echo "SWITCH TRIM did not pass: the routed database goes on untrimmed ($(FLOW_WORK)/switch_trim/switch_trim.log)"
 	$(ORFS) finish
+
+$(FLOW_RESULTS)/5_4_switch_trim.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/switch_trim.tcl
+	$(MAKE) --no-print-directory -f flow/switch_trim.mk switch-trim ODB=$< TRIMMED=$@ \
+	  SWITCH_TRIM_WORK=$(FLOW_WORK)/switch_trim
+	test -s $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # CI places the design (global, then detailed placement) and checks it.
 flow-ci: floorplan
@@ -99,10 +110,14 @@ clock-report:
 # project's own checks. Every part runs; the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/oxeye_lsr
 .PHONY: signoff own-checks
+# The command and the own checks run side by side (about 8 and 5 threads).
 signoff: final
+	@mkdir -p build/reports
 	status=0; \
-	signoff run signoff/oxeye_lsr.toml --out $(SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	signoff run signoff/oxeye_lsr.toml --out $(SIGNOFF_OUT) > build/reports/signoff.log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory -k -j3 own-checks > build/reports/own_checks.log 2>&1 || status=1; \
+	wait $$command || status=1; \
+	cat build/reports/signoff.log build/reports/own_checks.log; \
 	exit $$status
 
 own-checks: clock-report check-floorplan check-slvt gray-skew-all scan-shift switch-sim switch-sim-block
