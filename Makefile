@@ -37,7 +37,8 @@ cts: place
 	$(ORFS) cts
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/4_2_shift_hold.odb
 
-$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/oxeye_lsr_shift.sdc
+$(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.tcl flow/shift_case.tcl \
+  constraints/oxeye_lsr_shift.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	test -s $@
 	cp $@ $(FLOW_RESULTS)/4_cts.odb
@@ -52,12 +53,44 @@ route: cts
 final: route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_switch_trim.odb || \
 	  echo "SWITCH TRIM did not pass: the routed database goes on untrimmed ($(FLOW_WORK)/switch_trim/switch_trim.log)"
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_route_eco.odb || \
+	  echo "ROUTE ECO did not finish: the routed database goes on without it ($(FLOW_LOGS)/5_5_*.log)"
 	$(ORFS) finish
 
 $(FLOW_RESULTS)/5_4_switch_trim.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/switch_trim.tcl
 	$(MAKE) --no-print-directory -f flow/switch_trim.mk switch-trim ODB=$< TRIMMED=$@ \
 	  SWITCH_TRIM_WORK=$(FLOW_WORK)/switch_trim
 	test -s $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+# Post-route ECO (flow/route_eco.tcl): extraction of the routed (and trimmed) design, repair of hold, setup and
+# slew in shift, full and half in a session each, detailed routing of the changed nets, and a report of every
+# mode on a new extraction. The hold margin covers the difference between the flow's extraction and sign-off's.
+ROUTE_ECO_MODES = shift full half
+ROUTE_ECO_WORK = $(FLOW_WORK)/route_eco
+route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$(3)
+
+$(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/shift_case.tcl \
+  constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
+	rm -rf $(ROUTE_ECO_WORK) && mkdir -p $(ROUTE_ECO_WORK)
+	in=$(abspath $(if $(wildcard $(FLOW_RESULTS)/5_4_switch_trim.odb),$(FLOW_RESULTS)/5_4_switch_trim.odb,$<)); \
+	spef=$(abspath $(ROUTE_ECO_WORK))/routed.spef; \
+	$(call route_eco,extract,ROUTE_ECO_IN=$$in ROUTE_ECO_SPEF=$$spef,5_5_0_eco_extract) || exit 1; \
+	for mode in $(ROUTE_ECO_MODES); do \
+	  out=$(abspath $(ROUTE_ECO_WORK))/repair_$$mode.odb; \
+	  $(call route_eco,repair,ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$$out ROUTE_ECO_SPEF=$$spef ROUTE_ECO_MODE=$$mode,5_5_1_eco_$$mode) \
+	    || exit 1; \
+	  in=$$out; \
+	done; \
+	$(call route_eco,route,ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$(abspath $@).tmp,5_5_2_eco_route) || exit 1; \
+	$(call route_eco,extract,ROUTE_ECO_IN=$(abspath $@).tmp ROUTE_ECO_SPEF=$$spef.eco,5_5_3_eco_extract) || exit 1; \
+	for mode in $(ROUTE_ECO_MODES); do \
+	  $(call route_eco,report,ROUTE_ECO_IN=$(abspath $@).tmp ROUTE_ECO_SPEF=$$spef.eco ROUTE_ECO_MODE=$$mode,5_5_4_eco_report_$$mode) \
+	    || exit 1; \
+	done
+	grep -h -A4 "^Route ECO" $(FLOW_LOGS)/5_5_*.log > $(FLOW_REPORTS)/5_5_route_eco.txt
+	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # CI places the design (global, then detailed placement) and checks it.

@@ -1,0 +1,248 @@
+# Post-route ECO of the last hold, setup and slew misses in every mode, on the routed database
+#
+# Sessions, each run by the flow (make final, stage 5_5):
+#   ROUTE_ECO_STEP=extract  ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file   extraction as in the final report, no database written
+#   ROUTE_ECO_STEP=repair   ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=full|half|shift
+#   ROUTE_ECO_STEP=route    ROUTE_ECO_IN=db ROUTE_ECO_OUT=db      detailed routing of the changed nets, fill
+#   ROUTE_ECO_STEP=report   ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=...   slack and slew after the ECO
+#
+# Each mode has its own constraints, which one session cannot hold together, so each mode is repaired in a
+# session of its own on the extracted parasitics of the routed design. A repair session keeps every existing
+# cell where it is (LOCKED during legalisation), destroys the wires of each net whose pins changed and gives
+# those nets new guides; the route session then routes them on the routed design. Nets that an earlier mode's
+# session created have no extracted parasitics in a later one and are estimated from placement.
+
+proc eco_fail {message} {
+  puts "ROUTE ECO FAIL $message"
+  exit 1
+}
+
+foreach name {ROUTE_ECO_STEP ROUTE_ECO_IN} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    eco_fail "$name is not set"
+  }
+}
+set step $::env(ROUTE_ECO_STEP)
+set in $::env(ROUTE_ECO_IN)
+if {![file exists $in]} {
+  eco_fail "no database $in"
+}
+source $::env(SCRIPTS_DIR)/util.tcl
+
+proc need_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    eco_fail "$name is not set for step $::step"
+  }
+  return $::env($name)
+}
+
+# Extraction, as in the final report. A database written after extraction differs from the routed one, so
+# this session writes none.
+if {$step eq "extract"} {
+  read_db $in
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef [need_env ROUTE_ECO_SPEF]
+  puts "ROUTE ECO EXTRACTED [file tail $in]"
+  exit 0
+}
+
+# Detailed routing of the nets without wires, on the whole routed design, then fill
+if {$step eq "route"} {
+  read_db $in
+  set block [ord::get_db_block]
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open_nets
+    }
+  }
+  puts "Route ECO: $open_nets nets to route"
+  if {$open_nets > 0} {
+    set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt -droute_end_iter 5 -verbose 1]
+    if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
+      lappend arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+    }
+    if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
+      lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+    }
+    detailed_route {*}$arguments
+  }
+  # The router's markers may not outnumber those that the main detailed routing left.
+  proc marker_count {file} {
+    if {![file exists $file]} {
+      eco_fail "no router report $file"
+    }
+    set stream [open $file]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+  }
+  if {$open_nets > 0} {
+    set before [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
+    set after [marker_count $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt]
+    puts "Route ECO: $after router markers after the ECO, $before after the main detailed routing"
+    if {$after > $before} {
+      eco_fail "the ECO's routing leaves $after router markers, more than the $before of the main routing"
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts "  no wire: [$net getName]"
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    eco_fail "$unrouted nets have no wire after detailed routing"
+  }
+  filler_placement $::env(FILL_CELLS)
+  if {[catch {check_placement -verbose} message]} {
+    eco_fail "placement after the ECO: $message"
+  }
+  global_connect
+  write_db [need_env ROUTE_ECO_OUT]
+  puts "ROUTE ECO ROUTED $open_nets nets"
+  exit 0
+}
+
+if {$step ni {repair report}} {
+  eco_fail "unknown step $step"
+}
+
+# Timing sessions: the design at both corners with one mode's constraints
+set mode [need_env ROUTE_ECO_MODE]
+set spef [need_env ROUTE_ECO_SPEF]
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $in
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+switch -- $mode {
+  full {read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_full.sdc}
+  half {read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_half.sdc}
+  shift {
+    read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_shift.sdc
+    source $::env(PROJECT_ROOT)/flow/shift_case.tcl
+    shift_case_on_loads
+  }
+  default {eco_fail "unknown mode $mode"}
+}
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc eco_report {title} {
+  puts "Route ECO $::mode, $title:"
+  foreach corner $::env(CORNERS) {
+    puts [format "  %-5s setup %8.2f ps  hold %8.2f ps" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+  puts [format "  setup TNS %.1f ps, hold TNS %.1f ps" [sta::total_negative_slack -max] [sta::total_negative_slack -min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts "  slew violations: $slews, capacitance violations: $caps"
+  if {$slews + $caps > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+}
+
+if {$step eq "report"} {
+  eco_report "after the ECO"
+  puts "ROUTE ECO REPORTED $mode"
+  exit 0
+}
+
+eco_report "before repair"
+
+# State before the edits: each instance's master and place, each signal net's pins
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set before_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before_nets [$net getName] [net_pins $net]
+}
+
+# Repair between the start and end of incremental global routing
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name]} continue
+  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement -verbose} message]} {
+  eco_fail "placement after repair in $mode: $message"
+}
+
+# Nets whose pins changed or whose cells changed or moved lose their wires.
+set changed {}
+set new_cells 0
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before_insts $name]} {
+    if {[dict get $before_insts $name] eq $now} continue
+    incr changed_cells
+  } else {
+    incr new_cells
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+global_route -end_incremental
+global_connect
+puts "Route ECO $mode: $new_cells new cells, $changed_cells cells resized or moved, [dict size $changed] nets changed, $destroyed wires removed"
+
+eco_report "after repair (changed nets estimated from placement)"
+write_db [need_env ROUTE_ECO_OUT]
+puts "ROUTE ECO REPAIRED $mode"
