@@ -574,6 +574,15 @@ fakeram_256x128        267           69                      69 x 0.048       3.
 Depths are rounded up to the 0.054 um site. The channels cost about 1,300 um2 of the core's free area, of which
 about two thirds is still free after placement.
 
+The channels alone did not cure the log macros' edges: run r09 still ended detailed routing with 1,611 router
+markers, again nearly all within 0.1 um of the four log macros' pins. The cause was the pins' place on the
+routing grid. The pins are 24 nm squares, and with the macros placed on the rows each log pin's centre sat
+12 nm off its M4 track and 14 nm off the nearest M5 track, so the router reached every pin by a jog or a via
+at the edge and the neighbours' jogs collided. Each macro is therefore moved, by less than one track pitch
+(48 nm) and into the core, until its pins' centres lie on the M4 and M5 tracks; the floorplan check allows
+that much beside the planned spot. Routing the 138 nets of one log macro alone in a window of the r09 global
+route gave 358 markers at the planned place and 8 on the tracks (none at the pins).
+
 Pins are on M5 and M7 on the north and south edges and on M4 and M6 on the west and east edges. PCS pins sit
 under their link column on the south edge with the link's rx clock and reset beside them. Fabric pins sit over
 their link column on the north edge. Checkpoint, AHB-Lite, clock and reset pins sit at north middle, and each

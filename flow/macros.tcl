@@ -43,6 +43,61 @@ if {$placed != 16} {
   error "macros.tcl: placed $placed macros, expected 16"
 }
 
+# Pins on the routing tracks
+# The fakeram pins are 24 nm squares on M4, and placed on the rows the log macro's pin centres sat 12 nm off
+# the M4 tracks and 14 nm off the M5 tracks. The router then reached each pin by a jog or a via at the edge,
+# and neighbouring pins' jogs collided (r09: 1,611 router markers, nearly all at the log macros' pin edges).
+# Each macro moves by less than one track pitch, into the core, so that its pins' centres lie on the M4
+# tracks and on the M5 tracks.
+proc track_shift {center origin step low_room high_room} {
+  set down [expr {($center - $origin) % $step}]
+  if {$down == 0} {
+    return 0
+  }
+  set up [expr {$step - $down}]
+  if {($up <= $down || $down > $low_room) && $up <= $high_room} {
+    return $up
+  }
+  if {$down <= $low_room} {
+    return [expr {-$down}]
+  }
+  error "macros.tcl: no room to put a pin on its track"
+}
+set tech [ord::get_db_tech]
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m5_grid [$block findTrackGrid [$tech findLayer M5]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+lassign [$m5_grid getGridPatternX 0] m5_origin m5_count m5_step
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin ""
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin $term
+    break
+  }
+  set pin_box [$pin getBBox]
+  set box [$inst getBBox]
+  set dx [track_shift [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $m5_origin $m5_step \
+    [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}]]
+  set dy [track_shift [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $m4_origin $m4_step \
+    [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $inst setPlacementStatus FIRM
+  set off_track 0
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$term getBBox]
+    if {(([$pin_box yMin] + [$pin_box yMax]) / 2 - $m4_origin) % $m4_step != 0} {
+      incr off_track
+    }
+  }
+  puts [format "Macro %s moved %+d nm in x and %+d nm in y onto the tracks, %d pins off the M4 tracks" \
+    [$inst getName] $dx $dy $off_track]
+}
+
 # Pin channels
 # Every pin of a macro is on one side edge (M4). The pin side gets a channel with one M5 track for each pin
 # along any 21.6 um of edge, so that escapes can turn up at staggered places instead of stacking vias at the

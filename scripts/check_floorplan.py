@@ -17,6 +17,8 @@ NORTH_SOUTH_LAYERS = {'M5', 'M7'}
 WEST_EAST_LAYERS = {'M4', 'M6'}
 SHARED_PINS = re.compile(r'(clk_full|clk_half|clk_sel_half|rst_core_n|hclk|hresetn|scan_clk|scan_en|test_mode|ckpt_\w+|ahb_\w+)(\[\d+\])?$')
 TOLERANCE = 0.002
+# A macro moves by less than one M4 or M5 track pitch from its planned spot so that its pins sit on the tracks.
+TRACK_PITCH = 0.048
 
 
 def facts_of(odb):
@@ -105,14 +107,14 @@ def check_macros(check, placed, halo):
         check.expect(orient in ('R0', 'MY'), f'{name}: orientation {orient}, only R0 and MY are planned')
         check.expect(macro['status'] in ('FIRM', 'LOCKED', 'COVER'), f'{name}: placement status {macro["status"]}')
         if kind == 'ret':
-            check.expect(abs(box[1] - core[1]) < TOLERANCE, f'{name}: not flush with the south core edge')
+            check.expect(abs(box[1] - core[1]) < TRACK_PITCH, f'{name}: not flush with the south core edge')
         else:
-            check.expect(abs(box[3] - core[3]) < TOLERANCE, f'{name}: not flush with the north core edge')
+            check.expect(abs(box[3] - core[3]) < TRACK_PITCH, f'{name}: not flush with the north core edge')
         west_edge = core[0] + link * column
         if side == 'west':
-            check.expect(abs(box[0] - west_edge) < TOLERANCE, f'{name}: not on the west side of column {link}')
+            check.expect(abs(box[0] - west_edge) < TRACK_PITCH, f'{name}: not on the west side of column {link}')
         else:
-            check.expect(abs(box[2] - (west_edge + column)) < TOLERANCE, f'{name}: not on the east side of column {link}')
+            check.expect(abs(box[2] - (west_edge + column)) < TRACK_PITCH, f'{name}: not on the east side of column {link}')
         # fakeram pins are on the master's west edge, so R0 faces them west and MY east.
         facing = 'west' if orient == 'R0' else 'east'
         centre = west_edge + column / 2
