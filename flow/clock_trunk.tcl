@@ -216,9 +216,9 @@ set north_bottom [$core yMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] - [$core yMin] < round(0.048 * $dbu)} {
     set south_top [expr {max($south_top, [$box yMax])}]
-  } elseif {[$box yMax] == [$core yMax]} {
+  } elseif {[$core yMax] - [$box yMax] < round(0.048 * $dbu)} {
     set north_bottom [expr {min($north_bottom, [$box yMin])}]
   }
 }

@@ -8,12 +8,13 @@ set core [$block getCoreArea]
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
 set halo [expr {round($::env(MACRO_HALO_UM) * $dbu)}]
 
-# Lowest edge of the north macros over the middle
+# Lowest edge of the north macros over the middle (macros stand within one track pitch of the core edge,
+# flow/macros.tcl)
 set under [$core yMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box yMax] != [$core yMax]} continue
+  if {[$core yMax] - [$box yMax] >= round(0.048 * $dbu)} continue
   if {[$box xMax] + $halo < $middle - 20 * $dbu || [$box xMin] - $halo > $middle + 20 * $dbu} continue
   set under [expr {min($under, [$box yMin] - $halo)}]
 }
@@ -55,7 +56,7 @@ set north_bottom [$core yMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] - [$core yMin] < round(0.048 * $dbu)} {
     set south_top [expr {max($south_top, [$box yMax] + $halo)}]
   } else {
     set north_bottom [expr {min($north_bottom, [$box yMin] - $halo)}]
