@@ -47,8 +47,8 @@ if {$placed != 16} {
 # The fakeram pins are 24 nm squares on M4, and placed on the rows the log macro's pin centres sat 12 nm off
 # the M4 tracks and 14 nm off the M5 tracks. The router then reached each pin by a jog or a via at the edge,
 # and neighbouring pins' jogs collided (r09: 1,611 router markers, nearly all at the log macros' pin edges).
-# Each macro moves by less than one track pitch, into the core, so that its pins' centres lie on the M4
-# tracks and on the M5 tracks.
+# Each macro moves by less than one track pitch, into the core and towards its pins, so that its pins' centres
+# lie on the M4 tracks and on the M5 tracks.
 proc track_shift {center origin step low_room high_room} {
   set down [expr {($center - $origin) % $step}]
   if {$down == 0} {
@@ -78,8 +78,13 @@ foreach inst [$block getInsts] {
   }
   set pin_box [$pin getBBox]
   set box [$inst getBBox]
-  set dx [track_shift [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $m5_origin $m5_step \
-    [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}]]
+  # Across a column boundary the macros abut, so a macro moves in x only towards its pins, into its channel.
+  if {[$inst getOrient] eq "R0"} {
+    set room [list $m5_step 0]
+  } else {
+    set room [list 0 $m5_step]
+  }
+  set dx [track_shift [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $m5_origin $m5_step {*}$room]
   set dy [track_shift [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $m4_origin $m4_step \
     [expr {[$box yMin] - [$core yMin]}] [expr {[$core yMax] - [$box yMax]}]]
   lassign [$inst getLocation] x y
