@@ -27,12 +27,15 @@ r07   80ce4a1         global route      +20.1                 4,304 hold buffers
 r08   21d88d4         global route      +33.8                 3,125 hold buffers  overflow 0          62,963
                       (detailed route
                       running)
-r09   88e8a54         tree stage        --                    --                  --                  --
+r09   88e8a54         GDS and sign-off  met in every mode     -1.8 ps at FF;      1,611 router        63,167
+                      (no trim, no                            shift -24.4 ps      markers, all at
+                      ECO)                                                        the log pins
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off
 command's, on extracted parasitics: its setup miss is a scan-input path that the kit's scan flop times whatever
 ``scan_en`` is, and its functional setup slack is the flow's final report. The r06 to r08 figures are the flow's
-own, at global route with global-route parasitics; none of them has been signed off.
+own, at global route with global-route parasitics; none of them has been signed off. The r09 figures are the
+sign-off command's on its routed database.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_.

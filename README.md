@@ -7,20 +7,23 @@ kept for two checkpoint intervals so that all four links can be sent again from 
 one flat level, `oxeye_lsr`, in ASAP7 at 1.0625 GHz (941.176 ps), with 16 SRAM macros, signed off in the modes
 `full`, `half` and `shift`.
 
-![Routed design, run r05](doc/layout.png)
+![Routed design, run r09](doc/layout.png)
 
-*Routed design (run r05), cells only: links 0 to 3 from west to east in green, yellow, cyan and magenta, each between its
+*Routed design (run r09), cells only: links 0 to 3 from west to east in green, yellow, cyan and magenta, each between its
 retention macros (south) and its context and log macros (north); shared logic in grey.*
 
 ## Status
 
-The design is **not signed off**. The last run through the whole sign-off is r05 (SIGNOFF OPEN: 21 checks
-pass; crossings, routing, ir, drc, lvs, slack, clocks and electrical open), built from the RTL just before the
-freeze. Since then the fixes for those misses have been built and judged at placement, the tree stage and global
-route (runs r06 to r09): pin channels at the macros, a new power mesh, shift-mode hold repair, the scan chains
-stitched again by clock leaf, and a scripted core clock trunk. None of them has been through detailed routing
-and sign-off yet, so every row below names the run that made its figure, and the sign-off misses stand in
-`signoff/pending` with their figures and causes.
+The design is **not signed off**. The last run through the whole sign-off is r09 (record `runs/r09_routed.rst`),
+the frozen RTL with the pin channels, the new power mesh, shift-mode hold repair, the chains stitched again by
+clock leaf and the scripted core trunk, built stage by stage from the build cache and signed off without the switch
+trim or the post-route ECO. It closed crossings and setup in every mode and took IR from 8.5% to 4.1%; routing,
+drc, lvs, hold, electrical and ir stay open. Its routing misses all sit at the log macros' pins, whose cause was
+then found (the pins sat 12 nm off the routing tracks) and fixed in the floorplan; the switch trim and a
+post-route ECO of hold, setup and slew are now stages of `make final`. No run with those three changes has been
+routed yet, and no closing run (`make signoff` from a clean checkout) has been made, so release 1.0 has not been
+made. Each row below names the run that made its figure, and the sign-off misses stand in `signoff/pending` with
+their figures and causes.
 
 **RTL freeze.** The RTL is frozen at commit bef48a3, with a core of 307.80 x 153.90 um (47,370 um2) at 51.90%
 and a die of 309.96 x 156.06 um (48,372 um2), now one of the locked goals. A later RTL change needs a reason from
@@ -31,18 +34,20 @@ a report, a review or a failing test, named in its commit.
 | Receive and transmit throughput, four links | 4.0 flits/cycle each way, 544 Gb/s | 4.000 and 4.000 flits/cycle | bench `+test=workload`, r05 sign-off |
 | Violation flag latency | at most 9 core cycles | 8 | bench, r05 sign-off |
 | First replayed flit | at most 7 core cycles | 5 | bench, r05 sign-off |
-| Setup at SS, every mode | no negative slack | sign-off: -73 ps on one scan-input path in `full` (now bounded by mode); flow at global route: +33.8 ps | r05 sign-off; r08 |
-| Hold at SS and FF, every mode | no negative slack | sign-off: `full` -8.4 ps at FF on 34 PCS inputs, `shift` -123 ps on 734 paths; shift hold now repaired in the flow (-73 to +5 ps at the tree stage) | r05 sign-off; r08 |
-| Insertion delay, core / rx | 380 / 350 ps | routed: core 384 to 463 ps at SS (missed); scripted trunk at the tree stage: core 322.1 to 367.7 ps, rx at most 268.0 ps | r05 routed; r08 tree stage |
-| Skew per domain and mode | 80 ps | routed: core 78 ps; trunk at the tree stage: core 45.6 ps, rx at most 15.3 ps | r05; r08 tree stage |
-| Clock switch: no root pulse under 470 ps, distortion 0.5 ps | 470 ps, 0.5 ps | routed: 468.2 ps and 2.5 ps (missed); after the post-route trim: 470.52 ps and 0.085 ps at SS, 0.037 ps at FF | r05, r05 trimmed |
+| Setup at SS, every mode | no negative slack | met in every mode (flow's final report: +18.0 ps in `full`) | r09 sign-off |
+| Hold at SS and FF, every mode | no negative slack | `full` and `half` -1.8 ps at FF (3 PCS inputs); `shift` -24.4 ps at FF on 502 endpoints, mostly input ports (missed); the post-route ECO repairs them in the flow's extraction, not yet signed off | r09 sign-off; r09 ECO |
+| Slew and capacitance, every mode and corner | Liberty limits (320 ps at SS) | 6 pins over at SS, worst 326.9 ps (missed) | r09 sign-off |
+| Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r09 sign-off |
+| Insertion delay, core / rx | 380 / 350 ps | routed, scripted trunk: core 304.4 to 365.9 ps at SS in `full` (302.2 to 363.6 in `half`), 193.4 to 245.0 ps at FF; rx at most 219.2 ps at SS | r09, `make clock-report` |
+| Skew per domain and mode | 80 ps | core 61.5 ps at SS, 51.6 ps at FF; rx at most 16.6 ps; hclk 19.7 ps | r09, `make clock-report` |
+| Clock switch: no root pulse under 470 ps, distortion 0.5 ps | 470 ps, 0.5 ps | routed: 468.2 ps and 2.5 ps (missed); after the post-route trim: 470.52 ps and 0.085 ps at SS, 0.037 ps at FF; trim stage on r09: 0.858 to 0.076 ps at SS, 0.343 to -0.016 ps at FF | r05, r05 trimmed, r09 (`make switch-sim` not run on it) |
 | Live switch FULL to HALF to FULL, whole block with SDF | no false violation, no pulse under 470 ps | 0 violations, all traffic checked; shortest pulse 468.17 ps at SS, 469.36 ps at FF (missed, untrimmed) | r05, `make switch-sim-block` |
 | Gray pointer skew into the core | one core period | 19.9 ps at SS | r05, `make check-gray-skew` |
 | SLVT share | at most 32% of cells | 18.49% | r05, `make check-slvt` |
 | Die area | at most 48,373 um2 | 48,372 um2 | every run |
-| Cells | about 46,000 planned, 92,000 limit | 62,963 placed standard cells at global route (53,438 synthesized), 3,125 of them hold buffers | r08 |
-| Static IR drop | 2% per rail | sign-off: 8.16% VDD, 8.50% VSS (missed); new mesh, own estimate at placement: 1.40%, 1.27% | r05 sign-off; r06 estimate |
-| Routing, DRC, LVS | clean | 2,003 router markers, 148 deck markers, 97 shorts at the log macros' pin edges; pin channels since, global route without overflow | r05 sign-off; r08 |
+| Cells | about 46,000 planned, 92,000 limit | 63,167 placed standard cells after routing, without taps and fill (53,438 synthesized) | r09 |
+| Static IR drop | 2% per rail | 3.52% VDD, 4.12% VSS (missed; average 0.9%, the worst at one spot where trunk branch buffers meet a macro halo's corner) | r09 sign-off |
+| Routing, DRC, LVS | clean | 1,605 router markers, deck markers in five rules, 76 shorts, all at the log macros' pins (missed); cause found (pins off the tracks) and fixed in the floorplan, not yet routed | r09 sign-off |
 | Scan shift through 16 chains | every chain | chains stitched again by leaf: 16 pass (998 to 999 flops) on the tree-stage database; routed r05: chain 7 two stages short | restitch trial, r05 |
 
 Coverage is 98.3% of lines and 98.0% of branches, and the mutant check passes with two survivors, both shown
@@ -90,8 +95,10 @@ macros, unconnected supplies), `signoff run --early` on the placed database, the
 the SLVT share of the synthesized netlist (each also shown failing on its bad input), and the four-state Icarus
 run (shown failing with a reset left undriven).
 
-`make signoff` rebuilds everything from a clean checkout to GDS (`make final`), runs `signoff run
-signoff/oxeye_lsr.toml` in every mode and corner, and then the project's own checks on the final database
+`make signoff` rebuilds everything from a clean checkout to GDS (`make final`, whose last stages on the routed
+database are the clock switch trim, `flow/switch_trim.tcl`, and the post-route ECO of hold, setup and slew in
+every mode, `flow/route_eco.tcl`), runs `signoff run signoff/oxeye_lsr.toml` in every mode and corner, and beside
+it the project's own checks on the final database
 (`make own-checks`): insertion delay and skew of every tree in each mode at SS and FF, the floorplan and scan
 plan, the SLVT share, the Gray pointer skew in each mode at SS and FF, the scan shift simulation through all 16
 chains, the clock switch simulation with SDF at SS and FF, and the whole block's gate-level run through a live
