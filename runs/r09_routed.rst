@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r09: routed, signed off, and the cause at the log pins
-=====================================================
+======================================================
 
 Run r09 is the flow of commit 88e8a54 (scripted core trunk, chains stitched again after the tree, the switch's
 select synchronizer known to both stitchers) taken through detailed routing and the final report, with
@@ -60,8 +60,9 @@ Sign-off of r09
 Check           r09
 ==============  =========================================================================================
 crossings       passes on the routed netlist; only the stale pending row failed it, and the row is removed
-slack           setup met in every mode; hold -1.8 ps at FF in full and half (3 endpoints, ``pcs_rx0``
-                inputs); shift hold -21.5 ps (SS), -19.9 (TT), -24.4 ps (FF) on 125, 174 and 502
+clocks          passes (clock-pin slew at most 31.4 ps); only the stale pending row failed it, removed
+slack           setup met in every mode (+22.4 ps at SS in full, +265.1 ps in half); hold -1.8 ps at FF
+                in full and half (3 endpoints, ``pcs_rx0`` inputs); shift hold -21.5 ps (SS), -19.9 (TT), -24.4 ps (FF) on 125, 174 and 502
                 endpoints; the worst are input ports into the transmit flops, and the list holds
                 removal checks at the reset synchronizers
 electrical      6 pins over the 320 ps slew limit at SS in every mode, worst 326.9 ps (an input buffer)
@@ -73,7 +74,11 @@ drc             five rules (M4.AUX.3, M4.S.1, M5.S.2, V4 and V5 spacing), all at
 lvs             76 shorts, all between log macro nets at the pins
 power, equiv,   pass
 gatesim,
-mutants, bench
+mutants, bench,
+rtl, sdc,
+constrained,
+exceptions
+record          failed on figures recorded from r05; ``runs/signoff.csv`` now holds r09's
 ==============  =========================================================================================
 
 The flow's final report for r09 read setup +18.0 ps and hold -1.5 ps at FF in full, about 4 ps more hopeful in
@@ -100,6 +105,9 @@ half     FF      191.8 / 218.7 / 243.5               51.6    132.9, at most 11.9
 CLOCK REPORT PASS in all four: core at most 380 ps and skew at most 80 ps, rx at most 350 ps. The scripted
 trunk held on routing (tree stage of r08: 322.1 to 367.7 ps, skew 45.6 ps at SS). ``hclk`` is 165.3 to
 185.0 ps at SS, skew 19.7 ps.
+
+``make scan-shift`` on r09's routed netlist: SCAN SHIFT PASS, 16 chains, 15,979 flops, 998 to 999 a chain
+(within 0.1% of each other), 2,062 shift cycles.
 
 Switch trim and post-route ECO on r09
 =====================================

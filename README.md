@@ -17,7 +17,8 @@ retention macros (south) and its context and log macros (north); shared logic in
 The design is **not signed off**. The last run through the whole sign-off is r09 (record `runs/r09_routed.rst`),
 the frozen RTL with the pin channels, the new power mesh, shift-mode hold repair, the chains stitched again by
 clock leaf and the scripted core trunk, built stage by stage from the build cache and signed off without the switch
-trim or the post-route ECO. It closed crossings and setup in every mode and took IR from 8.5% to 4.1%; routing,
+trim or the post-route ECO. It closed crossings, clocks (clock-pin slew at most 31.4 ps) and setup in every mode, met the insertion delay and
+skew targets and shifted all 16 chains on the routed netlist, and took IR from 8.5% to 4.1%; routing,
 drc, lvs, hold, electrical and ir stay open. Its routing misses all sit at the log macros' pins, whose cause was
 then found (the pins sat 12 nm off the routing tracks) and fixed in the floorplan; the switch trim and a
 post-route ECO of hold, setup and slew are now stages of `make final`. No run with those three changes has been
@@ -34,7 +35,7 @@ a report, a review or a failing test, named in its commit.
 | Receive and transmit throughput, four links | 4.0 flits/cycle each way, 544 Gb/s | 4.000 and 4.000 flits/cycle | bench `+test=workload`, r05 sign-off |
 | Violation flag latency | at most 9 core cycles | 8 | bench, r05 sign-off |
 | First replayed flit | at most 7 core cycles | 5 | bench, r05 sign-off |
-| Setup at SS, every mode | no negative slack | met in every mode (flow's final report: +18.0 ps in `full`) | r09 sign-off |
+| Setup at SS, every mode | no negative slack | met in every mode: +22.4 ps in `full`, +265.1 ps in `half`, +3.80 ns in `shift` | r09 sign-off |
 | Hold at SS and FF, every mode | no negative slack | `full` and `half` -1.8 ps at FF (3 PCS inputs); `shift` -24.4 ps at FF on 502 endpoints, mostly input ports (missed); the post-route ECO repairs them in the flow's extraction, not yet signed off | r09 sign-off; r09 ECO |
 | Slew and capacitance, every mode and corner | Liberty limits (320 ps at SS) | 6 pins over at SS, worst 326.9 ps (missed) | r09 sign-off |
 | Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r09 sign-off |
@@ -48,7 +49,7 @@ a report, a review or a failing test, named in its commit.
 | Cells | about 46,000 planned, 92,000 limit | 63,167 placed standard cells after routing, without taps and fill (53,438 synthesized) | r09 |
 | Static IR drop | 2% per rail | 3.52% VDD, 4.12% VSS (missed; average 0.9%, the worst at one spot where trunk branch buffers meet a macro halo's corner) | r09 sign-off |
 | Routing, DRC, LVS | clean | 1,605 router markers, deck markers in five rules, 76 shorts, all at the log macros' pins (missed); cause found (pins off the tracks) and fixed in the floorplan, not yet routed | r09 sign-off |
-| Scan shift through 16 chains | every chain | chains stitched again by leaf: 16 pass (998 to 999 flops) on the tree-stage database; routed r05: chain 7 two stages short | restitch trial, r05 |
+| Scan shift through 16 chains | every chain | 16 chains pass on the routed netlist, 998 to 999 flops each (15,979 flops) | r09, `make scan-shift` |
 
 Coverage is 98.3% of lines and 98.0% of branches, and the mutant check passes with two survivors, both shown
 equivalent in `doc/verification.rst`. The macros have only typical timing views, so every timing and power figure
