@@ -62,9 +62,9 @@ Check           r09
 crossings       passes on the routed netlist; only the stale pending row failed it, and the row is removed
 clocks          passes (clock-pin slew at most 31.4 ps); only the stale pending row failed it, removed
 slack           setup met in every mode (+22.4 ps at SS in full, +265.1 ps in half); hold -1.8 ps at FF
-                in full and half (3 endpoints, ``pcs_rx0`` inputs); shift hold -21.5 ps (SS), -19.9 (TT), -24.4 ps (FF) on 125, 174 and 502
-                endpoints; the worst are input ports into the transmit flops, and the list holds
-                removal checks at the reset synchronizers
+                in full and half (3 endpoints, ``pcs_rx0`` inputs); shift hold -21.5 ps (SS), -19.9 ps
+                (TT), -24.4 ps (FF) on 125, 174 and 502 endpoints; the worst are input ports into the
+                transmit flops, and the list holds removal checks at the reset synchronizers
 electrical      6 pins over the 320 ps slew limit at SS in every mode, worst 326.9 ps (an input buffer)
 ir              3.52% VDD, 4.12% VSS (r05: 8.16% and 8.50%); average drop 6.2 mV and 5.6 mV (0.9%),
                 439 of 181,938 VDD terminals over 14 mV; the worst all at one spot, x = 76.4, y = 112.0 um,
@@ -72,12 +72,8 @@ ir              3.52% VDD, 4.12% VSS (r05: 8.16% and 8.50%); average drop 6.2 mV
 routing         1,605 markers, the log macros' pin edges
 drc             five rules (M4.AUX.3, M4.S.1, M5.S.2, V4 and V5 spacing), all at the log pins
 lvs             76 shorts, all between log macro nets at the pins
-power, equiv,   pass
-gatesim,
-mutants, bench,
-rtl, sdc,
-constrained,
-exceptions
+others          pass: power, equiv, gatesim, mutants, bench, coverage, rtl, sdc, constrained, exceptions,
+                goals, corners, parasitics, macros, grid, design
 record          failed on figures recorded from r05; ``runs/signoff.csv`` now holds r09's
 ==============  =========================================================================================
 
