@@ -116,7 +116,11 @@ r09's routed database:
 - Post-route ECO (stage 5_5), on the flow's extraction: shift hold -19.8 ps (SS) and -20.8 ps (FF) before, with
   755 hold buffers and 49 slew buffers repaired to +5.0 ps; full hold +2.0 ps at FF before (the sign-off read
   -1.8 ps on the same database), one hold buffer; half needed nothing. Its routing of the 1,642 changed nets
-  is recorded below when it finished.
+  on the whole routed design had not finished when the session ended: the router's first pass had run 35
+  minutes and stood at 90% with 6,993 markers (the first pass reports the design's pin-edge markers again as it
+  goes). So the ECO's result was not judged, and its routing time, which decides whether the stage is practical
+  in ``make final``, is unknown. Its marker guard (no more markers than the main routing left) has not yet been
+  seen to fail on a bad input.
 
 Not run or still open
 =====================
