@@ -72,7 +72,8 @@ route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
   $(ORFS) $(4) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$(3)
 
 # The ECO's detailed routing passes over the whole die like the main routing, and nothing else runs beside it,
-# so it takes 12 threads (about 35 GB).
+# so it takes 12 threads (about 35 GB). When it stops on a pin without access point (DRT-1231), the route step
+# removes that net's wires and writes a database for the next of at most three attempts.
 ROUTE_ECO_ROUTE_CORES = 12
 
 $(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/shift_case.tcl \
@@ -87,8 +88,14 @@ $(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_e
 	    || exit 1; \
 	  in=$$out; \
 	done; \
-	$(call route_eco,route,ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$(abspath $@).tmp,5_5_2_eco_route,NUM_CORES=$(ROUTE_ECO_ROUTE_CORES)) \
-	  || exit 1; \
+	for attempt in 1 2 3; do \
+	  retry=$(abspath $(ROUTE_ECO_WORK))/route_retry$$attempt.odb; \
+	  $(call route_eco,route,ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$(abspath $@).tmp ROUTE_ECO_RETRY=$$retry \
+	    ROUTE_ECO_LOG=$(abspath $(FLOW_LOGS))/5_5_2_eco_route$$attempt.log,5_5_2_eco_route$$attempt,NUM_CORES=$(ROUTE_ECO_ROUTE_CORES)) \
+	    && break; \
+	  test $$attempt -lt 3 && test -s $$retry || exit 1; \
+	  in=$$retry; \
+	done; \
 	$(call route_eco,extract,ROUTE_ECO_IN=$(abspath $@).tmp ROUTE_ECO_SPEF=$$spef.eco,5_5_3_eco_extract) || exit 1; \
 	for mode in $(ROUTE_ECO_MODES); do \
 	  $(call route_eco,report,ROUTE_ECO_IN=$(abspath $@).tmp ROUTE_ECO_SPEF=$$spef.eco ROUTE_ECO_MODE=$$mode,5_5_4_eco_report_$$mode) \

@@ -8,7 +8,8 @@ export PROJECT_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_DIR                = $(PROJECT_ROOT)/flow
 MACRO_NAMES             = fakeram_256x128 fakeram_256x64 fakeram7_128x64
 
-export NUM_CORES        = 8
+# Every stage takes 12 threads, and the checks beside it the rest of the 15 cores.
+export NUM_CORES        = 12
 
 # Sources and constraints
 # The RTL list comes from design.json, package first.
@@ -85,6 +86,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # A 20 ps margin found 18,756 endpoints to repair after the tree, most of them scan hops, against 4,022 at 5 ps.
 export HOLD_SLACK_MARGIN      = 5
+# A delay cell (HB4xp67) drives about 50 um of wire within the slew limit at SS.
+export SHIFT_MAX_WIRE_UM      = 50
 export SETUP_SLACK_MARGIN     = 10
 
 # Routing

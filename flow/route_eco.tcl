@@ -3,7 +3,8 @@
 # Sessions, each run by the flow (make final, stage 5_5):
 #   ROUTE_ECO_STEP=extract  ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file   extraction as in the final report, no database written
 #   ROUTE_ECO_STEP=repair   ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=full|half|shift
-#   ROUTE_ECO_STEP=route    ROUTE_ECO_IN=db ROUTE_ECO_OUT=db      detailed routing of the changed nets, fill
+#   ROUTE_ECO_STEP=route    ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_RETRY=db ROUTE_ECO_LOG=file
+#                                                                  detailed routing of the changed nets, fill
 #   ROUTE_ECO_STEP=report   ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=...   slack and slew after the ECO
 #
 # Each mode has its own constraints, which one session cannot hold together, so each mode is repaired in a
@@ -67,7 +68,41 @@ if {$step eq "route"} {
     if {[env_var_exists_and_non_empty VIA_IN_PIN_MAX_LAYER]} {
       lappend arguments -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
     }
-    detailed_route {*}$arguments
+    # The router can stop with DRT-1231 on a pin without access point, on a net that the ECO did not touch. That
+    # net's wires are removed and the session ends with a database for the next attempt.
+    if {[catch {detailed_route {*}$arguments} message]} {
+      if {![string match *DRT-1231* $message]} {
+        eco_fail "detailed routing: $message"
+      }
+      set log [need_env ROUTE_ECO_LOG]
+      if {![file exists $log]} {
+        eco_fail "no log $log to read the pins without access point from"
+      }
+      set stream [open $log]
+      set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
+      close $stream
+      set retry_nets {}
+      foreach {line pin} $pins {
+        set pin [string map {\\ {}} $pin]
+        set term [$block findITerm $pin]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+          eco_fail "DRT-1231 names $pin, which has no net"
+        }
+        dict set retry_nets [[$term getNet] getName] [$term getNet]
+      }
+      if {![dict size $retry_nets]} {
+        eco_fail "detailed routing stopped with DRT-1231 and the log names no pin"
+      }
+      dict for {name net} $retry_nets {
+        puts "  no access point on $name: its wires are removed"
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      write_db [need_env ROUTE_ECO_RETRY]
+      puts "ROUTE ECO RETRY [dict size $retry_nets] nets without access point"
+      exit 2
+    }
   }
   # The router's markers may not outnumber those that the main detailed routing left.
   proc marker_count {file} {

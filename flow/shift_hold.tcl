@@ -115,6 +115,12 @@ puts "Shift: $balance_cells delay cells on the test legs"
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Hold repair puts its delay cells at the driver, so a delay cell at an input port drove the whole wire to the
+# pass-through stage (r10: HB4xp67 into 16 fF, 374 ps of slew after routing against 242 ps estimated here).
+# Wires are split at the length that such a cell can drive, and hold is repaired again on the shorter nets.
+repair_design -max_wire_length $::env(SHIFT_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_worst_slack -min
 report_tns -min
 
