@@ -86,8 +86,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # A 20 ps margin found 18,756 endpoints to repair after the tree, most of them scan hops, against 4,022 at 5 ps.
 export HOLD_SLACK_MARGIN      = 5
-# A delay cell (HB4xp67) drives about 50 um of wire within the slew limit at SS.
-export SHIFT_MAX_WIRE_UM      = 50
 export SETUP_SLACK_MARGIN     = 10
 
 # Routing

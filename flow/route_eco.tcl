@@ -216,6 +216,16 @@ foreach net [$block getNets] {
 # Repair between the start and end of incremental global routing
 remove_fillers
 global_route -start_incremental
+
+# The tree stage balances the test legs on estimated wires, which put the long scan_clk wires to the rx muxes at
+# about 1.5 times their extracted capacitance (r10: rx trees 60 to 107 ps early against the core tree after
+# routing). Shift balances them again on the extraction, and new or merged nets go unannotated.
+if {$mode eq "shift"} {
+  source $::env(PROJECT_ROOT)/flow/tree_balance.tcl
+  balance_test_legs $block [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0] {} 1 18.0
+  eco_report "after the test-leg balance"
+}
+
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose

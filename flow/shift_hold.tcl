@@ -19,108 +19,45 @@ source $::env(PROJECT_ROOT)/flow/shift_case.tcl
 shift_case_on_loads
 estimate_parasitics -placement
 
-# Sinks below a clock cell: flops, latches and SRAM clock pins, through buffers, inverters and clock gates
-proc tree_sinks {driver_pin} {
-  set sinks {}
-  set pending [list [$driver_pin getNet]]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} continue
-      set inst [$term getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$inst getMaster] isBlock]} {
-        lappend sinks "[$inst getName]/[[$term getMTerm] getName]"
-      } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
-        lappend sinks "[$inst getName]/[[$term getMTerm] getName]"
-      } elseif {[regexp {^(BUF|INV|CKINV|ICG|NAND2)} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [$output getNet]
-          }
-        }
-      } else {
-        error "shift_hold.tcl: clock net [$net getName] reaches $master [$inst getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
-# Sinks behind a clock gate whose enable is constant in shift get no edge in OpenSTA and are left out.
-proc mean_arrival {sinks} {
-  set total 0.0
-  set timed 0
-  foreach name $sinks {
-    set pin [get_pins $name]
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL" || $path eq ""} continue
-    set arrival [sta::time_sta_ui [$path arrival]]
-    if {$arrival > 1e6} continue
-    set total [expr {$total + $arrival}]
-    incr timed
-  }
-  if {$timed < [llength $sinks] / 2} {
-    error "shift_hold.tcl: only $timed of [llength $sinks] sinks have a scan_clk arrival"
-  }
-  return [expr {$total / $timed}]
-}
-
 # Test-mode roots
-# Every tree's test leg is delayed until its mean sink arrival meets the latest tree's.
-report_worst_slack -max
-set dbu [$block getDbUnitsPerMicron]
+source $::env(PROJECT_ROOT)/flow/tree_balance.tcl
 set delay_cell [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0]
-set means {}
-foreach mux {u_clock_switch/u_core_mux u_rx_clock_mux0 u_rx_clock_mux1 u_rx_clock_mux2 u_rx_clock_mux3 u_hclk_mux} {
-  set sinks [tree_sinks [[$block findInst $mux/u_root] findITerm Y]]
-  if {![llength $sinks]} {
-    error "shift_hold.tcl: $mux drives no sink"
-  }
-  dict set tree_sinks $mux $sinks
-  dict set means $mux [mean_arrival $sinks]
-}
-set target [tcl::mathfunc::max {*}[dict values $means]]
-puts [format "Shift: latest mean sink arrival %.1f ps" $target]
-
-set balance_cells 0
-dict for {mux mean} $means {
-  set sinks [dict get $tree_sinks $mux]
-  set leg [get_pins $mux/u_test/B]
-  lassign [[[$block findInst $mux/u_test] findITerm B] getAvgXY] found x y
-  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set start $mean
-  set step 0.0
-  set added 0
-  while {$target - $mean > $step / 2 && $added < 40} {
-    insert_buffer -buffer_cell $delay_cell -load_pins $leg -location $location \
-      -buffer_name [string map {/ _} $mux]_test_delay$added -net_name [string map {/ _} $mux]_test_leg$added
-    estimate_parasitics -placement
-    report_worst_slack -max
-    set next [mean_arrival $sinks]
-    set step [expr {$next - $mean}]
-    set mean $next
-    incr added
-  }
-  if {$target - $mean > $step} {
-    error [format "shift_hold.tcl: %s still %.1f ps short after %d cells" $mux [expr {$target - $mean}] $added]
-  }
-  incr balance_cells $added
-  puts [format "Shift: %s %d sinks, mean arrival %.1f -> %.1f ps with %d delay cells" $mux [llength $sinks] $start $mean $added]
-}
-puts "Shift: $balance_cells delay cells on the test legs"
+balance_test_legs $block $delay_cell {estimate_parasitics -placement} 0 0.0
 
 # Shift hold
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
-# Hold repair puts its delay cells at the driver, so a delay cell at an input port drove the whole wire to the
-# pass-through stage (r10: HB4xp67 into 16 fF, 374 ps of slew after routing against 242 ps estimated here).
-# Wires are split at the length that such a cell can drive, and hold is repaired again on the shorter nets.
-repair_design -max_wire_length $::env(SHIFT_MAX_WIRE_UM) -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Delay cells into long wires
+# Hold repair puts its delay cells at the driver, and some then drive a long wire whose extracted load is well
+# above this estimate (r10: an HB4xp67 at 242 ps here had 374 ps after routing, against 320). Where a delay
+# cell's estimated slew is over 200 ps, a buffer beside it takes over the wire.
+set dbu [$block getDbUnitsPerMicron]
+set wire_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set wire_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} continue
+  set output [get_pins -quiet [$inst getName]/Y]
+  if {$output eq ""} {
+    error "shift_hold.tcl: no timing pin for [$inst getName]/Y"
+  }
+  if {[get_property $output slew_max] < 200.0} continue
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads] || [llength [[[$inst findITerm Y] getNet] getBTerms]]} continue
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  insert_buffer -buffer_cell $wire_buffer -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name delay_wire_buffer$wire_buffers -net_name delay_wire_net$wire_buffers
+  incr wire_buffers
+}
+puts "Shift: $wire_buffers delay cells hand their wire to a buffer"
+estimate_parasitics -placement
+
 report_worst_slack -min
 report_tns -min
 
