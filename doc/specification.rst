@@ -98,9 +98,13 @@ A live switch follows this procedure, so that no flit is lost and no false viola
 4. Traffic resumes at the first valid slot of an interval that starts after the re-centring, with the tag that
    follows the last one sent. Checking resumes with that interval, and its first flit aligns the path.
 
-The transmit path and the pass-through carry on through the switch in step with the root. Flits that are still in
-an elastic buffer when the switch begins are dropped, and the checker then expects a tag that the peer has
-already sent, so breaking step 1 raises false early and missing violations after the switch.
+The transmit path and the pass-through carry on through the switch in step with the root. The links see the new
+select three core edges after it changes (two synchronizer stages and the switching register). Flits that are
+still in an elastic buffer then are dropped, and the checker expects a tag that the peer has already sent, so
+traffic that goes on for one to five slots past the select change raises false early and missing violations
+after the switch. Traffic that stops at the select change itself loses no flit. In an RTL run of the whole-block
+switch bench, traffic that went on for six slots reached the re-centred buffers and the rebase on the newest tag
+hid the dropped flits, so a break of step 1 is not always flagged.
 
 Test muxes put ``scan_clk`` on the switch's own flops and on the root, on every rx root and on ``hclk`` when
 ``test_mode`` is 1. In test mode the reset synchronizers are bypassed from the reset ports.

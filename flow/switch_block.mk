@@ -11,8 +11,8 @@ SWITCH_BLOCK_WORK ?= build/switch_block
 switch-sim-block:
 	bash scripts/switch_block.sh --out $(SWITCH_BLOCK_WORK) $(ODB)
 
-# The peers stop only at the select change, against the switch procedure. The run must flag violations, so this
-# target passes only when it fails that way.
+# The peers stop four slots after the select change instead of three before it, against the switch procedure.
+# The run must flag violations, so this target passes only when it fails that way.
 switch-sim-block-late-stop:
 	bash scripts/switch_block.sh --late-stop --expect violations --corners slow --out $(SWITCH_BLOCK_WORK)-late-stop $(ODB)
 

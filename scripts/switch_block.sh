@@ -6,7 +6,7 @@
 #   --netlist FILE      netlist of the database (default: beside the database)
 #   --corners "LIST"    slow, fast or both (default: both)
 #   --sdf-edit FILE     Python file that changes delays before the run (tests/cases/switch_block)
-#   --late-stop         the peers stop at the select change instead of three slots before it
+#   --late-stop         the peers stop four slots after the select change instead of three slots before it
 #   --expect WHAT       a bad input: every run must fail, on flagged violations (violations) or on short root
 #                       pulses with no violation (pulses), and the script exits 0 only when they do
 #   --out DIR           build folder (default: build/switch_block)
@@ -36,7 +36,7 @@ while (($#)); do
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --sdf-edit) edit=$(realpath -m "$2"); shift 2 ;;
-    --late-stop) late_stop=+exact_start; shift ;;
+    --late-stop) late_stop=+late_stop; shift ;;
     --expect) expect=$2; shift 2 ;;
     --out) out=$(realpath -m "$2"); shift 2 ;;
     --timeout) limit=$2; shift 2 ;;
@@ -127,7 +127,7 @@ for corner in $corners; do
     grep 'SDF ERROR\|SDF WARNING' "$work/run.log" | head -5
     verdict "FAIL SDF annotation at $corner ($(grep -c 'SDF ERROR\|SDF WARNING' "$work/run.log") messages)"
   fi
-  grep -E '^(Switch to|STATUS shows|Replay after|Root pulses|  steady|Traffic|Violations|Core outputs|SWITCH BLOCK)' \
+  grep -E '^(Switch to|Late stop|STATUS shows|Replay after|Root pulses|  steady|Traffic|Violations|Core outputs|SWITCH BLOCK)' \
     "$work/run.log" | sed "s/^/$corner: /"
   line=$(grep -E '^SWITCH BLOCK (PASS|FAIL) corner' "$work/run.log")
   [[ $status -eq 0 && -n $line ]] || verdict "FAIL the $corner simulation did not finish (status $status, $work/run.log)"

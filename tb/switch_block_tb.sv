@@ -510,6 +510,7 @@ module switch_block_tb;
   int replayed = 0;
   int pt_checked = 0;
   int violations_flagged = 0;
+  int link_violations [LINKS];
   int model_events = 0;
 
   // what the block samples at the next edge
@@ -734,6 +735,7 @@ module switch_block_tb;
     for (int n = 0; n < LINKS; n++) check_forward(n, e);
     if (ckpt_viol_valid !== '0 || ckpt_viol_class !== '0 || ckpt_viol_epoch !== '0) begin
       violations_flagged++;
+      for (int n = 0; n < LINKS; n++) if (ckpt_viol_valid[n] !== 1'b0) link_violations[n]++;
       fail($sformatf("ckpt_viol_valid %b class %h epoch %h", ckpt_viol_valid, ckpt_viol_class, ckpt_viol_epoch));
     end
   endtask
@@ -1087,7 +1089,9 @@ module switch_block_tb;
   // ------------------------------------------------------------------
   // clock switch
 
-  bit exact_start = 1'b0;
+  localparam int LATE_STOP_SLOTS = 4;
+
+  bit late_stop = 1'b0;
   int switches = 0;
 
   task automatic switch_wait(bit half);
@@ -1102,21 +1106,26 @@ module switch_block_tb;
   endtask
 
   // The peers stop three slots before the select changes, so that the elastic buffers hold no flit when the
-  // switch begins. With +exact_start they stop at the select change itself, which breaks the procedure.
+  // switch begins. With +late_stop they send for four slots after the select change instead, into the retrain,
+  // and their last flits reach the buffers while the switch holds them and are dropped. Stopping at the select
+  // change is not enough to break the procedure, because the links see the select three edges later. Beyond five
+  // slots the flits reach the re-centred buffers, and the rebase on the newest tag hides the break.
   task automatic switch_clock(bit half);
     int start;
+    int late_flits [LINKS];
     marks_hold = 1'b1;
     window = WINDOW_NONE;
     @(core_edge);
-    start = exact_start ? core_edges : core_edges + 3;
+    start = core_edges + 3;
     switches++;
+    for (int n = 0; n < LINKS; n++) link_violations[n] = 0;
 
     // Checking stops at an edge from start + 1 to start + 6, as the link sees the select, so an event of the
     // slots that end from start - 6 on may go either way in the model.
     for (int n = 0; n < LINKS; n++) begin
       optional_from[n] = start - 6;
       optional_to[n] = NEVER;
-      peer_stop(n, core_edges);
+      if (!late_stop) peer_stop(n, core_edges);
       if (armed[n]) begin
         resume_pending[n] = 1'b1;
         resume_after[n] = NEVER;
@@ -1128,6 +1137,18 @@ module switch_block_tb;
     for (int n = 0; n < LINKS; n++) if (checking[n]) checker_stop(n);
     $display("Switch to %s after edge %0d, %.3f ns", half ? "HALF" : "FULL", start, $realtime);
     set_rx_rate(half);
+
+    // late stop
+    if (late_stop) begin
+      wait_edge(start + LATE_STOP_SLOTS);
+      for (int n = 0; n < LINKS; n++) begin
+        late_flits[n] = 0;
+        for (int k = 1; k <= LATE_STOP_SLOTS; k++) late_flits[n] += peer_plan[n][(start + k) % 16][FLIT_W];
+        peer_stop(n, core_edges);
+      end
+      $display("Late stop: the peers send %0d, %0d, %0d and %0d flits in the %0d slots after the select change",
+               late_flits[0], late_flits[1], late_flits[2], late_flits[3], LATE_STOP_SLOTS);
+    end
 
     switch_wait(half);
     $display("STATUS shows %s at edge %0d, %.3f ns", half ? "HALF" : "FULL", core_edges, $realtime);
@@ -1167,6 +1188,8 @@ module switch_block_tb;
     check_checking(4'hF, "after the replay");
     wait_edge(resume_mark + checked_slots);
     check_registers($sformatf("after the switch to %s", half ? "HALF" : "FULL"));
+    $display("Violations after the switch to %s: %0d, %0d, %0d and %0d cycles on links 0 to 3", half ? "HALF" : "FULL",
+             link_violations[0], link_violations[1], link_violations[2], link_violations[3]);
   endtask
 
   // ------------------------------------------------------------------
@@ -1206,6 +1229,7 @@ module switch_block_tb;
       replay_sent_last[n] = -1;
       forward_head[n] = 0;
       forward_count[n] = 0;
+      link_violations[n] = 0;
       tx_head[n] = 0;
       tx_count[n] = 0;
       retained_count[n] = 0;
@@ -1216,7 +1240,7 @@ module switch_block_tb;
       $finish;
     end
     void'($value$plusargs("corner=%s", corner));
-    exact_start = $test$plusargs("exact_start");
+    late_stop = $test$plusargs("late_stop");
     $sdf_annotate(sdf_file, dut);
     $display("SDF annotated: %s", sdf_file);
     $fflush;
