@@ -87,6 +87,27 @@ The model constraints (``oxeye_lsr_<mode>_model.sdc``) are the mode's flat SDC w
   (``oxeye_lsr_<ss|ff>_transitions.sdc``, written by a session of its own, since a driving cell cannot be
   removed from a session again).
 
+Output tables
+~~~~~~~~~~~~~
+
+``write_timing_model`` gives each output a table of delay and transition against the load. It makes that table
+from the last cell's own table, as if the load sat on the cell's output pin, so the resistance of the wire from
+the cell to the port is left out. The port nets are long (``pcs_tx0_flit[135]`` has 2.3 kohm and 7.35 fF), and
+a load behind that wire costs the netlist about twice what the cell's table adds: at FF, 4 fF on that port
+adds 8.7 ps in the netlist and 4.5 ps in the model. The same session therefore times every output again, once
+without a load and once for each point of its table, with that point's load less the port's own capacitance
+placed on the port. The SPEF is read again after each change of the loads, because the timer does not see a
+port load that changes after the net's parasitics were reduced. ``scripts/handoff_output_tables.py`` then
+rewrites each output table from these delays and transitions. Table points below the port's own capacitance
+cannot be reached by any load and continue the line from the port's capacitance to the first timed point. The
+rewrite fails if the model and the netlist differ by more than 0.05 ps at the port's own capacitance with no
+load, which would mean that they were not timed under the same constraints and corner.
+
+On r10 the rewritten tables give a later output than ``write_timing_model`` did at every output. At the SDC's
+4 fF the change is 1.6 ps in the median and at most 8.2 ps at SS (2.1 ps and 10.0 ps at FF), and at 20 fF it
+is up to 40.5 ps at SS and 50.0 ps at FF (``fab_rx0_flit[48]``). The models as ``write_timing_model`` wrote
+them and the output timing are kept in ``build/handoff/model/``, which is not handed off.
+
 SHIFT has no model. Arcs through the SRAMs rest on their typical-only views at both corners and are estimates.
 
 Read-back check
@@ -140,11 +161,11 @@ path on one side only fails.
 ==========================  ==========  =================================================================
 Context                     Tolerance   Reason
 ==========================  ==========  =================================================================
-transitions (as written)    3 ps        Inputs are reproduced exactly. Output arcs are load tables made
-                                        from the last cell's own table, and they differ from the netlist's
-                                        delay with its RC by up to 2.4 ps on r05. A changed arc, a model of
-                                        another netlist or of the other corner stands out (SS and FF setup
-                                        arcs differ by 65 ps in the median, clock-to-output arcs by at
+transitions (as written)    3 ps        Inputs are reproduced exactly. The output tables hold the
+                                        netlist's delay at their own points, so only the interpolation
+                                        between two points remains (0.3 ps on r10). A changed arc, a model
+                                        of another netlist or of the other corner stands out (SS and FF
+                                        setup arcs differ by 65 ps in the median, clock-to-output arcs by at
                                         least 111 ps).
 drivers (``BUFx4``)         15 ps       The model's pin capacitance is lumped, so the driver sees all of
                                         the port net at once, while in the netlist the wire's resistance
@@ -154,43 +175,63 @@ drivers (``BUFx4``)         15 ps       The model's pin capacitance is lumped, s
 
 Output hold is reported but not judged (see below).
 
-Largest difference, model slack minus netlist slack in ps, run r10 (``make handoff`` on the closing run's
-database), with r05's in brackets:
+Largest difference, model slack minus netlist slack in ps, run r10 (``make handoff`` and ``make
+check-handoff-bad`` on the closing run's database), with the same run's figures for the output tables of
+``write_timing_model`` in brackets:
 
 ==========  ======  ===========  ===========  ==============  ==============  ===========
 Model       Corner  Input setup  Input hold   Output setup    Output hold     Context
 ==========  ======  ===========  ===========  ==============  ==============  ===========
-FULL        SS      0.0          0.0          +3.4 (+2.0)     +36.1 (+33.8)   transitions
-FULL        SS      -8.2         +8.4         +3.4 (+2.0)     +37.3 (+35.0)   drivers
-FULL        FF      0.0          0.0          +4.2 (+2.4)     +19.3 (+17.3)   transitions
-FULL        FF      -5.7         +5.8         +4.1 (+2.3)     +19.8 (+17.9)   drivers
-HALF        SS      0.0          0.0          +3.4            +36.8           transitions
-HALF        SS      -8.2         +8.4         +3.3            +38.0           drivers
-HALF        FF      0.0          0.0          +4.2            +19.8           transitions
-HALF        FF      -5.7         +5.8         +4.1            +20.4           drivers
+FULL        SS      0.0          0.0          +0.3 (+3.4)     +37.2 (+36.1)   transitions
+FULL        SS      -8.2         +8.4         +0.4 (+3.4)     +38.4 (+37.3)   drivers
+FULL        FF      0.0          0.0          +0.1 (+4.2)     +20.8 (+19.3)   transitions
+FULL        FF      -5.7         +5.8         +0.3 (+4.1)     +21.4 (+19.8)   drivers
+HALF        SS      0.0          0.0          +0.3 (+3.4)     +37.9 (+36.8)   transitions
+HALF        SS      -8.2         +8.4         +0.4 (+3.3)     +39.1 (+38.0)   drivers
+HALF        FF      0.0          0.0          +0.1 (+4.2)     +21.3 (+19.8)   transitions
+HALF        FF      -5.7         +5.8         +0.3 (+4.1)     +22.0 (+20.4)   drivers
 ==========  ======  ===========  ===========  ==============  ==============  ===========
 
-A positive figure means the model is optimistic. On r10 the check fails: ten output setup comparisons in the
-transitions context lie over the 3 ps tolerance, by 3.1 to 4.2 ps (``pcs_tx0_flit[135]`` at SS and FF,
-``fab_rx2_flit[0]``, ``pt_out[193]`` and ``pt_out[406]`` at FF, in both models). The output arcs' error from
-the last cell's load table was up to 2.4 ps on r05 and is up to 4.2 ps on r10. The cause has not been read
-yet, so the tolerance stands and the models of release 1.0 are marked as failing this check. The full table is in ``build/handoff/check/timing.txt``.
+A positive figure means the model is optimistic. The check passes on r10. With the tables of
+``write_timing_model`` it had failed on ten output setup comparisons in the transitions context, 3.1 to 4.2 ps
+over the netlist (``pcs_tx0_flit[135]`` at SS and FF, ``fab_rx2_flit[0]``, ``pt_out[193]`` and ``pt_out[406]``
+at FF, in both models), which is the wire resistance described under Output tables. With no load on the
+ports, the condition under which the models are written, the model's clock-to-output delay and the netlist's
+agree within 0.001 ps at all 1,752 outputs of the four models, so neither the corner nor the input transitions
+were the cause. Output hold grows by up to 1.6 ps, because the model's one clock-to-output delay now includes
+the wire as well. The full table is in ``build/handoff/check/timing.txt``.
 
 Bad inputs
 ----------
 
-``make check-handoff-bad`` passes only when the check rejects two edited copies, and for the edit that was made
-(``tests/cases/handoff/``): a LEF in which ``ckpt_mark`` is renamed ``ckpt_mark_b``, which the views check must
-report, and the FULL model at SS with both setup constraints of the first sampled input 10 ps larger, which the
-timing comparison must report as over its tolerance. On r05 the edited arc showed -10.0 ps (transitions) and
--18.9 ps (drivers).
+``make check-handoff-bad`` passes only when three edited copies are rejected, each for the edit that was made
+(``tests/cases/handoff/``):
+
+* a LEF in which ``ckpt_mark`` is renamed ``ckpt_mark_b``, which the views check must report;
+* the FULL model at SS with both setup constraints of the first sampled input 10 ps larger, which the timing
+  comparison must report as over its tolerance;
+* the FULL model at SS as ``write_timing_model`` wrote it with the output timing of FF, which the rewrite of
+  the output tables must refuse.
+
+On r10 the edited arc shows -10.0 ps in the transitions context, over its tolerance, and -11.3 ps behind the
+drivers, within its 15 ps, so only the first context rejects it. The rewrite stops at the first output
+(``ahb_hreadyout``, 301.7 ps in the SS model against 172.3 ps timed at FF).
 
 What is not covered
 ===================
 
 * Output hold. ``write_timing_model`` gives each output one clock-to-output delay, the latest, so a hold check on
-  an output at the top level is optimistic by the spread between the earliest and latest path, up to 35 ps at SS
-  and 18 ps at FF on the sampled outputs.
+  an output at the top level is optimistic by the spread between the earliest and latest path, up to 39 ps at SS
+  and 22 ps at FF on the sampled outputs of r10.
+* The output tables come from the same timer and netlist as the check, so the output comparison tests the
+  clock arcs and the interpolation between table points, not the delay calculation. Their points below the
+  port's own capacitance are extrapolated.
+* The output tables count the model's output pin capacitance (the port net's) into the load, as OpenSTA does. A
+  timer that leaves an output pin's capacitance out reads them at too small a load.
+* At large loads the port wire gives transitions far over the kit's 320 ps limit (3.7 ns at 737 fF on
+  ``fab_rx0_flit[63]`` at FF), and the model says so. The port budgets assume 4 fF on every output
+  (Oxeye-LSR chip integration, Port budgets), and no larger load has been agreed.
+* A changed arc of 10 ps is within the tolerance of the drivers context (see Bad inputs).
 * Input hold at the top level is optimistic by up to 11 ps at SS behind a ``BUFx4`` (drivers context), because
   of the lumped pin capacitance. Setup is pessimistic by the same cause.
 * The check arcs are scalars. They hold for the transition each input had when the model was written, not for
@@ -208,5 +249,6 @@ What is not covered
   LEF obstructions are not compared with the GDS geometry.
 * The SHIFT constraints are only read back. There is no SHIFT model.
 
-``make handoff`` takes about 10 minutes on r10 with two OpenROAD sessions of two threads at a time, each under
-2.5 GB. ``make check-handoff-bad`` then takes about 10 seconds.
+``make handoff`` takes 16 to 19 minutes on r10 with two OpenROAD sessions of two threads at a time, each under
+2.5 GB. Each model session takes 5 minutes of that (1.2 GB), most of it in reading the SPEF eight times.
+``make check-handoff-bad`` then takes about 12 seconds.

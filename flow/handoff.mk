@@ -72,9 +72,12 @@ $(HANDOFF_DIR)/lib/oxeye_lsr_%_transitions.sdc: $(HANDOFF_DIR)/lib/oxeye_lsr_dri
 	@$(call handoff_session,transitions_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_OUT=$(HANDOFF_DIR),scripts/handoff_transitions.tcl)
 
+# The session also times every output at its table's loads, and the tables are rewritten from that.
 $(HANDOFF_DIR)/lib/oxeye_lsr_%.lib: $(HANDOFF_MODEL_SDC) $(HANDOFF_TRANSITIONS) $(HANDOFF_SPEF)
 	@$(call handoff_session,model_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	  HANDOFF_CORNER=$(call handoff_corner,$(word 2,$(subst _, ,$*))) HANDOFF_OUT=$(HANDOFF_DIR),scripts/handoff_model.tcl)
+	$(PYTHON_EXE) scripts/handoff_output_tables.py --model $(HANDOFF_DIR)/model/oxeye_lsr_$*.lib \
+	  --timing $(HANDOFF_DIR)/model/oxeye_lsr_$*_outputs.txt --out $@
 
 # Read-back check
 # Every part runs again on each call. The timing comparison needs at least 10 inputs and 10 outputs a model.
@@ -122,12 +125,14 @@ $(HANDOFF_CHECK)/timing.txt: $(HANDOFF_RESULTS)
 	$(PYTHON_EXE) scripts/handoff_check_timing.py compare --check $(HANDOFF_CHECK) --modes $(HANDOFF_MODEL_MODES) \
 	  --corners $(HANDOFF_CORNERS) --report $@ || { rm -f $@; exit 1; }
 
-# Bad inputs (tests/cases/handoff): a LEF with one pin renamed and a FULL model at SS with one setup arc 10 ps
-# longer. The target passes only when the check rejects both, for the edit that was made.
+# Bad inputs (tests/cases/handoff): a LEF with one pin renamed, a FULL model at SS with one setup arc 10 ps
+# longer, and the FULL model at SS with the output timing of FF. The target passes only when each is rejected,
+# for the edit that was made.
 HANDOFF_BAD_CASES = tests/cases/handoff
 
 check-handoff-bad: $(HANDOFF_DIR)/gds/oxeye_lsr.gds $(HANDOFF_DIR)/lef/oxeye_lsr.lef $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
-  $(HANDOFF_DIR)/lib/oxeye_lsr_full_ss.lib $(HANDOFF_WRAPPER) $(HANDOFF_CHECK)/netlist_full_slow.txt
+  $(HANDOFF_DIR)/lib/oxeye_lsr_full_ss.lib $(HANDOFF_DIR)/lib/oxeye_lsr_full_ff.lib $(HANDOFF_WRAPPER) \
+  $(HANDOFF_CHECK)/netlist_full_slow.txt
 	rm -rf $(HANDOFF_BAD_DIR)
 	mkdir -p $(HANDOFF_BAD_DIR)/logs
 	$(PYTHON_EXE) $(HANDOFF_BAD_CASES)/rename_lef_pin.py $(HANDOFF_DIR)/lef/oxeye_lsr.lef $(HANDOFF_BAD_DIR)/oxeye_lsr.lef
@@ -148,4 +153,9 @@ check-handoff-bad: $(HANDOFF_DIR)/gds/oxeye_lsr.gds $(HANDOFF_DIR)/lef/oxeye_lsr
 	  cat $(HANDOFF_BAD_DIR)/timing.log; echo "HANDOFF BAD CASE NOT REJECTED: setup arc 10 ps longer"; exit 1; fi
 	grep "OVER" $(HANDOFF_BAD_DIR)/timing.log
 	grep -qF "input  $$(awk '$$1 == "input" {print $$2; exit}' $(HANDOFF_BAD_DIR)/samples_full.txt) " $(HANDOFF_BAD_DIR)/timing.log
-	@echo "HANDOFF BAD CASES REJECTED: renamed LEF pin, setup arc 10 ps longer"
+	if $(PYTHON_EXE) scripts/handoff_output_tables.py --model $(HANDOFF_DIR)/model/oxeye_lsr_full_ss.lib \
+	  --timing $(HANDOFF_DIR)/model/oxeye_lsr_full_ff_outputs.txt \
+	  --out $(HANDOFF_BAD_DIR)/oxeye_lsr_full_ss_fast_outputs.lib > $(HANDOFF_BAD_DIR)/tables.log 2>&1; then \
+	  cat $(HANDOFF_BAD_DIR)/tables.log; echo "HANDOFF BAD CASE NOT REJECTED: output timing of the other corner"; exit 1; fi
+	grep "the model gives" $(HANDOFF_BAD_DIR)/tables.log
+	@echo "HANDOFF BAD CASES REJECTED: renamed LEF pin, setup arc 10 ps longer, output timing of the other corner"

@@ -47,6 +47,70 @@ foreach clock [all_clocks] {
 }
 
 set library oxeye_lsr_${mode}_$process
-set model $out/lib/$library.lib
+set model $out/model/$library.lib
+file mkdir [file dirname $model]
 write_timing_model -library_name $library -cell_name oxeye_lsr $model
 puts "HANDOFF MODEL $library: [file size $model] bytes"
+
+# Output loads of the model
+# write_timing_model makes each output's load table from the last cell's own table, as if the load sat on the
+# cell's pin, so the resistance of the wire to the port is left out. Every output is timed again here with each
+# load of its table on the port, and scripts/handoff_output_tables.py rewrites the tables from the result.
+set source [open $model]
+set pin ""
+set outputs {}
+foreach line [split [read $source] \n] {
+  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+    set pin $name
+    set direction ""
+    set capacitance ""
+  } elseif {$pin ne "" && [regexp {^\s*direction : (\w+);} $line -> direction]} {
+  } elseif {$pin ne "" && [regexp {^\s*capacitance : (\S+);} $line -> capacitance]} {
+  } elseif {$pin ne "" && $direction eq "output" && [regexp {^\s*index_1\("([^"]*)"\)} $line -> axis]} {
+    dict set outputs $pin [list $capacitance [lmap value [split $axis ,] {string trim $value}]]
+    set pin ""
+  }
+}
+close $source
+if {[dict size $outputs] == 0} {
+  fail "no output table in $model"
+}
+
+proc port_arrival {name edge} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+  if {$path eq "NULL"} {
+    fail "no arrival at output $name ($edge)"
+  }
+  return [expr {[$path arrival] * 1e12}]
+}
+
+# A port load that changes after the net's parasitics were reduced is not seen, so the SPEF is read again after
+# the loads of each pass are set. Pass 0 has no load on any port, and pass i puts point i of each table there.
+set table_size [tcl::mathfunc::max {*}[lmap {name entry} $outputs {llength [lindex $entry 1]}]]
+set timing $out/model/${library}_outputs.txt
+set result [open $timing w]
+puts $result "# port pass load(fF) arrival_rise arrival_fall slew_rise slew_fall (ps), by scripts/handoff_model.tcl"
+for {set pass 0} {$pass <= $table_size} {incr pass} {
+  set measured {}
+  dict for {name entry} $outputs {
+    lassign $entry capacitance axis
+    set load 0.0
+    if {$pass > 0 && $pass <= [llength $axis] && [lindex $axis [expr {$pass - 1}]] > $capacitance} {
+      set load [expr {[lindex $axis [expr {$pass - 1}]] - $capacitance}]
+    }
+    if {$pass == 0 || $load > 0} {
+      lappend measured $name $load
+    }
+    set_load -pin_load $load [get_ports $name]
+  }
+  read_spef [need $out/spef/oxeye_lsr_$corner.spef]
+  find_timing_paths -to [all_outputs] -unconstrained -path_delay max
+  foreach {name load} $measured {
+    set port [get_ports $name]
+    puts $result [format "%s %d %.4f %.4f %.4f %.4f %.4f" $name $pass $load [port_arrival $name rise] \
+      [port_arrival $name fall] [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+  }
+}
+close $result
+puts "HANDOFF MODEL $library: [dict size $outputs] outputs timed at [expr {$table_size + 1}] loads"
