@@ -95,14 +95,21 @@ switch-sim-block-late-stop           0 violations flagged, so the bad input pass
 
 On r05 the late stop made the checkers flag violations. On r10 the same stimulus, with the peers stopping only
 at the select change, went through without one, so this run does not show that the simulation catches a broken
-procedure. The cause has not been read yet, and the miss stands in ``signoff/pending``.
+procedure. The cause was read after the run: the links see the select three core edges after it changes, when
+the last flit has already left the buffer, so a stop at the select change loses nothing on the two-flop select
+(r05's switch took the select into one flop). The bad input now keeps the peers sending for four slots past
+the select change (76bc089). Run again on r10's database at SS, it fails as it must with 116 violations, and
+the good case still passes with the figures above.
 
 Hand-off
 ========
 
 ``make handoff`` on r10's final database built every view in 10 minutes. The views and constraints read back
 clean. The timing comparison failed on ten output setup comparisons, the models being 3.1 to 4.2 ps over the
-netlist against the 3.0 ps tolerance (hand-off notes, Read-back check).
+netlist against the 3.0 ps tolerance (hand-off notes, Read-back check). The cause, read after the run, is that
+the timing model's output tables leave out the wire from the last cell to the port. With the tables measured in
+the same session at each load (be6181c), ``make handoff`` on r10's database passes, the worst output setup
+difference being +0.3 ps (+0.4 ps with the drivers).
 
 Causes of the misses
 ====================
