@@ -61,7 +61,9 @@ if {$step eq "route"} {
   }
   puts "Route ECO: $open_nets nets to route"
   if {$open_nets > 0} {
-    set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt -droute_end_iter 5 -verbose 1]
+    # The router stops once no marker is left, so the passes beyond the main routing's six cost nothing then. In
+    # r10 the ECO's routing still had 2,401 markers after its second pass.
+    set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt -droute_end_iter 10 -verbose 1]
     if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
       lappend arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
     }
