@@ -84,8 +84,8 @@ if {$step eq "route"} {
       set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $stream]]
       close $stream
       set retry_nets {}
+      # The log prints the database's names, escapes included.
       foreach {line pin} $pins {
-        set pin [string map {\\ {}} $pin]
         set term [$block findITerm $pin]
         if {$term eq "NULL" || [$term getNet] eq "NULL"} {
           eco_fail "DRT-1231 names $pin, which has no net"
