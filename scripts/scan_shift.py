@@ -97,7 +97,7 @@ def kit_modules(kit):
 
 
 def write_models(netlist, kit, path):
-    """Models for cells that the kit has only as RVT, and delayed outputs on sequential cells."""
+    """Models for cells that the kit has only as RVT, and delayed outputs on sequential cells (renamed where RVT)."""
     modules = kit_modules(kit)
     used = sorted(set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", netlist.read_text(), re.M)))
     lines = [
@@ -105,16 +105,18 @@ def write_models(netlist, kit, path):
         "`timescale 1ns/10ps",
         "`celldefine",
     ]
+    renamed = {}
     for cell in used:
         base = cell.rsplit("_", 1)[0] + "_R"
         if base not in modules:
             fail(f"no kit model for {cell}")
         sequential = SEQUENTIAL.match(cell) is not None
         if cell == base:
-            if sequential:
-                fail(f"{cell} is used as the kit has it, so its output cannot be delayed")
-            continue
-        text = re.sub(rf"\b{base}\b", cell, modules[base])
+            if not sequential:
+                continue
+            # The kit's own model stays among the sources, so the delayed copy needs a name of its own.
+            renamed[cell] = f"{cell}_delayed"
+        text = re.sub(rf"\b{base}\b", renamed.get(cell, cell), modules[base])
 
         # Clock buffers and gates have no delay, so a flop on a deeper branch would see its clock after its
         # neighbour's new value. Every sequential output is delayed by 10 ps so that each edge settles first.
@@ -125,7 +127,7 @@ def write_models(netlist, kit, path):
         lines.append(text)
     lines.append("`endcelldefine")
     path.write_text("\n".join(lines) + "\n")
-    return used
+    return used, renamed
 
 
 def main():
@@ -178,8 +180,17 @@ def main():
 
     # models
     models = out / "cells_vt.v"
-    used = write_models(netlist, kit, models)
+    used, renamed = write_models(netlist, kit, models)
     print(f"models: {len(used)} cell types")
+    if renamed:
+        text = netlist.read_text()
+        for cell, name in renamed.items():
+            text, count = re.subn(rf"^(\s*){cell}(\s)", rf"\g<1>{name}\2", text, flags=re.M)
+            if count == 0:
+                fail(f"no instance of {cell} to rename")
+            print(f"models: {count} instances of {cell} use {name}")
+        netlist = out / "netlist_delayed.v"
+        netlist.write_text(text)
 
     # expected shift: one stage a flop, and every scan flop has only QN
     expected = out / "chains.txt"
