@@ -37,6 +37,10 @@ r10   388cd24 to      make signoff      -15.7 on 19 pt_in     -2.0 ps at FF;    
 r11   b924e48 with    global route      +54.6                 229 hold buffers    overflow 0          --
       the M5 grid
       of 95cb41b
+r12   9c79b99 to      make signoff      +20.7 (half +265.3)   +0.001 ps at FF;    1 violation (3      64,956
+      8290bc8         from a clean                            shift -47.1 ps      router markers);
+                      checkout (ECO                                               drc and lvs clean
+                      not routed)
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off
@@ -44,6 +48,7 @@ command's, on extracted parasitics: its setup miss is a scan-input path that the
 ``scan_en`` is, and its functional setup slack is the flow's final report. The r06 to r08 figures are the flow's
 own, at global route with global-route parasitics; none of them has been signed off. The r09 and r10 figures
 are the sign-off command's on their routed databases. r10 is the closing run and release 1.0. r11 is the flow
-of r10 with the finer M5 grid, judged at global route (the flow's figures).
+of r10 with the finer M5 grid, judged at global route (the flow's figures). r12 is the closing run with that
+grid and the shift ECO, whose routing did not finish; its figures are the sign-off command's.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_.

@@ -7,34 +7,37 @@ kept for two checkpoint intervals so that all four links can be sent again from 
 one flat level, `oxeye_lsr`, in ASAP7 at 1.0625 GHz (941.176 ps), with 16 SRAM macros, signed off in the modes
 `full`, `half` and `shift`.
 
-![Routed design, run r10](doc/layout.png)
+![Routed design, run r12](doc/layout.png)
 
-*Routed design (run r10, release 1.0), cells only: links 0 to 3 from west to east in green, yellow, cyan and
+*Routed design (run r12, release 1.1), cells only: links 0 to 3 from west to east in green, yellow, cyan and
 magenta, each between its retention macros (south) and its context and log macros (north); shared logic in grey.*
 
 ## Status
 
-**Release 1.0 is not signed off.** It is the closing run r10 (record `runs/r10_closing.rst`): `make signoff`
-from a clean checkout of main with an empty build folder, started at commit 388cd24 and moved before its
-post-route ECO stage to b924e48, which changes only that stage's thread count. Its GDS and views come from
-that run's `6_final` database. The sign-off command ended in SIGNOFF FAIL with 22 checks passed. Routing, DRC
-and LVS are clean (their stale pending rows made them fail and are now removed), and crossings, clocks, power,
-equivalence and the gate-level runs pass. Three classes stay open in `signoff/pending`:
+**Release 1.1 is not signed off.** It is the closing run r12 (record `runs/r12_closing.rst`): `make signoff`
+from a clean checkout of main with an empty build folder, started at commit 9c79b99 and moved during the switch
+trim, after detailed routing, to 8290bc8, whose changes touch only the post-route ECO's routing step, the
+whole-block switch bench, the hand-off scripts, the documents and `signoff/pending`. Its GDS and views come from
+that run's `6_final` database. Release 1.0 was run r10 (`runs/r10_closing.rst`).
 
-- **slack**: setup in `full` misses by 15.7 ps at SS on 19 `pt_in` paths, hold in `full` and `half` by 2.0 ps
-  at FF at one SRAM's write data (an estimate), and `shift` hold by 59.7 ps at FF on 548 endpoints;
-- **electrical**: 111 pins over the 320 ps slew limit, worst 377.8 ps;
-- **ir**: 3.24% on VDD and 2.52% on VSS against 2% (estimates).
+The sign-off command ended in SIGNOFF FAIL with 24 checks passed. DRC, LVS, IR drop (1.64% and 1.61%),
+crossings, power, equivalence and the gate-level runs pass, setup is met in every mode, and hold is met in
+`full` and `half`. Four classes stay open in `signoff/pending`:
 
-The slew and setup misses come from hold delay cells that the global-route repair puts at the input ports,
-where they drive the long wires. The post-route ECO of `make final` repaired all the timing and slew misses in
-the flow's extraction, but its routing of the whole design stopped at DRT-1231, so r10 has no ECO. The IR
-misses come from rail ends at macro halos, and the grid that fixes them (core M5 straps at 5.4 um, commit
-95cb41b, after r10) is estimated at 1.87% and 1.50% at global route (run r11) and has not been routed. The
-whole-block switch simulation stopped in r10 on a name that Icarus's SDF reader rejects. With the script fixed
-(3c956aa) it passes on r10's database at SS and FF, but its late-stop bad input no longer fails, which stands
-as a miss of the check. Each row below names the run that made
-its figure.
+- **slack**: `shift` hold misses by 23.8 ps at SS and 47.1 ps at FF (491 endpoints), on paths between the rx
+  and core trees on `scan_clk` and from `pt_in` ports;
+- **electrical**: 6 pins over the 320 ps slew limit, worst 430.7 ps, at two clock gates' SE pins in
+  `u_link0/u_log`;
+- **routing**: one cut-spacing violation, one of three markers that detailed routing left on two clock nets of
+  `u_link0/u_checker`;
+- **clocks**: 65.4 ps of clock-pin slew at TT against 60 ps on the two flops of one gated hclk branch, whose
+  leaf buffer stands about 80 um away.
+
+The post-route ECO of `make final` repaired the first two in the flow's extraction with 324 cells and would have
+routed the markers away, but its routing stopped on a pin without access point (DRT-1231) and its retry failed
+to look the pin up, so r12 has no ECO. The lookup is fixed (07fafd9) and tried on r12's ECO database; the next
+step is `make final` again. The record also failed on r10's figures, now replaced by r12's. Each row below
+names the run that made its figure.
 
 **RTL freeze.** The RTL is frozen at commit bef48a3, with a core of 307.80 x 153.90 um (47,370 um2) at 51.90%
 and a die of 309.96 x 156.06 um (48,372 um2), now one of the locked goals. A later RTL change needs a reason from
@@ -42,37 +45,46 @@ a report, a review or a failing test, named in its commit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Receive and transmit throughput, four links | 4.0 flits/cycle each way, 544 Gb/s | 4.000 and 4.000 flits/cycle | bench `+test=workload`, r10 sign-off |
-| Violation flag latency | at most 9 core cycles | 8 | bench, r10 sign-off |
-| First replayed flit | at most 7 core cycles | 5 | bench, r10 sign-off |
-| Setup at SS, every mode | no negative slack | `full` -15.7 ps on 19 `pt_in` paths (missed); `half` +271.6 ps; `shift` +3.81 ns | r10 sign-off |
-| Hold at SS and FF, every mode | no negative slack | `full` and `half` -2.0 ps at FF on 5 SRAM write-data endpoints (missed, estimate); `shift` -49.1 ps at SS and -59.7 ps at FF on 548 endpoints (missed) | r10 sign-off |
-| Slew and capacitance, every mode and corner | Liberty limits (320 ps at SS) | 111 pins over at SS, worst 377.8 ps (missed) | r10 sign-off |
-| Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r10 sign-off |
-| Insertion delay, core / rx | 380 / 350 ps | core 303.2 to 357.7 ps at SS in `full` (302.0 to 356.5 in `half`), 191.6 to 237.5 ps at FF; rx at most 231.1 ps at SS | r10, `make clock-report` |
-| Skew per domain and mode | 80 ps | core 54.5 ps at SS, 45.9 ps at FF; rx at most 20.0 ps; hclk 27.1 ps | r10, `make clock-report` |
-| Clock switch: no root pulse under 470 ps, distortion 0.5 ps | 470 ps, 0.5 ps | shortest high pulse 470.677 ps at SS and 470.361 ps at FF; distortion 0.104 ps and 0.229 ps | r10, `make switch-sim` |
-| Live switch FULL to HALF to FULL, whole block with SDF | no false violation, no pulse under 470 ps | 0 violations, all traffic checked; shortest pulse 470.677 ps at SS, 470.357 ps at FF (run again after a script fix; the late-stop bad input no longer fails, a listed miss) | r10, `make switch-sim-block` |
-| Gray pointer skew into the core | one core period | 82.7 ps at SS, 41.2 ps at FF | r10, `make check-gray-skew` |
-| SLVT share | at most 32% of cells | 19.03% | r10, `make check-slvt` |
+| Receive and transmit throughput, four links | 4.0 flits/cycle each way, 544 Gb/s | 4.000 and 4.000 flits/cycle | bench `+test=workload`, r12 sign-off |
+| Violation flag latency | at most 9 core cycles | 8 | bench, r12 sign-off |
+| First replayed flit | at most 7 core cycles | 5 | bench, r12 sign-off |
+| Setup at SS, every mode | no negative slack | `full` +20.7 ps, `half` +265.3 ps, `shift` +3.79 ns | r12 sign-off |
+| Hold at SS and FF, every mode | no negative slack | `full` and `half` +0.001 ps at FF (estimate at the SRAMs); `shift` -23.8 ps at SS and -47.1 ps at FF on 491 endpoints (missed) | r12 sign-off |
+| Slew and capacitance, every mode and corner | Liberty limits (320 ps at SS) | 6 pins over at SS, worst 430.7 ps (missed) | r12 sign-off |
+| Clock-pin slew | 60 ps | 65.4 ps at TT on 2 of 16,010 pins (missed) | r12 sign-off |
+| Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r12 sign-off |
+| Insertion delay, core / rx | 380 / 350 ps | core 320.3 to 375.0 ps at SS in `full` (308.2 to 362.9 in `half`), 200.9 to 249.3 ps at FF; rx at most 244.3 ps at SS | r12, `make clock-report` |
+| Skew per domain and mode | 80 ps | core 54.8 ps at SS, 48.4 ps at FF; rx at most 16.0 ps; hclk 34.2 ps | r12, `make clock-report` |
+| Clock switch: no root pulse under 470 ps, distortion 0.5 ps | 470 ps, 0.5 ps | shortest high pulse 470.573 ps at SS and 470.539 ps at FF; distortion -0.015 ps and -0.049 ps | r12, `make switch-sim` |
+| Live switch FULL to HALF to FULL, whole block with SDF | no false violation, no pulse under 470 ps | 0 violations, all traffic checked; shortest pulse 470.572 ps at SS, 470.537 ps at FF; the late-stop bad input fails with 116 violations (r10) | r12, `make switch-sim-block` |
+| Gray pointer skew into the core | one core period | 73.4 ps at SS, 36.4 ps at FF | r12, `make check-gray-skew` |
+| SLVT share | at most 32% of cells | 18.84% | r12, `make check-slvt` |
 | Die area | at most 48,373 um2 | 48,372 um2 | every run |
-| Cells | about 46,000 planned, 92,000 limit | 64,204 placed standard cells, without taps and fill (53,421 synthesized) | r10 |
-| Static IR drop | 2% per rail | 3.24% VDD, 2.52% VSS (missed, estimates); finer M5 grid estimated at 1.87% and 1.50% | r10 sign-off; r11 estimate |
-| Routing, DRC, LVS | clean | 0 router markers, no judged deck marker, 0 shorts and 0 opens | r10 sign-off |
-| Scan shift through 16 chains | every chain | 16 chains pass on the routed netlist, 998 to 999 flops each (15,979 flops) | r10, `make scan-shift` |
-| Hand-off views | built and read back | every view built; read-back passes the views and constraints and fails 10 output setup comparisons of the timing models (3.1 to 4.2 ps against 3.0 ps) | r10, `make handoff` |
+| Cells | about 46,000 planned, 92,000 limit | 64,956 placed standard cells, without taps and fill (53,421 synthesized) | r12 |
+| Static IR drop | 2% per rail | 1.64% VDD, 1.61% VSS (estimates) | r12 sign-off |
+| Routing, DRC, LVS | clean | 1 routing violation (missed); no judged deck marker; 0 shorts and 0 opens | r12 sign-off |
+| Scan shift through 16 chains | every chain | 16 chains pass on the routed netlist, 998 to 999 flops each (15,979 flops), after a script fix; inside `make signoff` the script stopped on an RVT lockup latch | r12, `make scan-shift` |
+| Hand-off views | built and read back | every view built and read back: views, constraints of `full`, `half` and `shift`, and the models of FULL and HALF at SS and FF pass; the bad inputs are rejected | r12, `make handoff` |
 
 Coverage is 98.6% of lines and 98.2% of branches, and the mutant check passes with two survivors, both shown
 equivalent in `doc/verification.rst`. The macros have only typical timing views, so every timing and power figure
 that involves them is an estimate.
 
+Known weaknesses of the checks: the whole-block switch simulation's late-stop input was chosen at four slots
+past the select change because an RTL run showed that traffic going on for six slots is hidden by the rebase on
+the newest tag (the specification, Core clock switch, states this), so such a break of the switch procedure is not flagged;
+the main testbench's `+switch_exact_start` option stops the peers at the select change, which loses no flit and
+so does not break the procedure either, and no check uses it; the hand-off models' output tables come from the
+same timer and netlist as their read-back check, which therefore tests the clock arcs and the interpolation but
+not the delay calculation.
+
 ## Hand-off views
 
 `make handoff` builds, into `build/handoff/`, the GDS, a LEF abstract, the netlist with and without physical
 cells, SPEF at SS and FF, flat SDC for `full`, `half` and `shift`, and Liberty models of the block for FULL and
-HALF at SS and FF, and reads them all back (`doc/handoff.rst`). Built from r10's final database, the views and
-constraints read back clean, and the models' timing check fails on 10 output setup comparisons by up to 1.2 ps
-over its tolerance. The chip team's notes are in `doc/integration.rst`.
+HALF at SS and FF, and reads them all back (`doc/handoff.rst`). Built from r12's final database, every view reads back within its tolerance, and the check rejects each of
+its three bad inputs. The chip team's notes are in
+`doc/integration.rst`.
 
 ## What is here
 
@@ -115,8 +127,8 @@ it the project's own checks on the final database
 (`make own-checks`): insertion delay and skew of every tree in each mode at SS and FF, the floorplan and scan
 plan, the SLVT share, the Gray pointer skew in each mode at SS and FF, the scan shift simulation through all 16
 chains, the clock switch simulation with SDF at SS and FF, and the whole block's gate-level run through a live
-switch FULL to HALF to FULL with SDF at SS and FF (about 35 minutes). It took four and a half hours in r10 with
-8 threads. Each own
+switch FULL to HALF to FULL with SDF at SS and FF (about 35 minutes). It took four hours and ten minutes in r12 with
+12 threads. Each own
 check has a target of its own and a bad input in `tests/cases/` (`doc/verification.rst`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
