@@ -113,9 +113,9 @@ They are over the limit in every mode, and the ECO's slew repair covers them.
 The routing violation is one of the three markers that the main routing left after its sixth pass, at two
 clock nets of ``u_link0/u_checker`` on M4 and V3. The ECO's routing would have taken them on.
 
-The clock-pin slew miss is a gated hclk branch of two flops behind ``u_ahb_bridge/_359_``, whose leaf buffer
-stands at (73.1, 111.8) um, about 80 um from its flops. Why the flops sit so far from their leaf has not been
-read yet.
+The clock-pin slew miss is a gated hclk branch of two flops behind ``u_ahb_bridge/_359_``. The flops sat at
+(115.6, 147.2) um from placement on, and the tree stage put the branch's only buffer at (73.1, 111.8) um, 78 um
+away, so its wire to them is slow.
 
 The IR drop passes with the 5.4 um M5 straps, the first run in which it does. Setup is met in every mode
 (full +20.7 ps at SS), and the ``pt_in`` setup and slew misses of r10 are gone with the buffers behind the
