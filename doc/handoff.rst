@@ -45,7 +45,7 @@ uses M1 to M9, so nothing can be routed across it. The supply pins are the 47 ``
 the M9 mesh, the grid's pin layer. M8 carries the mesh too but is only an obstruction in the LEF.
 
 ``write_verilog -include_pwr_gnd`` writes the physical netlist. The logical one leaves out every master of type
-``CORE_SPACER`` or ``CORE_WELLTAP`` (fill, decaps and taps, 118,103 instances in r10).
+``CORE_SPACER`` or ``CORE_WELLTAP`` (fill, decaps and taps, 117,714 instances in r12).
 
 Parasitics
 ----------
@@ -71,7 +71,8 @@ Timing models
 Each model is written by ``write_timing_model`` in an OpenROAD session of its own with one corner loaded. With a
 second corner in the session the FF model would take the SS delays and hide hold misses. The netlist carries the
 corner's SPEF, and every clock is propagated, so each arc includes the insertion delay from its clock port and
-each clock port has min and max clock tree paths (``clk_full`` 27 to 431 ps at SS, 16 to 279 ps at FF).
+each clock port has min and max clock tree paths (``clk_full`` 43 to 343 ps at SS, 26 to 231 ps at FF in
+r12).
 
 The model constraints (``oxeye_lsr_<mode>_model.sdc``) are the mode's flat SDC with three changes:
 
@@ -105,7 +106,9 @@ load, which would mean that they were not timed under the same constraints and c
 
 On r10 the rewritten tables give a later output than ``write_timing_model`` did at every output. At the SDC's
 4 fF the change is 1.6 ps in the median and at most 8.2 ps at SS (2.1 ps and 10.0 ps at FF), and at 20 fF it
-is up to 40.5 ps at SS and 50.0 ps at FF (``fab_rx0_flit[48]``). The models as ``write_timing_model`` wrote
+is up to 40.5 ps at SS and 50.0 ps at FF (``fab_rx0_flit[48]``). These points were not measured again on r12,
+where the largest change over the whole table, at its largest load, is 943.8 ps at SS and 1,002.3 ps at FF
+(``fab_rx0_flit[51]``, falling). The models as ``write_timing_model`` wrote
 them and the output timing are kept in ``build/handoff/model/``, which is not handed off.
 
 SHIFT has no model. Arcs through the SRAMs rest on their typical-only views at both corners and are estimates.
@@ -122,7 +125,7 @@ Layout views
 platform's layer map), both netlists and both SPEF files. It fails on a LEF statement it does not know.
 
 =====================================================  =====================================
-Check                                                  r10
+Check                                                  r12
 =====================================================  =====================================
 LEF macro and GDS top cell have the same name          ``oxeye_lsr``
 LEF outline equals the top cell's box within 1 nm      309.96 x 156.06 um
@@ -132,7 +135,7 @@ Each label lies on a shape of its LEF pin, same layer  all
 Netlist ports equal the LEF signal pins, same dir.     3,532
 Physical netlist ports equal all LEF pins              3,534
 SPEF ports equal the netlist ports, design name        3,532 at each corner
-Physical cells only in the physical netlist            118,103 and 0
+Physical cells only in the physical netlist            117,714 and 0
 =====================================================  =====================================
 
 Constraint read-back
@@ -163,7 +166,7 @@ Context                     Tolerance   Reason
 ==========================  ==========  =================================================================
 transitions (as written)    3 ps        Inputs are reproduced exactly. The output tables hold the
                                         netlist's delay at their own points, so only the interpolation
-                                        between two points remains (0.3 ps on r10). A changed arc, a model
+                                        between two points remains (0.3 ps on r10 and r12). A changed arc, a model
                                         of another netlist or of the other corner stands out (SS and FF
                                         setup arcs differ by 65 ps in the median, clock-to-output arcs by at
                                         least 111 ps).
@@ -175,9 +178,27 @@ drivers (``BUFx4``)         15 ps       The model's pin capacitance is lumped, s
 
 Output hold is reported but not judged (see below).
 
-Largest difference, model slack minus netlist slack in ps, run r10 (``make handoff`` and ``make
-check-handoff-bad`` on the closing run's database), with the same run's figures for the output tables of
-``write_timing_model`` in brackets:
+Largest difference, model slack minus netlist slack in ps, run r12 (``make handoff`` and ``make
+check-handoff-bad`` on the database of that closing run):
+
+==========  ======  ===========  ===========  ============  ===========  ===========
+Model       Corner  Input setup  Input hold   Output setup  Output hold  Context
+==========  ======  ===========  ===========  ============  ===========  ===========
+FULL        SS      0.0          0.0          +0.3          +38.9        transitions
+FULL        SS      -5.3         +7.0         +0.2          +39.7        drivers
+FULL        FF      0.0          0.0          +0.1          +20.9        transitions
+FULL        FF      -4.2         +4.9         +0.2          +21.4        drivers
+HALF        SS      0.0          0.0          +0.3          +38.4        transitions
+HALF        SS      -5.3         +7.0         +0.2          +39.5        drivers
+HALF        FF      0.0          0.0          +0.1          +21.0        transitions
+HALF        FF      -4.1         +4.8         +0.2          +21.6        drivers
+==========  ======  ===========  ===========  ============  ===========  ===========
+
+A positive figure means the model is optimistic. The check passes on r12 in every context, and the full table
+is in ``build/handoff/check/timing.txt``.
+
+The output tables were rewritten after r10, where the check first failed. The same comparison on r10, with
+the figures for the output tables of ``write_timing_model`` in brackets:
 
 ==========  ======  ===========  ===========  ==============  ==============  ===========
 Model       Corner  Input setup  Input hold   Output setup    Output hold     Context
@@ -192,14 +213,13 @@ HALF        FF      0.0          0.0          +0.1 (+4.2)     +21.3 (+19.8)   tr
 HALF        FF      -5.7         +5.8         +0.3 (+4.1)     +22.0 (+20.4)   drivers
 ==========  ======  ===========  ===========  ==============  ==============  ===========
 
-A positive figure means the model is optimistic. The check passes on r10. With the tables of
-``write_timing_model`` it had failed on ten output setup comparisons in the transitions context, 3.1 to 4.2 ps
-over the netlist (``pcs_tx0_flit[135]`` at SS and FF, ``fab_rx2_flit[0]``, ``pt_out[193]`` and ``pt_out[406]``
-at FF, in both models), which is the wire resistance described under Output tables. With no load on the
-ports, the condition under which the models are written, the model's clock-to-output delay and the netlist's
-agree within 0.001 ps at all 1,752 outputs of the four models, so neither the corner nor the input transitions
-were the cause. Output hold grows by up to 1.6 ps, because the model's one clock-to-output delay now includes
-the wire as well. The full table is in ``build/handoff/check/timing.txt``.
+With the tables of ``write_timing_model`` the check had failed on r10 on ten output setup comparisons in the
+transitions context, 3.1 to 4.2 ps over the netlist (``pcs_tx0_flit[135]`` at SS and FF, ``fab_rx2_flit[0]``,
+``pt_out[193]`` and ``pt_out[406]`` at FF, in both models), which is the wire resistance described under
+Output tables. With no load on the ports, the condition under which the models are written, the model's
+clock-to-output delay and the netlist's agreed within 0.001 ps at all 1,752 outputs of the four models, so
+neither the corner nor the input transitions were the cause. Output hold grows by up to 1.6 ps, because the
+model's one clock-to-output delay now includes the wire as well.
 
 Bad inputs
 ----------
@@ -213,16 +233,16 @@ Bad inputs
 * the FULL model at SS as ``write_timing_model`` wrote it with the output timing of FF, which the rewrite of
   the output tables must refuse.
 
-On r10 the edited arc shows -10.0 ps in the transitions context, over its tolerance, and -11.3 ps behind the
-drivers, within its 15 ps, so only the first context rejects it. The rewrite stops at the first output
-(``ahb_hreadyout``, 301.7 ps in the SS model against 172.3 ps timed at FF).
+On r12 the edited arc (``fab_tx1_flit[31]``) shows -10.0 ps in the transitions context, over its tolerance,
+and -13.1 ps behind the drivers, within its 15 ps, so only the first context rejects it. The rewrite stops at
+the first output (``ahb_hreadyout``, 298.9 ps in the SS model against 169.7 ps timed at FF).
 
 What is not covered
 ===================
 
 * Output hold. ``write_timing_model`` gives each output one clock-to-output delay, the latest, so a hold check on
-  an output at the top level is optimistic by the spread between the earliest and latest path, up to 39 ps at SS
-  and 22 ps at FF on the sampled outputs of r10.
+  an output at the top level is optimistic by the spread between the earliest and latest path, up to 40 ps at SS
+  and 22 ps at FF on the sampled outputs of r12.
 * The output tables come from the same timer and netlist as the check, so the output comparison tests the
   clock arcs and the interpolation between table points, not the delay calculation. Their points below the
   port's own capacitance are extrapolated.
@@ -232,13 +252,13 @@ What is not covered
   ``fab_rx0_flit[63]`` at FF), and the model says so. The port budgets assume 4 fF on every output
   (Oxeye-LSR chip integration, Port budgets), and no larger load has been agreed.
 * A changed arc of 10 ps is within the tolerance of the drivers context (see Bad inputs).
-* Input hold at the top level is optimistic by up to 11 ps at SS behind a ``BUFx4`` (drivers context), because
-  of the lumped pin capacitance. Setup is pessimistic by the same cause.
+* Input hold at the top level is optimistic by up to 7 ps at SS behind a ``BUFx4`` (drivers context, r12),
+  because of the lumped pin capacitance. Setup is pessimistic by the same cause.
 * The check arcs are scalars. They hold for the transition each input had when the model was written, not for
   another driver's.
 * In each model the clock tree paths of the idle core clock (``clk_half`` in FULL, ``clk_full`` in HALF) still
-  show the core tree (428 and 431 ps at SS), as if the ``set_sense`` did not stop that clock at its gate. The
-  setup, hold and clock-to-output arcs do refer to the right clock.
+  show the core tree (336 and 343 ps at SS in r12), as if the ``set_sense`` did not stop that clock at its
+  gate. The setup, hold and clock-to-output arcs do refer to the right clock.
 * The check samples 32 of 3,532 ports a mode and corner. Ports under an exception (resets, ``clk_sel_half``,
   ``scan_out``) and the constant ``scan_en`` and ``test_mode`` are not sampled.
 * The port budgets of the flat SDC refer to registers chosen with both corners loaded. The sign-off reads one
@@ -249,6 +269,6 @@ What is not covered
   LEF obstructions are not compared with the GDS geometry.
 * The SHIFT constraints are only read back. There is no SHIFT model.
 
-``make handoff`` takes 16 to 19 minutes on r10 with two OpenROAD sessions of two threads at a time, each under
-2.5 GB. Each model session takes 5 minutes of that (1.2 GB), most of it in reading the SPEF eight times.
-``make check-handoff-bad`` then takes about 12 seconds.
+``make handoff`` takes 16 to 19 minutes with two OpenROAD sessions of two threads at a time, each under
+2.5 GB (18 minutes on r12). Each model session takes 5 minutes of that (1.2 GB), most of it in reading the
+SPEF eight times. ``make check-handoff-bad`` then takes about 13 seconds.

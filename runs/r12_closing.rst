@@ -107,7 +107,8 @@ Shift hold is the same skew between trees as in r10, now smaller: the worst path
 elastic-buffer registers into the core tree (``u_link0/u_eb/mem[1][52]`` to ``rd_flit[52]``) and from
 ``pt_in`` ports. The ECO repairs it in the flow's extraction; it is missing only because the ECO did not route.
 
-The six slew misses are the SE pins of two clock gates in ``u_link0/u_log``, fed by the ``scan_en`` tree.
+The six slew misses are scan-enable (SE) pins fed by the ``scan_en`` tree, in link 0's log, the AHB bridge
+and link 1's elastic buffer, the worst two at clock gates in ``u_link0/u_log``.
 They are over the limit in every mode, and the ECO's slew repair covers them.
 
 The routing violation is one of the three markers that the main routing left after its sixth pass, at two

@@ -26,7 +26,7 @@ crossings, power, equivalence and the gate-level runs pass, setup is met in ever
 
 - **slack**: `shift` hold misses by 23.8 ps at SS and 47.1 ps at FF (491 endpoints), on paths between the rx
   and core trees on `scan_clk` and from `pt_in` ports;
-- **electrical**: 6 pins over the 320 ps slew limit, worst 430.7 ps, at two clock gates' SE pins in
+- **electrical**: 6 scan-enable pins over the 320 ps slew limit, worst 430.7 ps at a clock gate in
   `u_link0/u_log`;
 - **routing**: one cut-spacing violation, one of three markers that detailed routing left on two clock nets of
   `u_link0/u_checker`;
