@@ -127,7 +127,7 @@ it the project's own checks on the final database
 (`make own-checks`): insertion delay and skew of every tree in each mode at SS and FF, the floorplan and scan
 plan, the SLVT share, the Gray pointer skew in each mode at SS and FF, the scan shift simulation through all 16
 chains, the clock switch simulation with SDF at SS and FF, and the whole block's gate-level run through a live
-switch FULL to HALF to FULL with SDF at SS and FF (about 35 minutes). It took four hours and ten minutes in r12 with
+switch FULL to HALF to FULL with SDF at SS and FF (about 35 minutes). It took four hours and twelve minutes in r12 with
 12 threads. Each own
 check has a target of its own and a bad input in `tests/cases/` (`doc/verification.rst`).
 
