@@ -76,7 +76,7 @@ route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
 # removes that net's wires and writes a database for the next of at most three attempts.
 ROUTE_ECO_ROUTE_CORES = 12
 
-$(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/shift_case.tcl \
+$(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/shift_case.tcl flow/clock_leaf_move.tcl flow/tree_balance.tcl \
   constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(ROUTE_ECO_WORK) && mkdir -p $(ROUTE_ECO_WORK)
 	in=$(abspath $(if $(wildcard $(FLOW_RESULTS)/5_4_switch_trim.odb),$(FLOW_RESULTS)/5_4_switch_trim.odb,$<)); \

@@ -222,7 +222,11 @@ global_route -start_incremental
 # The tree stage balances the test legs on estimated wires, which put the long scan_clk wires to the rx muxes at
 # about 1.5 times their extracted capacitance (r10: rx trees 60 to 107 ps early against the core tree after
 # routing). Shift balances them again on the extraction, and new or merged nets go unannotated.
+# The first session (shift) also moves clock leaf buffers that sit away from all their registers beside them
+# (flow/clock_leaf_move.tcl).
 if {$mode eq "shift"} {
+  source $::env(PROJECT_ROOT)/flow/clock_leaf_move.tcl
+  puts "Route ECO shift: [clock_leaf_move $block 40.0] clock leaf buffers moved beside their registers"
   source $::env(PROJECT_ROOT)/flow/tree_balance.tcl
   balance_test_legs $block [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0] {} 1 18.0
   eco_report "after the test-leg balance"
@@ -233,12 +237,13 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
-# Only new and resized cells move in legalisation.
+# Only new, resized and moved cells move in legalisation.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before_insts $name]} continue
-  if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict get $before_insts $name] ne $now} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
