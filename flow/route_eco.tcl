@@ -4,7 +4,7 @@
 #   ROUTE_ECO_STEP=extract  ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file   extraction as in the final report, no database written
 #   ROUTE_ECO_STEP=repair   ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=full|half|shift
 #   ROUTE_ECO_STEP=route    ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_RETRY=db ROUTE_ECO_LOG=file
-#                                                                  detailed routing of the changed nets, fill
+#                                                                  detailed routing of the whole design on its guides, fill
 #   ROUTE_ECO_STEP=report   ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=...   slack and slew after the ECO
 #
 # Each mode has its own constraints, which one session cannot hold together, so each mode is repaired in a
@@ -48,7 +48,7 @@ if {$step eq "extract"} {
   exit 0
 }
 
-# Detailed routing of the nets without wires, on the whole routed design, then fill
+# Detailed routing of the whole design on its guides (the ECO's new guides for the changed nets), then fill
 if {$step eq "route"} {
   read_db $in
   set block [ord::get_db_block]
@@ -60,6 +60,29 @@ if {$step eq "route"} {
     }
   }
   puts "Route ECO: $open_nets nets to route"
+  # Routing only the open nets on the routed design stopped with DRT-1231 in the router's third pass in each of
+  # four attempts (r10 once; r13 three times, on scan-in and scan-enable pins of untouched flops, each retry
+  # naming new pins). The main routing, from guides alone, never did. So every signal net loses its wires and
+  # the whole design is routed again on its guides (the main routing's, and the ECO's for the changed nets).
+  if {$open_nets > 0} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+    set unguided 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} continue
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        incr unguided
+      }
+    }
+    if {$unguided} {
+      eco_fail "$unguided nets to route have no guides"
+    }
+    puts "Route ECO: wires of $cleared more nets removed; the whole design is routed on its guides"
+  }
   if {$open_nets > 0} {
     # The router stops once no marker is left, so the passes beyond the main routing's six cost nothing then. In
     # r10 the ECO's routing still had 2,401 markers after its second pass.
