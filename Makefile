@@ -64,19 +64,21 @@ $(FLOW_RESULTS)/5_4_switch_trim.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/switc
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # Post-route ECO (flow/route_eco.tcl): extraction of the routed (and trimmed) design, repair of hold, setup and
-# slew in shift, full and half in a session each, detailed routing of the changed nets, and a report of every
-# mode on a new extraction. The hold margin covers the difference between the flow's extraction and sign-off's.
+# slew in shift, full and half in a session each, detailed routing of the whole design on its guides, and a
+# report of every mode on a new extraction. The hold margin covers the difference between the flow's extraction
+# and sign-off's.
 ROUTE_ECO_MODES = shift full half
 ROUTE_ECO_WORK = $(FLOW_WORK)/route_eco
 route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
   $(ORFS) $(4) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$(3)
 
 # The ECO's detailed routing passes over the whole die like the main routing, and nothing else runs beside it,
-# so it takes 12 threads (about 35 GB). When it stops on a pin without access point (DRT-1231), the route step
-# removes that net's wires and writes a database for the next of at most three attempts.
+# so it takes 12 threads (about 35 GB). Should it stop on a pin without access point (DRT-1231), the route step
+# writes a database without that net's wires for the next of at most three attempts.
 ROUTE_ECO_ROUTE_CORES = 12
 
-$(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/shift_case.tcl flow/clock_leaf_move.tcl flow/tree_balance.tcl \
+$(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/shift_case.tcl \
+  flow/clock_leaf_move.tcl flow/tree_balance.tcl \
   constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(ROUTE_ECO_WORK) && mkdir -p $(ROUTE_ECO_WORK)
 	in=$(abspath $(if $(wildcard $(FLOW_RESULTS)/5_4_switch_trim.odb),$(FLOW_RESULTS)/5_4_switch_trim.odb,$<)); \

@@ -4,7 +4,7 @@
 #   ROUTE_ECO_STEP=extract  ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file   extraction as in the final report, no database written
 #   ROUTE_ECO_STEP=repair   ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=full|half|shift
 #   ROUTE_ECO_STEP=route    ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_RETRY=db ROUTE_ECO_LOG=file
-#                                                                  detailed routing of the whole design on its guides, fill
+#                                        detailed routing of the whole design on its guides, fill
 #   ROUTE_ECO_STEP=report   ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=...   slack and slew after the ECO
 #
 # Each mode has its own constraints, which one session cannot hold together, so each mode is repaired in a
@@ -60,10 +60,11 @@ if {$step eq "route"} {
     }
   }
   puts "Route ECO: $open_nets nets to route"
-  # Routing only the open nets on the routed design stopped with DRT-1231 in the router's third pass in each of
-  # four attempts (r10 once; r13 three times, on scan-in and scan-enable pins of untouched flops, each retry
-  # naming new pins). The main routing, from guides alone, never did. So every signal net loses its wires and
-  # the whole design is routed again on its guides (the main routing's, and the ECO's for the changed nets).
+  # Routing only the open nets on the routed design stopped with DRT-1231 in the router's third pass in every
+  # attempt: r10, r12 and twice in r13 (its third attempt was stopped), on scan-in and scan-enable pins of
+  # untouched flops, each retry naming new pins. The main routing, from guides alone, never did. So every
+  # signal net loses its wires and the whole design is routed again on its guides (the main routing's, and the
+  # ECO's for the changed nets).
   if {$open_nets > 0} {
     set cleared 0
     foreach net [$block getNets] {
