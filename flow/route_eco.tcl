@@ -261,6 +261,42 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
+# Delay cells into long wires, as at the tree stage (flow/shift_hold.tcl), but by distance: hold repair puts its
+# delay cells at the driver, and their new nets have no extraction here, so their slew cannot be read. In r13
+# the shift session put HB4xp67 cells at pt_in ports, 50 um from the input buffers, which they drove at up to
+# 453 ps after routing (146 slew misses; full setup -112.6 ps in the flow's extraction). Where a new delay
+# cell's farthest load is over 20 um away, a buffer beside it takes over the wire.
+set dbu [$block getDbUnitsPerMicron]
+set wire_buffer [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]
+set wire_buffers 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before_insts [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  lassign [[$inst findITerm Y] getAvgXY] found x y
+  set far 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found lx ly
+    set far [expr {max($far, abs($lx - $x) + abs($ly - $y))}]
+  }
+  if {$far <= 20 * $dbu} continue
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [$inst getName]/Y]]] {
+    if {[get_property $pin direction] eq "input"} {
+      lappend loads $pin
+    }
+  }
+  if {![llength $loads]} {
+    eco_fail "no load pins found for [$inst getName]/Y"
+  }
+  insert_buffer -buffer_cell $wire_buffer -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_wire_buffer_${mode}_$wire_buffers -net_name eco_wire_net_${mode}_$wire_buffers
+  incr wire_buffers
+}
+puts "Route ECO $mode: $wire_buffers new delay cells hand their wire to a buffer"
+
 # Only new, resized and moved cells move in legalisation.
 set locked {}
 foreach inst [$block getInsts] {
