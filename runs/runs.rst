@@ -41,6 +41,10 @@ r12   9c79b99 to      make signoff      +20.7 (half +265.3)   +0.001 ps at FF;  
       8290bc8         from a clean                            shift -47.1 ps      router markers);
                       checkout (ECO                                               drc and lvs clean
                       not routed)
+r13   r12's stages    make final and    -126.1 on 56 pt_in    +3.0 ps at FF;      0 markers; drc      65,280
+      to the trim,    make signoff in   paths (half +266.0)   met in every mode   and lvs clean
+      then 607ddf0    r12's checkout
+                      (ECO routed)
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off
@@ -49,6 +53,7 @@ command's, on extracted parasitics: its setup miss is a scan-input path that the
 own, at global route with global-route parasitics; none of them has been signed off. The r09 and r10 figures
 are the sign-off command's on their routed databases. r10 is the closing run and release 1.0. r11 is the flow
 of r10 with the finer M5 grid, judged at global route (the flow's figures). r12 is the closing run with that
-grid and the shift ECO, whose routing did not finish; its figures are the sign-off command's.
+grid and the shift ECO, whose routing did not finish; its figures are the sign-off command's. r13 continues r12's checkout
+from the switch trim with the ECO routed on the whole design; its figures are the sign-off command's.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_.

@@ -34,10 +34,19 @@ crossings, power, equivalence and the gate-level runs pass, setup is met in ever
   leaf buffer stands about 80 um away.
 
 The post-route ECO of `make final` repaired the first two in the flow's extraction with 324 cells and would have
-routed the markers away, but its routing stopped on a pin without access point (DRT-1231) and its retry failed
-to look the pin up, so r12 has no ECO. The lookup is fixed (07fafd9) and tried on r12's ECO database; the next
-step is `make final` again. The record also failed on r10's figures, now replaced by r12's. Each row below
-names the run that made its figure.
+routed the markers away, but its routing stopped on a pin without access point (DRT-1231), so r12 has no ECO.
+Each row below names the run that made its figure.
+
+**Run r13, after release 1.1, is not signed off either** (record `runs/r13_closing.rst`). It continues r12's
+checkout from the switch trim on, with the ECO at 607ddf0: the ECO now routes the whole design again on its
+guides, after routing only the changed nets had stopped at DRT-1231 in every attempt, and it moves two hclk
+leaf buffers beside their flops. Sign-off: routing (0 violations), clocks, DRC, LVS, IR drop (1.64%) and hold
+in every mode at SS, TT and FF (worst +3.0 ps) pass. Open: **slack**, `full` setup -126.1 ps at SS on 56 `pt_in`
+paths, and **electrical**, 146 pins over 320 ps (worst 453.2 ps), both caused by the ECO's own hold cells at the
+`pt_in` ports, which drive 50 um of wire; the whole-block switch simulation fails at SS on the same paths. The
+fix (d8cac54, a buffer takes over each such wire) is tried through the ECO's repair sessions but not routed.
+`runs/signoff.csv` holds r13's figures. r13 is not a release: it trades r12's `shift` hold miss for a `full`
+setup miss.
 
 **RTL freeze.** The RTL is frozen at commit bef48a3, with a core of 307.80 x 153.90 um (47,370 um2) at 51.90%
 and a die of 309.96 x 156.06 um (48,372 um2), now one of the locked goals. A later RTL change needs a reason from
