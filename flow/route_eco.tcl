@@ -1,7 +1,8 @@
 # Post-route ECO of the last hold, setup and slew misses in every mode, on the routed database
 #
 # Sessions, each run by the flow (make final, stage 5_5):
-#   ROUTE_ECO_STEP=extract  ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file   extraction as in the final report, no database written
+#   ROUTE_ECO_STEP=extract  ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file   extraction as in the final report, no database
+#                                        written, and an empty list of changed nets, file.changed
 #   ROUTE_ECO_STEP=repair   ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=full|half|shift
 #   ROUTE_ECO_STEP=route    ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_RETRY=db ROUTE_ECO_LOG=file
 #                                        detailed routing of the whole design on its guides, fill
@@ -10,8 +11,9 @@
 # Each mode has its own constraints, which one session cannot hold together, so each mode is repaired in a
 # session of its own on the extracted parasitics of the routed design. A repair session keeps every existing
 # cell where it is (LOCKED during legalisation), destroys the wires of each net whose pins changed and gives
-# those nets new guides; the route session then routes them on the routed design. Nets that an earlier mode's
-# session created have no extracted parasitics in a later one and are estimated from placement.
+# those nets new guides; the route session then routes the whole design on its guides. Each repair session adds
+# the nets it changed to the list beside the extraction, and the next session estimates the listed nets from
+# placement instead of their stale or missing extraction.
 
 proc eco_fail {message} {
   puts "ROUTE ECO FAIL $message"
@@ -44,6 +46,7 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef [need_env ROUTE_ECO_SPEF]
+  close [open [need_env ROUTE_ECO_SPEF].changed w]
   puts "ROUTE ECO EXTRACTED [file tail $in]"
   exit 0
 }
@@ -239,6 +242,38 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [net_pins $net]
 }
 
+# The nets whose pins changed or whose cells are new, resized or moved since the state above, as a dictionary
+# name -> net, with the counts of new and of changed cells
+proc session_changes {block} {
+  set changed {}
+  set new_cells 0
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $::before_insts $name]} {
+      if {[dict get $::before_insts $name] eq $now} continue
+      incr changed_cells
+    } else {
+      incr new_cells
+    }
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $::before_nets $name] || [dict get $::before_nets $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  return [list $changed $new_cells $changed_cells]
+}
+
 # Repair between the start and end of incremental global routing
 remove_fillers
 global_route -start_incremental
@@ -255,6 +290,39 @@ if {$mode eq "shift"} {
   balance_test_legs $block [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0] {} 1 18.0
   eco_report "after the test-leg balance"
 }
+
+# Nets that the repair creates or changes have no extraction. With the placement as the parasitics source the
+# resizer estimates each net from its pins' places as it edits it, while every other net keeps its extracted
+# parasitics; with no source it judged them with no wire at all (r13: repair_design's buffer wire15237 on the
+# scan-enable net drove seven buffers over 150 um, 325.7 ps after routing against the 320 ps limit). The estimate
+# of every net sets the source and the extraction, read again, replaces it on every net it names; the nets that
+# this session has changed so far and those that earlier sessions changed, which the extraction names with their
+# old pins or not at all, are then estimated again. The shift steps above edit the database outside the resizer,
+# which stops on such edits once the estimate is set up (EST-0104), so they come first.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set changed_list $spef.changed
+if {![file exists $changed_list]} {
+  eco_fail "no list of changed nets $changed_list"
+}
+set stream [open $changed_list]
+set to_estimate [dict keys [lindex [session_changes $block] 0]]
+set earlier [split [string trim [read $stream]] "\n"]
+close $stream
+set estimated 0
+foreach name [lsort -unique [concat $to_estimate $earlier]] {
+  if {$name eq "" || [$block findNet $name] eq "NULL"} continue
+  set sta_net [sta::find_net $name]
+  if {$sta_net eq "NULL" || $sta_net eq ""} {
+    eco_fail "changed net $name is in the database but not found by the timer"
+  }
+  est::estimate_parasitic_net $sta_net
+  incr estimated
+}
+puts "Route ECO $mode: $estimated nets changed by this or earlier sessions estimated from placement"
+eco_report "with changed nets estimated from placement"
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -318,32 +386,7 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Nets whose pins changed or whose cells changed or moved lose their wires.
-set changed {}
-set new_cells 0
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before_insts $name]} {
-    if {[dict get $before_insts $name] eq $now} continue
-    incr changed_cells
-  } else {
-    incr new_cells
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
-    dict set changed $name $net
-  }
-}
+lassign [session_changes $block] changed new_cells changed_cells
 set destroyed 0
 dict for {name net} $changed {
   if {[$net getWire] ne "NULL"} {
@@ -354,6 +397,11 @@ dict for {name net} $changed {
 global_route -end_incremental
 global_connect
 puts "Route ECO $mode: $new_cells new cells, $changed_cells cells resized or moved, [dict size $changed] nets changed, $destroyed wires removed"
+set stream [open $changed_list a]
+foreach name [dict keys $changed] {
+  puts $stream $name
+}
+close $stream
 
 eco_report "after repair (changed nets estimated from placement)"
 write_db [need_env ROUTE_ECO_OUT]
