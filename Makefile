@@ -81,6 +81,7 @@ $(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_e
   flow/clock_leaf_move.tcl flow/tree_balance.tcl \
   constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(ROUTE_ECO_WORK) && mkdir -p $(ROUTE_ECO_WORK)
+	rm -f $(FLOW_LOGS)/5_5_*.log
 	in=$(abspath $(if $(wildcard $(FLOW_RESULTS)/5_4_switch_trim.odb),$(FLOW_RESULTS)/5_4_switch_trim.odb,$<)); \
 	spef=$(abspath $(ROUTE_ECO_WORK))/routed.spef; \
 	$(call route_eco,extract,ROUTE_ECO_IN=$$in ROUTE_ECO_SPEF=$$spef,5_5_0_eco_extract) || exit 1; \

@@ -45,6 +45,10 @@ r13   r12's stages    make final and    -126.1 on 56 pt_in    +3.0 ps at FF;    
       to the trim,    make signoff in   paths (half +266.0)   met in every mode   and lvs clean
       then 607ddf0    r12's checkout
                       (ECO routed)
+r14   r12's stages    make final and    +25.1 (half +265.5)   +2.5 ps at FF;      0 markers; drc      65,423
+      to the trim,    make signoff in                         met in every mode   and lvs clean
+      then dfa0f20    r12's checkout
+                      (ECO routed)
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off
@@ -54,6 +58,7 @@ own, at global route with global-route parasitics; none of them has been signed 
 are the sign-off command's on their routed databases. r10 is the closing run and release 1.0. r11 is the flow
 of r10 with the finer M5 grid, judged at global route (the flow's figures). r12 is the closing run with that
 grid and the shift ECO, whose routing did not finish; its figures are the sign-off command's. r13 continues r12's checkout
-from the switch trim with the ECO routed on the whole design; its figures are the sign-off command's.
+from the switch trim with the ECO routed on the whole design; its figures are the sign-off command's. r14 does the same with
+the ECO's new nets judged on placement estimates; its figures are the sign-off command's.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_.

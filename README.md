@@ -22,7 +22,7 @@ that run's `6_final` database. Release 1.0 was run r10 (`runs/r10_closing.rst`).
 
 The sign-off command ended in SIGNOFF FAIL with 24 checks passed. DRC, LVS, IR drop (1.64% and 1.61%),
 crossings, power, equivalence and the gate-level runs pass, setup is met in every mode, and hold is met in
-`full` and `half`. Four classes stay open in `signoff/pending`:
+`full` and `half`. Four classes were open in its `signoff/pending`:
 
 - **slack**: `shift` hold misses by 23.8 ps at SS and 47.1 ps at FF (491 endpoints), on paths between the rx
   and core trees on `scan_clk` and from `pt_in` ports;
@@ -37,16 +37,17 @@ The post-route ECO of `make final` repaired the first two in the flow's extracti
 routed the markers away, but its routing stopped on a pin without access point (DRT-1231), so r12 has no ECO.
 Each row below names the run that made its figure.
 
-**Run r13, after release 1.1, is not signed off either** (record `runs/r13_closing.rst`). It continues r12's
-checkout from the switch trim on, with the ECO at 607ddf0: the ECO now routes the whole design again on its
-guides, after routing only the changed nets had stopped at DRT-1231 in every attempt, and it moves two hclk
-leaf buffers beside their flops. Sign-off: routing (0 violations), clocks, DRC, LVS, IR drop (1.64%) and hold
-in every mode at SS, TT and FF (worst +3.0 ps) pass. Open: **slack**, `full` setup -126.1 ps at SS on 56 `pt_in`
-paths, and **electrical**, 146 pins over 320 ps (worst 453.2 ps), both caused by the ECO's own hold cells at the
-`pt_in` ports, which drive 50 um of wire; the whole-block switch simulation fails at SS on the same paths. The
-fix (d8cac54, a buffer takes over each such wire) is tried through the ECO's repair sessions but not routed.
-`runs/signoff.csv` holds r13's figures. r13 is not a release: it trades r12's `shift` hold miss for a `full`
-setup miss.
+**Runs r13 and r14, after release 1.1, are not signed off either** (records `runs/r13_closing.rst` and
+`runs/r14_closing.rst`). Both continue r12's checkout from the switch trim on. r13 (ECO at 607ddf0) routes the
+whole design again in the ECO, which closed routing, clocks and hold, but its own hold cells at the `pt_in` ports
+cost 126.1 ps of `full` setup and 146 slew misses, because its repair sessions judged their new nets with no
+wire. r14 (ECO at dfa0f20) judges them on placement estimates and hands long wires of new delay cells to a
+buffer. Its sign-off: routing (0 violations), DRC, LVS, clocks, crossings, IR drop (1.64%, estimate) and
+slack in every mode at SS, TT and FF pass, with `full` setup +25.1 ps at SS and hold at least +2.5 ps (FF);
+every own check passes, the whole-block switch simulation included. One class is open: **electrical**, one
+scan-enable pin of a clock gate in `u_link3` at 320.2 ps at SS against 320 ps. `runs/signoff.csv` holds r14's
+figures. r14 is not a release: it is not a run from a clean checkout, though its stages up to the clock tree
+rebuild bit for bit from one.
 
 **RTL freeze.** The RTL is frozen at commit bef48a3, with a core of 307.80 x 153.90 um (47,370 um2) at 51.90%
 and a die of 309.96 x 156.06 um (48,372 um2), now one of the locked goals. A later RTL change needs a reason from
