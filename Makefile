@@ -55,6 +55,8 @@ final: route
 	  echo "SWITCH TRIM did not pass: the routed database goes on untrimmed ($(FLOW_WORK)/switch_trim/switch_trim.log)"
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_route_eco.odb || \
 	  echo "ROUTE ECO did not finish: the routed database goes on without it ($(FLOW_LOGS)/5_5_*.log)"
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_6_slew_swap.odb || \
+	  echo "SLEW SWAP did not finish: the routed database goes on without it ($(FLOW_LOGS)/5_6_*.log)"
 	$(ORFS) finish
 
 $(FLOW_RESULTS)/5_4_switch_trim.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/switch_trim.tcl
@@ -105,6 +107,27 @@ $(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_e
 	    || exit 1; \
 	done
 	grep -h -A4 "^Route ECO" $(FLOW_LOGS)/5_5_*.log > $(FLOW_REPORTS)/5_5_route_eco.txt
+	mv $@.tmp $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+# Slew touch-up (flow/slew_swap.tcl) on the ECO's routed database: the driver of a pin over its slew limit takes
+# a faster threshold voltage of the same footprint, in a session per mode on a new extraction; placement and
+# routing stay as they are (r14: one scan-enable pin 0.2 ps over after the ECO's routing).
+SLEW_SWAP_WORK = $(FLOW_WORK)/slew_swap
+$(FLOW_RESULTS)/5_6_slew_swap.odb: $(FLOW_RESULTS)/5_5_route_eco.odb flow/slew_swap.tcl flow/route_eco.tcl \
+  flow/shift_case.tcl constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
+	rm -rf $(SLEW_SWAP_WORK) && mkdir -p $(SLEW_SWAP_WORK)
+	rm -f $(FLOW_LOGS)/5_6_*.log
+	in=$(abspath $<); spef=$(abspath $(SLEW_SWAP_WORK))/routed.spef; \
+	$(call route_eco,extract,ROUTE_ECO_IN=$$in ROUTE_ECO_SPEF=$$spef,5_6_0_swap_extract) || exit 1; \
+	for mode in $(ROUTE_ECO_MODES); do \
+	  out=$(abspath $(SLEW_SWAP_WORK))/swap_$$mode.odb; \
+	  SLEW_SWAP_IN=$$in SLEW_SWAP_OUT=$$out SLEW_SWAP_SPEF=$$spef SLEW_SWAP_MODE=$$mode \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_6_1_swap_$$mode || exit 1; \
+	  in=$$out; \
+	done; \
+	cp $$in $@.tmp
+	grep -h "^Slew swap" $(FLOW_LOGS)/5_6_1_swap_*.log > $(FLOW_REPORTS)/5_6_slew_swap.txt
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 

@@ -1,0 +1,179 @@
+# Post-route slew touch-up on the routed database: the driver of each pin over its slew limit takes the next
+# faster threshold voltage of the same cell (R to L to SL), whose footprint and pins are the same, so placement
+# and routing stay as they are and the extraction of the routed design stays valid.
+#
+# One session per mode, run by the flow (make final, stage 5_6):
+#   SLEW_SWAP_IN=db SLEW_SWAP_OUT=db SLEW_SWAP_SPEF=file SLEW_SWAP_MODE=full|half|shift
+#
+# A swap is kept only if the pin's slew then meets its limit at every corner and the worst setup and hold slack
+# at each corner stay at least zero or lose at most 0.1 ps; otherwise the driver gets its old master back. The
+# 0.1 ps is the share of the new master's input capacitance on the nets before it (r14: the swap of a BUFx16f
+# driving scan-enable pins moved shift's worst hold, on another path, from -2.623 to -2.628 ps in the flow's
+# extraction, which sign-off reads at +9.7 ps), against the 5 ps hold margin of the post-route ECO.
+# The session writes the database in every case; the pins it could not repair are listed, and the sign-off judges
+# the result.
+
+proc swap_fail {message} {
+  puts "SLEW SWAP FAIL $message"
+  exit 1
+}
+
+foreach name {SLEW_SWAP_IN SLEW_SWAP_OUT SLEW_SWAP_SPEF SLEW_SWAP_MODE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    swap_fail "$name is not set"
+  }
+}
+set mode $::env(SLEW_SWAP_MODE)
+foreach file [list $::env(SLEW_SWAP_IN) $::env(SLEW_SWAP_SPEF)] {
+  if {![file exists $file]} {
+    swap_fail "no file $file"
+  }
+}
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SLEW_SWAP_IN)
+set block [ord::get_db_block]
+set db [ord::get_db]
+# The constraints propagate the clocks once the tree is built.
+set ::clock_tree_built 1
+switch -- $mode {
+  full {read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_full.sdc}
+  half {read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_half.sdc}
+  shift {
+    read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_shift.sdc
+    source $::env(PROJECT_ROOT)/flow/shift_case.tcl
+    shift_case_on_loads
+  }
+  default {swap_fail "unknown mode $mode"}
+}
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(SLEW_SWAP_SPEF)
+}
+
+# The pins over their slew limit at any corner, from the timer's own report; every line that the count
+# promises must be read.
+proc slew_violators {} {
+  set count [sta::max_slew_violation_count]
+  if {$count == 0} {
+    return {}
+  }
+  set report [file join [file dirname $::env(SLEW_SWAP_OUT)] slew_$::mode.rpt]
+  report_check_types -max_slew -violators > $report
+  set pins {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  set pins [lsort -unique $pins]
+  if {[llength $pins] == 0} {
+    swap_fail "the timer counts $count slew violations and its report $report names none"
+  }
+  return $pins
+}
+
+proc worst_slacks {} {
+  set slacks {}
+  foreach corner $::env(CORNERS) {
+    lappend slacks [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]
+  }
+  return $slacks
+}
+
+# Footprint: same size and the same pin shapes on the same layers
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+proc same_footprint {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  return [expr {[pin_shapes $a] eq [pin_shapes $b]}]
+}
+
+proc faster_masters {master} {
+  set name [$master getName]
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
+    return {}
+  }
+  set order {R L SL}
+  set masters {}
+  foreach next [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
+    set candidate [$::db findMaster $stem$next]
+    if {$candidate ne "NULL" && [same_footprint $master $candidate]} {
+      lappend masters $candidate
+    }
+  }
+  return $masters
+}
+
+set before [sta::max_slew_violation_count]
+set violators [slew_violators]
+puts "Slew swap $mode: $before slew violations, [llength $violators] pins"
+set swapped 0
+set unrepaired {}
+foreach pin_name $violators {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    swap_fail "no pin $pin_name in the database"
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    lappend unrepaired "$pin_name (no driving cell)"
+    continue
+  }
+  set inst [$driver getInst]
+  set old [$inst getMaster]
+  set slacks [worst_slacks]
+  set kept 0
+  foreach candidate [faster_masters $old] {
+    $inst swapMaster $candidate
+    set ok 1
+    foreach a $slacks b [worst_slacks] {
+      if {$b < 0 && $b < $a - 0.1} {
+        set ok 0
+      }
+    }
+    set over [expr {$pin_name in [slew_violators]}]
+    if {!$ok || $over} {
+      puts [format "Slew swap %s: %s %s -> %s rejected: %s" $mode [$inst getName] [$old getName] [$candidate getName] \
+        [expr {$over ? "pin still over its limit" : "worst slack from {$slacks} to {[worst_slacks]}"}]]
+    }
+    if {$ok && !$over} {
+      puts [format "Slew swap %s: %s %s -> %s for %s" $mode [$inst getName] [$old getName] [$candidate getName] $pin_name]
+      set kept 1
+      incr swapped
+      break
+    }
+  }
+  if {!$kept} {
+    $inst swapMaster $old
+    lappend unrepaired "$pin_name (driver [$inst getName], [$old getName])"
+  }
+}
+set after [sta::max_slew_violation_count]
+puts "Slew swap $mode: $swapped drivers swapped, slew violations $before -> $after"
+foreach item $unrepaired {
+  puts "Slew swap $mode: not repaired: $item"
+}
+foreach corner $::env(CORNERS) {
+  puts [format "Slew swap %s: %-5s setup %8.2f ps  hold %8.2f ps" $mode $corner \
+    [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+}
+write_db $::env(SLEW_SWAP_OUT)
+puts "SLEW SWAP DONE $mode"
