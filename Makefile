@@ -79,7 +79,7 @@ route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
 # writes a database without that net's wires for the next of at most three attempts.
 ROUTE_ECO_ROUTE_CORES = 12
 
-$(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/shift_case.tcl \
+$(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/mode_timing.tcl flow/shift_case.tcl \
   flow/clock_leaf_move.tcl flow/tree_balance.tcl \
   constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(ROUTE_ECO_WORK) && mkdir -p $(ROUTE_ECO_WORK)
@@ -114,7 +114,7 @@ $(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_e
 # a faster threshold voltage of the same footprint, in a session per mode on a new extraction; placement and
 # routing stay as they are (r14: one scan-enable pin 0.2 ps over after the ECO's routing).
 SLEW_SWAP_WORK = $(FLOW_WORK)/slew_swap
-$(FLOW_RESULTS)/5_6_slew_swap.odb: $(FLOW_RESULTS)/5_5_route_eco.odb flow/slew_swap.tcl flow/route_eco.tcl \
+$(FLOW_RESULTS)/5_6_slew_swap.odb: $(FLOW_RESULTS)/5_5_route_eco.odb flow/slew_swap.tcl flow/mode_timing.tcl flow/route_eco.tcl \
   flow/shift_case.tcl constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(SLEW_SWAP_WORK) && mkdir -p $(SLEW_SWAP_WORK)
 	rm -f $(FLOW_LOGS)/5_6_*.log

@@ -182,21 +182,8 @@ set spef [need_env ROUTE_ECO_SPEF]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $in
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-switch -- $mode {
-  full {read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_full.sdc}
-  half {read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_half.sdc}
-  shift {
-    read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_shift.sdc
-    source $::env(PROJECT_ROOT)/flow/shift_case.tcl
-    shift_case_on_loads
-  }
-  default {eco_fail "unknown mode $mode"}
-}
-source $::env(LAYER_PARASITICS_FILE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
+source $::env(PROJECT_ROOT)/flow/mode_timing.tcl
+read_mode_timing $mode $spef eco_fail
 
 proc eco_report {title} {
   puts "Route ECO $::mode, $title:"

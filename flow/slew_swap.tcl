@@ -35,22 +35,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(SLEW_SWAP_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
-# The constraints propagate the clocks once the tree is built.
-set ::clock_tree_built 1
-switch -- $mode {
-  full {read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_full.sdc}
-  half {read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_half.sdc}
-  shift {
-    read_sdc $::env(PROJECT_ROOT)/constraints/oxeye_lsr_shift.sdc
-    source $::env(PROJECT_ROOT)/flow/shift_case.tcl
-    shift_case_on_loads
-  }
-  default {swap_fail "unknown mode $mode"}
-}
-source $::env(LAYER_PARASITICS_FILE)
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SLEW_SWAP_SPEF)
-}
+source $::env(PROJECT_ROOT)/flow/mode_timing.tcl
+read_mode_timing $mode $::env(SLEW_SWAP_SPEF) swap_fail
 
 # The pins over their slew limit at any corner, from the timer's own report; every line that the count
 # promises must be read.
