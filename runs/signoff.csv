@@ -8,7 +8,7 @@ oxeye_lsr,core_area_um2,47370.4
 oxeye_lsr,die_area_um2,48372.4
 oxeye_lsr,excepted_endpoints,2980
 oxeye_lsr,exceptions,23
-oxeye_lsr,hold_slack_ns,0.002478
+oxeye_lsr,hold_slack_ns,0.002475
 oxeye_lsr,max_delays_ns,0.941176
 oxeye_lsr,period_ns,0.941176
 oxeye_lsr,power_mw,134.194

@@ -37,17 +37,21 @@ The post-route ECO of `make final` repaired the first two in the flow's extracti
 routed the markers away, but its routing stopped on a pin without access point (DRT-1231), so r12 has no ECO.
 Each row below names the run that made its figure.
 
-**Runs r13 and r14, after release 1.1, are not signed off either** (records `runs/r13_closing.rst` and
-`runs/r14_closing.rst`). Both continue r12's checkout from the switch trim on. r13 (ECO at 607ddf0) routes the
-whole design again in the ECO, which closed routing, clocks and hold, but its own hold cells at the `pt_in` ports
-cost 126.1 ps of `full` setup and 146 slew misses, because its repair sessions judged their new nets with no
-wire. r14 (ECO at dfa0f20) judges them on placement estimates and hands long wires of new delay cells to a
-buffer. Its sign-off: routing (0 violations), DRC, LVS, clocks, crossings, IR drop (1.64%, estimate) and
-slack in every mode at SS, TT and FF pass, with `full` setup +25.1 ps at SS and hold at least +2.5 ps (FF);
-every own check passes, the whole-block switch simulation included. One class is open: **electrical**, one
-scan-enable pin of a clock gate in `u_link3` at 320.2 ps at SS against 320 ps. `runs/signoff.csv` holds r14's
-figures. r14 is not a release: it is not a run from a clean checkout, though its stages up to the clock tree
-rebuild bit for bit from one.
+**Runs r13 to r15, after release 1.1, are not closing runs** (records `runs/r13_closing.rst`,
+`runs/r14_closing.rst` and `runs/r15_slew_swap.rst`). All three continue r12's checkout from the switch trim on.
+r13 (ECO at 607ddf0) routes the whole design again in the post-route ECO, which closed routing, clocks and hold,
+but its own hold cells at the `pt_in` ports cost 126.1 ps of `full` setup and 146 slew misses, because its
+repair sessions judged their new nets with no wire. r14 (ECO at dfa0f20) judges them on placement estimates and
+hands long wires of new delay cells to a buffer: slack met in every mode, one slew pin 0.2 ps over. r15
+(64b4011) adds the slew swap after the ECO, which gives that pin's driver the faster threshold voltage of the
+same footprint. r15's sign-off passed every check but electrical, which failed only because nothing failed
+under its pending row any more: routing (0 violations), DRC, LVS, clocks, crossings, electrical limits in every
+mode and corner, IR drop (1.64%, estimate) and slack in every mode at SS, TT and FF, with `full` setup +25.1 ps
+at SS and hold at least +2.5 ps (FF); every own check passes, the whole-block switch simulation included. The
+row is removed, so `signoff/pending` is empty, and `runs/signoff.csv` holds r15's figures. A second `make signoff` on r15's database with that pending file and those
+figures gave **SIGNOFF PASS** (29 checks passed, the rest not applicable), with every own check passing. r15 is
+not a release: it was not made from a clean checkout, though its stages up to the clock tree rebuild bit for bit
+from one.
 
 **RTL freeze.** The RTL is frozen at commit bef48a3, with a core of 307.80 x 153.90 um (47,370 um2) at 51.90%
 and a die of 309.96 x 156.06 um (48,372 um2), now one of the locked goals. A later RTL change needs a reason from
@@ -131,8 +135,9 @@ the SLVT share of the synthesized netlist (each also shown failing on its bad in
 run (shown failing with a reset left undriven).
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make final`, whose last stages on the routed
-database are the clock switch trim, `flow/switch_trim.tcl`, and the post-route ECO of hold, setup and slew in
-every mode, `flow/route_eco.tcl`), runs `signoff run signoff/oxeye_lsr.toml` in every mode and corner, and beside
+database are the clock switch trim, `flow/switch_trim.tcl`, the post-route ECO of hold, setup and slew in
+every mode, `flow/route_eco.tcl`, and the slew swap, `flow/slew_swap.tcl`, which gives the driver of a pin still
+over its slew limit a faster threshold voltage of the same footprint), runs `signoff run signoff/oxeye_lsr.toml` in every mode and corner, and beside
 it the project's own checks on the final database
 (`make own-checks`): insertion delay and skew of every tree in each mode at SS and FF, the floorplan and scan
 plan, the SLVT share, the Gray pointer skew in each mode at SS and FF, the scan shift simulation through all 16
