@@ -73,7 +73,9 @@ What is left
 
 The closing run: one ``make signoff`` from a clean checkout of one commit on main. r15 is built on r12's stages
 up to the switch trim; a clean checkout of dfa0f20 rebuilt them up to the clock tree bit for bit (r14's
-record), and its detailed routing was still running when this record was written.
+record). Its detailed routing was ended by the kernel for want of memory (signal 9 at 35.6 GB, 57 minutes in,
+while r15's stages, a CI run and the first sign-off ran beside it); it was started again after the second
+sign-off and was still running when this record was written.
 
 .. image:: images/r15_final.png
    :width: 100%
