@@ -45,7 +45,7 @@ uses M1 to M9, so nothing can be routed across it. The supply pins are the 47 ``
 the M9 mesh, the grid's pin layer. M8 carries the mesh too but is only an obstruction in the LEF.
 
 ``write_verilog -include_pwr_gnd`` writes the physical netlist. The logical one leaves out every master of type
-``CORE_SPACER`` or ``CORE_WELLTAP`` (fill, decaps and taps, 117,714 instances in r12).
+``CORE_SPACER`` or ``CORE_WELLTAP`` (fill, decaps and taps, 117,554 instances in r16).
 
 Parasitics
 ----------
@@ -54,8 +54,9 @@ We extract the final database again at each corner in its own session, with ``ex
 platform's rules (``rcx_patterns.rules``), rather than copying a sign-off run's files, so that the hand-off needs
 only the flow's database. The rules hold a single process model, so SS and FF get the same wire parasitics.
 Via resistance comes from the database, where the flow has written the platform's per-cut values. The session
-checks them against the platform before extracting. On r05 the result equals the flow's ``6_final.spef`` and the
-sign-off's ``SS.spef`` and ``FF.spef`` apart from the date line and the hierarchy divider.
+checks them against the platform before extracting. On r16 the result equals the flow's ``6_final.spef`` apart
+from the date line, and the sign-off's ``SS.spef`` and ``FF.spef`` apart from the date line and the hierarchy
+divider.
 
 Constraints
 -----------
@@ -71,8 +72,8 @@ Timing models
 Each model is written by ``write_timing_model`` in an OpenROAD session of its own with one corner loaded. With a
 second corner in the session the FF model would take the SS delays and hide hold misses. The netlist carries the
 corner's SPEF, and every clock is propagated, so each arc includes the insertion delay from its clock port and
-each clock port has min and max clock tree paths (``clk_full`` 43 to 343 ps at SS, 26 to 231 ps at FF in
-r12).
+each clock port has min and max clock tree paths (``clk_full`` 43 to 343 ps at SS, 26 to 230 ps at FF in
+r16).
 
 The model constraints (``oxeye_lsr_<mode>_model.sdc``) are the mode's flat SDC with three changes:
 
@@ -83,7 +84,8 @@ The model constraints (``oxeye_lsr_<mode>_model.sdc``) are the mode's flat SDC w
   OCV to the model.
 * No input has a driving cell. ``write_timing_model`` adds a driving cell's delay into every arc from its port,
   and the integrator's own driver would add it again. On r05 this counted the SDC's ``BUFx4`` twice on data
-  inputs as well as on the clock ports, 4 to 36 ps at SS on the sampled inputs. The drivers are kept in
+  inputs as well as on the clock ports, 4 to 36 ps at SS on the sampled inputs. No later run measured it,
+  because the models have been written without drivers since. The drivers are kept in
   ``oxeye_lsr_drivers.sdc``, and each input instead gets the transition that its driver gives it at that corner
   (``oxeye_lsr_<ss|ff>_transitions.sdc``, written by a session of its own, since a driving cell cannot be
   removed from a session again).
@@ -93,23 +95,23 @@ Output tables
 
 ``write_timing_model`` gives each output a table of delay and transition against the load. It makes that table
 from the last cell's own table, as if the load sat on the cell's output pin, so the resistance of the wire from
-the cell to the port is left out. The port nets are long (``pcs_tx0_flit[135]`` has 2.3 kohm and 7.35 fF), and
-a load behind that wire costs the netlist about twice what the cell's table adds: at FF, 4 fF on that port
-adds 8.7 ps in the netlist and 4.5 ps in the model. The same session therefore times every output again, once
-without a load and once for each point of its table, with that point's load less the port's own capacitance
-placed on the port. The SPEF is read again after each change of the loads, because the timer does not see a
-port load that changes after the net's parasitics were reduced. ``scripts/handoff_output_tables.py`` then
-rewrites each output table from these delays and transitions. Table points below the port's own capacitance
+the cell to the port is left out. The port nets are long (``pcs_tx0_flit[135]`` has 2.1 kohm and 9.51 fF in
+r16), and a load behind that wire costs the netlist about twice what the cell's table adds. At FF on r16, 4 fF
+on that port adds 8.2 ps in the netlist and 4.4 ps in the model. The same session therefore times every output
+again, once without a load and once for each point of its table, with that point's load less the port's own
+capacitance placed on the port. The SPEF is read again after each change of the loads, because the timer does
+not see a port load that changes after the net's parasitics were reduced. ``scripts/handoff_output_tables.py``
+then rewrites each output table from these delays and transitions. Table points below the port's own capacitance
 cannot be reached by any load and continue the line from the port's capacitance to the first timed point. The
 rewrite fails if the model and the netlist differ by more than 0.05 ps at the port's own capacitance with no
 load, which would mean that they were not timed under the same constraints and corner.
 
-On r10 the rewritten tables give a later output than ``write_timing_model`` did at every output. At the SDC's
-4 fF the change is 1.6 ps in the median and at most 8.2 ps at SS (2.1 ps and 10.0 ps at FF), and at 20 fF it
-is up to 40.5 ps at SS and 50.0 ps at FF (``fab_rx0_flit[48]``). These points were not measured again on r12,
-where the largest change over the whole table, at its largest load, is 943.8 ps at SS and 1,002.3 ps at FF
-(``fab_rx0_flit[51]``, falling). The models as ``write_timing_model`` wrote
-them and the output timing are kept in ``build/handoff/model/``, which is not handed off.
+On r16 the rewritten tables give a later output than ``write_timing_model`` did at every output, both at the
+SDC's 4 fF and at 20 fF. At 4 fF the change is 1.6 ps in the median and at most 9.7 ps at SS (2.0 ps and
+11.4 ps at FF), and at 20 fF it is up to 47.5 ps at SS and 56.7 ps at FF. These four largest changes are all
+on ``scan_out[15]``. The largest change over the whole table, at its largest load, is 940.4 ps at SS and
+999.0 ps at FF (``fab_rx0_flit[51]``, falling). The models as ``write_timing_model`` wrote them and the output
+timing are kept in ``build/handoff/model/``, which is not handed off.
 
 SHIFT has no model. Arcs through the SRAMs rest on their typical-only views at both corners and are estimates.
 
@@ -125,7 +127,7 @@ Layout views
 platform's layer map), both netlists and both SPEF files. It fails on a LEF statement it does not know.
 
 =====================================================  =====================================
-Check                                                  r12
+Check                                                  r16
 =====================================================  =====================================
 LEF macro and GDS top cell have the same name          ``oxeye_lsr``
 LEF outline equals the top cell's box within 1 nm      309.96 x 156.06 um
@@ -135,7 +137,7 @@ Each label lies on a shape of its LEF pin, same layer  all
 Netlist ports equal the LEF signal pins, same dir.     3,532
 Physical netlist ports equal all LEF pins              3,534
 SPEF ports equal the netlist ports, design name        3,532 at each corner
-Physical cells only in the physical netlist            117,714 and 0
+Physical cells only in the physical netlist            117,554 and 0
 =====================================================  =====================================
 
 Constraint read-back
@@ -166,10 +168,10 @@ Context                     Tolerance   Reason
 ==========================  ==========  =================================================================
 transitions (as written)    3 ps        Inputs are reproduced exactly. The output tables hold the
                                         netlist's delay at their own points, so only the interpolation
-                                        between two points remains (0.3 ps on r10 and r12). A changed arc, a model
-                                        of another netlist or of the other corner stands out (SS and FF
-                                        setup arcs differ by 65 ps in the median, clock-to-output arcs by at
-                                        least 111 ps).
+                                        between two points remains (0.3 ps on r16). A changed arc, a
+                                        model of another netlist or of the other corner stands out (on
+                                        r16 the SS and FF setup arcs differ by 18 to 20 ps in the
+                                        median, clock-to-output arcs by at least 109 ps).
 drivers (``BUFx4``)         15 ps       The model's pin capacitance is lumped, so the driver sees all of
                                         the port net at once, while in the netlist the wire's resistance
                                         shields part of it. 15 ps is about half the 28 ps setup uncertainty
@@ -178,27 +180,28 @@ drivers (``BUFx4``)         15 ps       The model's pin capacitance is lumped, s
 
 Output hold is reported but not judged (see below).
 
-Largest difference, model slack minus netlist slack in ps, run r12 (``make handoff`` and ``make
-check-handoff-bad`` on the database of that closing run):
+Largest difference, model slack minus netlist slack in ps, run r16 (``make handoff`` and ``make
+check-handoff-bad`` on the final database of r16, the closing run of release 1.2):
 
 ==========  ======  ===========  ===========  ============  ===========  ===========
 Model       Corner  Input setup  Input hold   Output setup  Output hold  Context
 ==========  ======  ===========  ===========  ============  ===========  ===========
-FULL        SS      0.0          0.0          +0.3          +38.9        transitions
-FULL        SS      -5.3         +7.0         +0.2          +39.7        drivers
+FULL        SS      0.0          0.0          +0.3          +39.1        transitions
+FULL        SS      -4.5         +6.8         +0.2          +40.0        drivers
 FULL        FF      0.0          0.0          +0.1          +20.9        transitions
-FULL        FF      -4.2         +4.9         +0.2          +21.4        drivers
-HALF        SS      0.0          0.0          +0.3          +38.4        transitions
-HALF        SS      -5.3         +7.0         +0.2          +39.5        drivers
+FULL        FF      -4.0         +4.8         +0.2          +21.4        drivers
+HALF        SS      0.0          0.0          +0.3          +38.7        transitions
+HALF        SS      -4.1         +6.8         +0.2          +39.9        drivers
 HALF        FF      0.0          0.0          +0.1          +21.0        transitions
-HALF        FF      -4.1         +4.8         +0.2          +21.6        drivers
+HALF        FF      -4.0         +4.7         +0.2          +21.6        drivers
 ==========  ======  ===========  ===========  ============  ===========  ===========
 
-A positive figure means the model is optimistic. The check passes on r12 in every context, and the full table
+A positive figure means the model is optimistic. The check passes on r16 in every context, and the full table
 is in ``build/handoff/check/timing.txt``.
 
 The output tables were rewritten after r10, where the check first failed. The same comparison on r10, with
-the figures for the output tables of ``write_timing_model`` in brackets:
+the figures for the output tables of ``write_timing_model`` in brackets, was not made again, because the check
+now reads only the rewritten models:
 
 ==========  ======  ===========  ===========  ==============  ==============  ===========
 Model       Corner  Input setup  Input hold   Output setup    Output hold     Context
@@ -233,42 +236,48 @@ Bad inputs
 * the FULL model at SS as ``write_timing_model`` wrote it with the output timing of FF, which the rewrite of
   the output tables must refuse.
 
-On r12 the edited arc (``fab_tx1_flit[31]``) shows -10.0 ps in the transitions context, over its tolerance,
-and -13.1 ps behind the drivers, within its 15 ps, so only the first context rejects it. The rewrite stops at
-the first output (``ahb_hreadyout``, 298.9 ps in the SS model against 169.7 ps timed at FF).
+On r16 the views check reports the renamed pin six times, because the GDS labels, the netlist and the physical
+netlist each have a ``ckpt_mark`` that the LEF lacks and lack its ``ckpt_mark_b``. The edited arc
+(``fab_tx1_flit[31]``) shows -10.0 ps in the transitions context, over its tolerance, and -13.1 ps behind the
+drivers, within its 15 ps, so only the first context rejects it. The rewrite stops at the first output
+(``ahb_hreadyout``, 296.9 ps in the SS model against 168.8 ps timed at FF).
 
 What is not covered
 ===================
 
 * Output hold. ``write_timing_model`` gives each output one clock-to-output delay, the latest, so a hold check on
   an output at the top level is optimistic by the spread between the earliest and latest path, up to 40 ps at SS
-  and 22 ps at FF on the sampled outputs of r12.
+  and 22 ps at FF on the sampled outputs of r16.
 * The output tables come from the same timer and netlist as the check, so the output comparison tests the
   clock arcs and the interpolation between table points, not the delay calculation. Their points below the
   port's own capacitance are extrapolated.
 * The output tables count the model's output pin capacitance (the port net's) into the load, as OpenSTA does. A
   timer that leaves an output pin's capacitance out reads them at too small a load.
-* At large loads the port wire gives transitions far over the kit's 320 ps limit (3.7 ns at 737 fF on
-  ``fab_rx0_flit[63]`` at FF), and the model says so. The port budgets assume 4 fF on every output
+* At large loads the port wire gives transitions far over the kit's 320 ps limit (3.6 ns at 737 fF on
+  ``fab_rx0_flit[51]`` at FF in r16), and the model says so. The port budgets assume 4 fF on every output
   (Oxeye-LSR chip integration, Port budgets), and no larger load has been agreed.
 * A changed arc of 10 ps is within the tolerance of the drivers context (see Bad inputs).
-* Input hold at the top level is optimistic by up to 7 ps at SS behind a ``BUFx4`` (drivers context, r12),
+* Input hold at the top level is optimistic by up to 7 ps at SS behind a ``BUFx4`` (drivers context, r16),
   because of the lumped pin capacitance. Setup is pessimistic by the same cause.
 * The check arcs are scalars. They hold for the transition each input had when the model was written, not for
   another driver's.
 * In each model the clock tree paths of the idle core clock (``clk_half`` in FULL, ``clk_full`` in HALF) still
-  show the core tree (336 and 343 ps at SS in r12), as if the ``set_sense`` did not stop that clock at its
+  show the core tree (336 and 343 ps at SS in r16), as if the ``set_sense`` did not stop that clock at its
   gate. The setup, hold and clock-to-output arcs do refer to the right clock.
 * The check samples 32 of 3,532 ports a mode and corner. Ports under an exception (resets, ``clk_sel_half``,
   ``scan_out``) and the constant ``scan_en`` and ``test_mode`` are not sampled.
 * The port budgets of the flat SDC refer to registers chosen with both corners loaded. The sign-off reads one
-  corner a session and so picks other registers near the same mean arrival (on r05 all six reference pins
-  differ). The difference this makes to the budgets was not measured.
+  corner a session and so picks other registers near the same mean arrival. All six reference pins differed on
+  r05, the only run on which they were compared, because the hand-off does not compare them. The difference this
+  makes to the budgets was not measured.
 * The SPEF of both corners comes from one process model, since the platform gives only one.
 * The GDS is read for its outline and labels only. DRC, LVS and antennas of the layout are the sign-off's, and the
   LEF obstructions are not compared with the GDS geometry.
 * The SHIFT constraints are only read back. There is no SHIFT model.
 
-``make handoff`` takes 16 to 19 minutes with two OpenROAD sessions of two threads at a time, each under
-2.5 GB (18 minutes on r12). Each model session takes 5 minutes of that (1.2 GB), most of it in reading the
-SPEF eight times. ``make check-handoff-bad`` then takes about 13 seconds.
+``make handoff`` runs two OpenROAD sessions of two threads at a time and took 13 minutes on r16 (16 to 19
+minutes on r10, 18 on r12). Each model session took 3.5 minutes of that, most of it in reading the SPEF eight
+times, and the read-back of each netlist 1.5 minutes. ``make check-handoff-bad`` then took 9 seconds. The
+sessions do not log their memory. On r16 the read-back sessions of the netlist peaked at 1.0 GB, sampled from
+the process list, and the earlier sessions were not sampled. On r10 every session stayed under 2.5 GB, with
+1.2 GB for a model session.

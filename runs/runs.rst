@@ -53,6 +53,10 @@ r15   r14's stages    make final and    +25.1 (half +265.5)   +2.5 ps at FF;    
       to the ECO,     make signoff in                         met in every mode   and lvs clean
       then 64b4011    r12's checkout
                       (slew swap)
+r16   dfa0f20 to      make signoff      +25.1 (half +265.5)   +2.5 ps at FF;      0 markers; drc      65,423
+      b974c1c         from a clean                            met in every mode   and lvs clean
+                      checkout;
+                      SIGNOFF PASS
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off
@@ -65,6 +69,9 @@ grid and the shift ECO, whose routing did not finish; its figures are the sign-o
 from the switch trim with the ECO routed on the whole design; its figures are the sign-off command's. r14 does the same with
 the ECO's new nets judged on placement estimates; its figures are the sign-off command's. r15 adds the slew swap
 after the ECO on r14's database; its figures are the sign-off command's, and every check passed but the pending
-row that it made obsolete; a second sign-off on the same database with the row removed gave SIGNOFF PASS.
+row that it made obsolete; a second sign-off on the same database with the row removed gave SIGNOFF PASS. r16 is
+the closing run of release 1.2, ``make signoff`` from a clean checkout of main (stages up to global route built
+in it at dfa0f20, the rest at b974c1c), and the first whose sign-off ends in SIGNOFF PASS; its final DEF and
+netlist are the same as r15's.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_, `r15 <r15_slew_swap.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_, `r15 <r15_slew_swap.rst>`_, `r16 <r16_closing.rst>`_.
