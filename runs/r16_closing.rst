@@ -84,6 +84,9 @@ scan-shift (16 chains of 998 and 999 flops, 15,979 in all), switch-sim (470.465 
 distortion -0.123 and -0.120 ps) and switch-sim-block (0 violations, 470.462 ps at SS, 470.473 ps at FF).
 ``make signoff`` ended with exit 0.
 
+``signoff run signoff/oxeye_lsr.toml --release`` on the same database, with its own output folder, 19:37 to
+20:04: SIGNOFF PASS, 29 checks passed, the release bars met with nothing open.
+
 After it, in the same checkout, ``make handoff``: HANDOFF CHECK PASS (views, constraints of full, half and
 shift, models of FULL and HALF at SS and FF), 13 minutes; ``make check-handoff-bad`` rejects its three bad
 inputs (a renamed LEF pin, a setup arc 10 ps longer, the output timing of the other corner).
@@ -93,8 +96,14 @@ What is not covered
 
 The SRAM macros have typical views only, so every path into or out of a macro, the power and the IR drop are
 estimates. The DRC deck judged 100 of 496 windows, and the kit has no LVS deck (the sign-off traces metal and
-vias to the cells' pins). The build is not one ``make`` invocation from an empty folder: it is the same clean
-checkout throughout, with the stages up to global route made before the move to b974c1c, as said above.
+vias to the cells' pins). r16 is not one ``make`` from an empty build folder: it is the same clean checkout
+throughout, with the stages up to global route made before the move to b974c1c, as said above. To show that
+those stages stand for b974c1c, a fresh clone of b974c1c with an empty build folder was built up to global
+route after the sign-off (``make cts``, then the flow's ``grt``, 33 minutes). Every database up to the clock tree
+is the same file as r16's (SHA-1 of 1_synth, 2_floorplan, 3_place, 4_1_cts, 4_2_shift_hold, 4_cts and 4_cts.sdc),
+the synthesized netlist differs only in the source paths that Yosys writes into its attributes, and global
+route gives the same route guides and, written out, the same DEF and netlist. The global-route database and
+its SDC differ in their bytes: the SDC lists two derate lines of one macro in another order.
 
 .. image:: images/r16_final.png
    :width: 100%

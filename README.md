@@ -19,7 +19,10 @@ clean checkout of main at commit b974c1c, whose stages up to global route were b
 it was moved there (at dfa0f20 up to the clock tree). The commits between touch only the post-route stages, the
 records and the documents, so `make` rebuilt nothing before detailed routing. The sign-off command ended in
 **SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), every own
-check passed, and `signoff/pending` is empty. Its GDS and views come from that run's `6_final` database.
+check passed, and `signoff/pending` is empty; `signoff run --release` on the same database passed as well.
+A fresh clone of b974c1c with an empty build folder rebuilt the stages up to global route with the same
+databases up to the clock tree and the same route guides, DEF and netlist at global route. The GDS and views
+of release 1.2 come from r16's `6_final` database.
 
 In r16 routing, DRC and LVS are clean, setup and hold are met in every mode at SS, TT and FF (`full` setup
 +25.1 ps at SS, hold at least +2.5 ps at FF), no pin is over its slew or capacitance limit (worst slew 315.4 ps
