@@ -431,8 +431,22 @@ head of a chain or right behind a rising-edge flop would take its bit in the sam
 the chain would shift one stage fewer than it has flops. With this order every chain shifts exactly as many
 stages as it has flops. Scan ports stand in the RTL, with ``scan_out`` tied low there. Clock gates take ``test_mode`` on
 their test enable. ``scan_en`` (about 16,000 scan flops) and ``test_mode`` (clock gates, clock muxes and reset
-bypasses) are buffered as trees by design repair at placement. Both change only while the clocks are stopped
-between shift and capture, so their delay is bounded by one core period and has no hold check.
+bypasses) are buffered as trees by design repair at placement.
+
+A stuck-at test loads the chains with ``scan_en`` at 1, gives one capture pulse with ``scan_en`` at 0 and
+unloads the chains again, all on ``scan_clk`` at 100 MHz with ``test_mode`` at 1. The test protocol changes
+``scan_en`` only while ``scan_clk`` is stopped, at least one period before its next rising edge, and
+``test_mode`` only between tests. The ``shift`` mode times both kinds of cycle. It holds ``test_mode`` at 1
+and leaves ``scan_en`` free, a tester input with the same budget as the others (at most half a period after
+the clock, at the earliest with it), so that every shift hop, every functional path between the four trees
+(all on ``scan_clk`` in test mode), the reset bypasses and ``scan_en`` itself are checked for setup and hold at
+every corner. The flow's shift hold repair after the clock tree and the shift session of the post-route ECO
+use the same constraints, so capture hold is repaired there too. Only the ``scan_en`` pins of the switch's two
+falling-edge flops get an exception, a setup check one cycle later and the hold check one cycle earlier. The
+first edge after a change of ``scan_en`` is the rising edge of a pulse, so a falling-edge flop samples the new
+value 1.5 periods or more after the change, and the next change comes only once the clock has stopped again.
+Without the exception, the half-cycle path from the port would have to carry the tester's whole budget. In
+FULL and HALF ``scan_en`` is 0, and the flow bounds its tree by one core period without a hold check.
 
 Timing budget
 =============

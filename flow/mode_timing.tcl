@@ -1,5 +1,5 @@
 # One mode's timing of a routed database, for the post-route stages (flow/route_eco.tcl, flow/slew_swap.tcl):
-# the mode's constraints with the clocks propagated, shift's constants on the loads of scan_en and test_mode,
+# the mode's constraints with the clocks propagated, shift's constant on the loads of test_mode,
 # and the extraction read at every corner. The database and the Liberty of every corner are read first; fail is
 # the caller's procedure for a stop.
 proc read_mode_timing {mode spef fail} {

@@ -1,12 +1,13 @@
-# Shift constraints on a placed database: test_mode and scan_en held at 1 on their loads
+# Shift constraints on a placed database: test_mode held at 1 on its loads
 #
 # OpenSTA passes no edge through a clock gate whose SE is held at 1, which would leave every gated register
-# untimed in shift. So test_mode and scan_en are held at 1 on each of their loads through their buffer trees,
-# except the clock gates' SE pins, which are left free. Sourced after the shift SDC is read.
+# untimed in shift. So test_mode is held at 1 on each of its loads through its buffer tree, except the clock
+# gates' SE pins, which are left free. scan_en stays free, as in the shift SDC, so that capture is timed and
+# repaired too. Sourced after the shift SDC is read.
 
 proc shift_case_on_loads {} {
   set block [ord::get_db_block]
-  foreach port {test_mode scan_en} {
+  foreach port {test_mode} {
     unset_case_analysis [get_ports $port]
     set held 0
     set pending [list [[$block findBTerm $port] getNet]]

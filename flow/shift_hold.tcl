@@ -3,7 +3,8 @@
 # In shift every tree runs on scan_clk, and the core tree, with the clock switch in front of it, is far deeper
 # than the rx and hclk trees. The scan_clk leg of each shorter tree's test mux gets delay cells until its mean
 # sink arrival meets the core's. The leg is idle in both functional modes, so their timing is untouched. What
-# remains is repaired for hold with the shift constraints, and the functional repair follows in global route.
+# remains is repaired for hold with the shift constraints, which time shift and capture alike, and the
+# functional repair follows in global route.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,7 +15,7 @@ source $::env(LAYER_PARASITICS_FILE)
 
 set block [ord::get_db_block]
 
-# test_mode and scan_en are held at 1 on their loads, except the clock gates' SE pins (flow/shift_case.tcl).
+# test_mode is held at 1 on its loads, except the clock gates' SE pins (flow/shift_case.tcl).
 source $::env(PROJECT_ROOT)/flow/shift_case.tcl
 shift_case_on_loads
 estimate_parasitics -placement
