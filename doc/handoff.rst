@@ -3,8 +3,9 @@ Oxeye-LSR hand-off
 ==================
 
 Chip integration gets the block as layout, an abstract, two netlists, parasitics at both corners, flat
-constraints for each mode and Liberty timing models of FULL and HALF at SS and FF. ``make handoff`` builds all
-of them from the final database of a flow run and then reads them back (``make check-handoff``). The run is
+constraints for each mode and Liberty timing models of FULL and HALF at SS and FF, each as a late model for setup
+and an early one for hold. ``make handoff`` builds all of them from the final database of a flow run and then
+reads them back (``make check-handoff``). The run is
 chosen with ``FLOW_WORK`` (default ``build/flow``), and the views go to ``build/handoff/`` (``HANDOFF_DIR``),
 which is never committed.
 
@@ -30,8 +31,9 @@ File                                       Contents
 ``spef/oxeye_lsr_slow.spef``, ``_fast``    extracted parasitics of each corner
 ``sdc/oxeye_lsr_full.sdc``, ``_half``,     each mode's constraints, flat, as they apply to the final
 ``_shift``                                 netlist, with propagated clocks
-``lib/oxeye_lsr_full_ss.lib``, ``_ff``,    timing models of the block in FULL and HALF
+``lib/oxeye_lsr_full_ss.lib``, ``_ff``,    late timing models (setup) of the block in FULL and HALF
 ``lib/oxeye_lsr_half_ss.lib``, ``_ff``
+``lib/*_early.lib``                        early timing models (hold) of the same modes and corners
 ``lib/*_model.sdc``, ``*_drivers.sdc``,    the constraints under which the models were written, kept
 ``lib/*_transitions.sdc``                  beside them
 =========================================  ============================================================
@@ -101,10 +103,12 @@ on that port adds 8.2 ps in the netlist and 4.4 ps in the model. The same sessio
 again, once without a load and once for each point of its table, with that point's load less the port's own
 capacitance placed on the port. The SPEF is read again after each change of the loads, because the timer does
 not see a port load that changes after the net's parasitics were reduced. ``scripts/handoff_output_tables.py``
-then rewrites each output table from these delays and transitions. Table points below the port's own capacitance
-cannot be reached by any load and continue the line from the port's capacitance to the first timed point. The
-rewrite fails if the model and the netlist differ by more than 0.05 ps at the port's own capacitance with no
-load, which would mean that they were not timed under the same constraints and corner.
+then rewrites each output table from these delays and transitions. The session records the earliest arrival
+and transition of each output as well, and the early model's tables are written from those in the same way.
+Table points below the port's own capacitance cannot be reached by any load and continue the line from the port's
+capacitance to the first timed point. The rewrite fails if the model and the netlist differ by more than 0.05 ps
+at the port's own capacitance with no load, which would mean that they were not timed under the same constraints
+and corner, or if an earliest arrival lies after the latest.
 
 On r16 the rewritten tables give a later output than ``write_timing_model`` did at every output, both at the
 SDC's 4 fF and at 20 fF. At 4 fF the change is 1.6 ps in the median and at most 9.7 ps at SS (2.0 ps and
@@ -112,6 +116,64 @@ SDC's 4 fF and at 20 fF. At 4 fF the change is 1.6 ps in the median and at most 
 on ``scan_out[15]``. The largest change over the whole table, at its largest load, is 940.4 ps at SS and
 999.0 ps at FF (``fab_rx0_flit[51]``, falling). The models as ``write_timing_model`` wrote them and the output
 timing are kept in ``build/handoff/model/``, which is not handed off.
+
+Early and late models
+~~~~~~~~~~~~~~~~~~~~~
+
+``write_timing_model`` gives each output one clock-to-output delay, the latest, and each input one lumped
+capacitance. With that alone, a hold check at the top level would see every output at its latest (up to 45.6 ps
+late at SS and 24.6 ps at FF in r16, on ``pcs_tx0_flit[106]``) and every driver of an input slower than in the
+netlist. Each mode and corner therefore has two models of the same cell, with the same pins and arcs:
+
+======================================  ============  ================================  ============================
+Model                                   Analysis      Clock-to-output tables            Input pin capacitance
+======================================  ============  ================================  ============================
+``oxeye_lsr_<mode>_<ss|ff>.lib``        late, setup   latest arrival at each load       whole port net
+``oxeye_lsr_<mode>_<ss|ff>_early.lib``  early, hold   earliest arrival at each load     near capacitance of the
+                                                                                        net's pi model
+======================================  ============  ================================  ============================
+
+The setup and hold constraints of the inputs and the clock tree paths are the same in both. OpenSTA reads the pair
+for one corner as shown below, with ``-corner`` in a session of several corners, and then takes the latest
+arrivals and the setup arcs from the late model and the earliest arrivals and the hold arcs from the early one.
+
+.. code-block:: tcl
+
+   read_liberty -max lib/oxeye_lsr_full_ss.lib
+   read_liberty -min lib/oxeye_lsr_full_ss_early.lib
+
+The two must be read as a pair. The capture clock of a hold check is timed late, so the early model read alone
+for a hold run would make that clock early too, which is not safe.
+
+A Liberty pin carries one lumped capacitance, while in the netlist the wire's resistance shields part of the port
+net from the driver. For ``pt_in[342]`` at SS the net's pi model is 0.99 fF, 669 ohm and 8.26 fF, and the pin
+carries the whole 9.25 fF. On the late model's pin a driver at the top level sees the whole net, more than it
+effectively drives in the netlist, and on the early model's pin only the near capacitance, which is less. Its
+delay is therefore overestimated for setup and underestimated for hold, and both errors are pessimistic. The same
+holds for the clock ports. The pi models are those of the timer's own delay calculation, taken in the transitions
+session with the SPEF and the drivers loaded (``model/oxeye_lsr_<ss|ff>_ports.txt``, not handed off). The nine
+inputs without a load keep a capacitance of 0. How large the pessimism can be is derived under Read-back check.
+
+Clock tree paths
+~~~~~~~~~~~~~~~~
+
+Each clock port has a min and a max clock tree path, which a clock tree builder at the top level can take as the
+block's insertion delay. ``write_timing_model`` gave the idle core clock the core tree's latency, because data
+paths of that clock pass its stopped gate and reach the core's clock pins. The model session therefore times the
+paths again at every register and SRAM clock pin from the clock paths alone, and both models take these values.
+On r16 that changes only the idle clock's latest rising path, which now ends at the switch registers that the clock
+still drives:
+
+=====  ============  ======  ===========================  ==============
+Mode   Idle clock    Corner  ``write_timing_model`` (ps)  Models (ps)
+=====  ============  ======  ===========================  ==============
+FULL   ``clk_half``  SS      336.07                       47.65
+FULL   ``clk_half``  FF      225.91                       28.21
+HALF   ``clk_full``  SS      342.96                       50.35
+HALF   ``clk_full``  FF      229.88                       29.74
+=====  ============  ======  ===========================  ==============
+
+Every other clock tree path agrees with ``write_timing_model`` within 0.05 ps.
 
 SHIFT has no model. Arcs through the SRAMs rest on their typical-only views at both corners and are estimates.
 
@@ -151,53 +213,65 @@ Models against the netlist
 
 The models are compared with the flat netlist in the same timer (OpenSTA in OpenROAD), one mode and corner at a
 time. One session reads the logical netlist with its SPEF and the model constraints. The other reads the
-block's LEF and the model under a wrapper with the same ports, and the commands of the model constraints that
-refer only to ports and clocks. The internal ones (``set_sense``, case analysis, exceptions) are already in the
-model.
+block's LEF and the pair of models (``read_liberty -max`` and ``-min``) under a wrapper with the same ports, and
+the commands of the model constraints that refer only to ports and clocks. The internal ones (``set_sense``, case
+analysis, exceptions) are already in the models.
 
 The samples are 16 inputs and 16 outputs a mode, taken from the ports that the flat SDC times against one clock
 without an exception or a constant. The ports of each clock are sorted by name and picked at even spacing, with
 the count shared over the clocks, so the same ports are chosen on every run of the same design. Each sample gets a
 zero port delay on its clock. Both sessions then report the worst setup and hold slack of its paths on that clock
 twice: first with the model's input transitions, then with the SDC's ``BUFx4`` drivers added. The model's slack
-minus the netlist's is compared with the tolerance. At least 10 inputs and 10 outputs must have a path, and a
-path on one side only fails.
+minus the netlist's is compared with the tolerance, where a positive difference means that the model is
+optimistic. At least 10 inputs and 10 outputs must have a setup and a hold path, and a path on one side only
+fails.
 
-==========================  ==========  =================================================================
-Context                     Tolerance   Reason
-==========================  ==========  =================================================================
-transitions (as written)    3 ps        Inputs are reproduced exactly. The output tables hold the
-                                        netlist's delay at their own points, so only the interpolation
-                                        between two points remains (0.3 ps on r16). A changed arc, a
-                                        model of another netlist or of the other corner stands out (on
-                                        r16 the SS and FF setup arcs differ by 18 to 20 ps in the
-                                        median, clock-to-output arcs by at least 109 ps).
-drivers (``BUFx4``)         15 ps       The model's pin capacitance is lumped, so the driver sees all of
-                                        the port net at once, while in the netlist the wire's resistance
-                                        shields part of it. 15 ps is about half the 28 ps setup uncertainty
-                                        of the core clocks.
-==========================  ==========  =================================================================
+==========================  ==========  ===========
+Context                     Optimistic  Pessimistic
+==========================  ==========  ===========
+transitions (as written)    3 ps        3 ps
+drivers (``BUFx4``)         3 ps        30 ps
+==========================  ==========  ===========
 
-Output hold is reported but not judged (see below).
+Under the transitions with which the models were written, the check arcs are the timer's own figures, written to
+0.01 fs, and the output tables hold the netlist's earliest and latest arrival at their own points. Only the linear
+interpolation between two table points remains, at the check's load of the port's own capacitance plus 4 fF.
+Bounded from each table's second differences as h²·\|f''\|/8, it is at most 1.63 ps over all 1,752 outputs of the
+eight models of r16 (``pt_out[330]``, between the points at 23.04 and 46.08 fF). We allow 3 ps either way, about
+twice that bound, which is still well below the faults that the check must find: a changed arc of 10 ps, the model
+of the other corner (setup arcs 18 to 20 ps apart in the median, clock-to-output arcs at least 109 ps), or the
+latest clock-to-output in the early model (up to 45.6 ps).
 
-Largest difference, model slack minus netlist slack in ps, run r16 (``make handoff`` and ``make
-check-handoff-bad`` on the final database of r16, the closing run of release 1.2):
+Behind a driver the only new error is the driver's delay across the shielded part of the port net, and the pair of
+models makes it pessimistic (see Early and late models), so the optimistic limit stays at 3 ps. The pessimistic
+error of an input is at most the driver's delay per fF times the far capacitance of the pi model, once for the data
+port and once for its clock port. ``BUFx4`` adds at most 2.07 ps a fF at SS (0.93 ps at FF), between 2.88 and
+5.76 fF, the steepest part of its table. The largest sum of far capacitances among the samples is 14.0 fF
+(``pt_in[342]`` with 8.26 fF on ``clk_full`` with 5.79 fF), which gives 29.1 ps at SS, rounded to 30 ps. An output
+has only its clock port's share, at most 8.27 fF (``rx_clk3``) or 17.1 ps.
 
-==========  ======  ===========  ===========  ============  ===========  ===========
-Model       Corner  Input setup  Input hold   Output setup  Output hold  Context
-==========  ======  ===========  ===========  ============  ===========  ===========
-FULL        SS      0.0          0.0          +0.3          +39.1        transitions
-FULL        SS      -4.5         +6.8         +0.2          +40.0        drivers
-FULL        FF      0.0          0.0          +0.1          +20.9        transitions
-FULL        FF      -4.0         +4.8         +0.2          +21.4        drivers
-HALF        SS      0.0          0.0          +0.3          +38.7        transitions
-HALF        SS      -4.1         +6.8         +0.2          +39.9        drivers
-HALF        FF      0.0          0.0          +0.1          +21.0        transitions
-HALF        FF      -4.0         +4.7         +0.2          +21.6        drivers
-==========  ======  ===========  ===========  ============  ===========  ===========
+Largest difference, optimistic and pessimistic, model slack minus netlist slack in ps, run r16 (``make handoff``
+and ``make check-handoff-bad`` on the final database of r16, the closing run of release 1.2, with the early models
+of release 1.3):
 
-A positive figure means the model is optimistic. The check passes on r16 in every context, and the full table
-is in ``build/handoff/check/timing.txt``.
+=====  ======  ===========  ============  ============  ============  ============
+Model  Corner  Context      Input setup   Input hold    Output setup  Output hold
+=====  ======  ===========  ============  ============  ============  ============
+FULL   SS      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.3 / 0.0    +0.0 / -0.2
+FULL   SS      drivers      +0.0 / -17.8  +0.0 / -10.3  +0.2 / -0.1   +0.0 / -11.0
+FULL   FF      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.1 / 0.0    +0.0 / -0.1
+FULL   FF      drivers      +0.0 / -9.8   +0.0 / -2.8   +0.2 / 0.0    +0.0 / -4.9
+HALF   SS      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.3 / 0.0    +0.0 / -0.2
+HALF   SS      drivers      +0.0 / -17.8  +0.0 / -10.3  +0.2 / -0.1   +0.0 / -8.1
+HALF   FF      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.1 / 0.0    +0.0 / -0.1
+HALF   FF      drivers      +0.0 / -9.8   +0.0 / -2.8   +0.2 / -0.1   +0.0 / -3.6
+=====  ======  ===========  ============  ============  ============  ============
+
+The check passes on r16 in every context, and the full table is in ``build/handoff/check/timing.txt``. The largest
+pessimism is on ``pcs_rx0_flit[120]`` (input setup), ``pt_in[342]`` (input hold) and ``fab_rx3_flit[67]`` (output
+hold). With one model of the latest timing for both analyses, as handed off up to release 1.2, the same check on r16
+gave output hold +39.1 ps at SS and +20.9 ps at FF with the models' own transitions, +40.0 ps and +21.6 ps behind
+the drivers, and input hold up to +6.8 ps behind the drivers. Output hold was then not judged.
 
 The output tables were rewritten after r10, where the check first failed. The same comparison on r10, with
 the figures for the output tables of ``write_timing_model`` in brackets, was not made again, because the check
@@ -227,27 +301,28 @@ model's one clock-to-output delay now includes the wire as well.
 Bad inputs
 ----------
 
-``make check-handoff-bad`` passes only when three edited copies are rejected, each for the edit that was made
+``make check-handoff-bad`` passes only when four edited copies are rejected, each for the edit that was made
 (``tests/cases/handoff/``):
 
 * a LEF in which ``ckpt_mark`` is renamed ``ckpt_mark_b``, which the views check must report;
 * the FULL model at SS with both setup constraints of the first sampled input 10 ps larger, which the timing
   comparison must report as over its tolerance;
 * the FULL model at SS as ``write_timing_model`` wrote it with the output timing of FF, which the rewrite of
-  the output tables must refuse.
+  the output tables must refuse;
+* an early FULL model at SS that is a copy of the late one, as the models were before they came in pairs, which
+  the timing comparison must report as optimistic on output hold.
 
 On r16 the views check reports the renamed pin six times, because the GDS labels, the netlist and the physical
 netlist each have a ``ckpt_mark`` that the LEF lacks and lack its ``ckpt_mark_b``. The edited arc
-(``fab_tx1_flit[31]``) shows -10.0 ps in the transitions context, over its tolerance, and -13.1 ps behind the
-drivers, within its 15 ps, so only the first context rejects it. The rewrite stops at the first output
-(``ahb_hreadyout``, 296.9 ps in the SS model against 168.8 ps timed at FF).
+(``fab_tx1_flit[31]``) shows -10.0 ps in the transitions context, over its tolerance, and -24.8 ps behind the
+drivers, within the 30 ps allowed there, so only the first context rejects it. The rewrite stops at the first
+output (``ahb_hreadyout``, 296.9 ps in the SS model against 168.8 ps timed at FF). The copy of the late model puts
+all 16 sampled outputs over the tolerance on hold in both contexts (+15.5 to +39.1 ps with the models'
+transitions, up to +40.0 ps behind the drivers) and 7 inputs on hold behind the drivers (up to +6.8 ps).
 
 What is not covered
 ===================
 
-* Output hold. ``write_timing_model`` gives each output one clock-to-output delay, the latest, so a hold check on
-  an output at the top level is optimistic by the spread between the earliest and latest path, up to 40 ps at SS
-  and 22 ps at FF on the sampled outputs of r16.
 * The output tables come from the same timer and netlist as the check, so the output comparison tests the
   clock arcs and the interpolation between table points, not the delay calculation. Their points below the
   port's own capacitance are extrapolated.
@@ -257,13 +332,17 @@ What is not covered
   ``fab_rx0_flit[51]`` at FF in r16), and the model says so. The port budgets assume 4 fF on every output
   (Oxeye-LSR chip integration, Port budgets), and no larger load has been agreed.
 * A changed arc of 10 ps is within the tolerance of the drivers context (see Bad inputs).
-* Input hold at the top level is optimistic by up to 7 ps at SS behind a ``BUFx4`` (drivers context, r16),
-  because of the lumped pin capacitance. Setup is pessimistic by the same cause.
+* Behind a driver at the top level the models are pessimistic, by up to 17.8 ps on input setup, 10.3 ps on input
+  hold and 11.0 ps on output hold at SS on the sampled ports (drivers context, r16). Ports with longer nets were
+  not sampled, and the bound of the tolerance derivation is larger there: ``pt_in[107]`` has 25.1 fF behind
+  1.36 kohm, which with ``clk_full`` gives up to 64 ps on its setup and hold at SS.
+* A timer that reads one library per corner cannot use the early models safely (see Early and late models).
+* In some tables of the early models the earliest path's transition is larger than the latest path's, as the
+  timer gives them (by 0.8 ps at 23.04 fF on ``ahb_hreadyout`` at SS, for example).
 * The check arcs are scalars. They hold for the transition each input had when the model was written, not for
   another driver's.
-* In each model the clock tree paths of the idle core clock (``clk_half`` in FULL, ``clk_full`` in HALF) still
-  show the core tree (336 and 343 ps at SS in r16), as if the ``set_sense`` did not stop that clock at its
-  gate. The setup, hold and clock-to-output arcs do refer to the right clock.
+* The read-back propagates its clocks through the models' arcs and does not use the clock tree paths. They are
+  compared only with the values of ``write_timing_model`` (see Clock tree paths).
 * The check samples 32 of 3,532 ports a mode and corner. Ports under an exception (resets, ``clk_sel_half``,
   ``scan_out``) and the constant ``scan_en`` and ``test_mode`` are not sampled.
 * The port budgets of the flat SDC refer to registers chosen with both corners loaded. The sign-off reads one
@@ -275,9 +354,10 @@ What is not covered
   LEF obstructions are not compared with the GDS geometry.
 * The SHIFT constraints are only read back. There is no SHIFT model.
 
-``make handoff`` runs two OpenROAD sessions of two threads at a time and took 13 minutes on r16 (16 to 19
-minutes on r10, 18 on r12). Each model session took 3.5 minutes of that, most of it in reading the SPEF eight
-times, and the read-back of each netlist 1.5 minutes. ``make check-handoff-bad`` then took 9 seconds. The
-sessions do not log their memory. On r16 the read-back sessions of the netlist peaked at 1.0 GB, sampled from
-the process list, and the earlier sessions were not sampled. On r10 every session stayed under 2.5 GB, with
-1.2 GB for a model session.
+``make handoff`` runs two OpenROAD sessions of two threads at a time and took 13 minutes on r16 before the early
+models (16 to 19 minutes on r10, 18 on r12). With the early models, and with one thread a session
+(``HANDOFF_OPENROAD="openroad -exit -no_splash -threads 1"``), it took 15 minutes on r16, of which each model
+session took about 4.5 minutes and the read-back of each netlist 1.5 minutes. ``make check-handoff-bad`` then took
+14 seconds. The sessions do not log their memory. Sampled from the process list every 10 seconds in that run, the
+sessions peaked at 2.2 GB (constraints), 1.4 GB (models), 1.1 GB (read-back), 0.8 GB (transitions) and 0.4 GB
+(parasitics).

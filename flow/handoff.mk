@@ -26,8 +26,11 @@ HANDOFF_SDC = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/sdc/oxeye_lsr_$(mod
 HANDOFF_MODEL_SDC = $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/lib/oxeye_lsr_$(mode)_model.sdc) \
   $(HANDOFF_DIR)/lib/oxeye_lsr_drivers.sdc
 HANDOFF_TRANSITIONS = $(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_DIR)/lib/oxeye_lsr_$(process)_transitions.sdc)
-HANDOFF_LIBS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach process,$(HANDOFF_PROCESSES),\
+HANDOFF_PORTS = $(foreach process,$(HANDOFF_PROCESSES),$(HANDOFF_DIR)/model/oxeye_lsr_$(process)_ports.txt)
+HANDOFF_LATE_LIBS = $(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach process,$(HANDOFF_PROCESSES),\
   $(HANDOFF_DIR)/lib/oxeye_lsr_$(mode)_$(process).lib))
+HANDOFF_EARLY_LIBS = $(HANDOFF_LATE_LIBS:.lib=_early.lib)
+HANDOFF_LIBS = $(HANDOFF_LATE_LIBS) $(HANDOFF_EARLY_LIBS)
 HANDOFF_NETLISTS = $(HANDOFF_DIR)/verilog/oxeye_lsr.v $(HANDOFF_DIR)/verilog/oxeye_lsr_physical.v
 HANDOFF_VIEWS = $(HANDOFF_DIR)/gds/oxeye_lsr.gds $(HANDOFF_DIR)/lef/oxeye_lsr.lef $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
   $(HANDOFF_SDC) $(HANDOFF_LIBS)
@@ -68,19 +71,28 @@ $(HANDOFF_DIR)/sdc/oxeye_lsr_%.sdc: constraints/oxeye_lsr_%.sdc $(HANDOFF_ODB) $
 $(HANDOFF_MODEL_SDC) &: $(foreach mode,$(HANDOFF_MODEL_MODES),$(HANDOFF_DIR)/sdc/oxeye_lsr_$(mode).sdc)
 	$(PYTHON_EXE) scripts/handoff_model_sdc.py --sdc $(HANDOFF_DIR)/sdc --out $(HANDOFF_DIR)/lib --modes $(HANDOFF_MODEL_MODES)
 
-$(HANDOFF_DIR)/lib/oxeye_lsr_%_transitions.sdc: $(HANDOFF_DIR)/lib/oxeye_lsr_drivers.sdc $(HANDOFF_SPEF)
+$(HANDOFF_DIR)/lib/oxeye_lsr_%_transitions.sdc $(HANDOFF_DIR)/model/oxeye_lsr_%_ports.txt: \
+  $(HANDOFF_DIR)/lib/oxeye_lsr_drivers.sdc $(HANDOFF_SPEF)
 	@$(call handoff_session,transitions_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  HANDOFF_OUT=$(HANDOFF_DIR),scripts/handoff_transitions.tcl)
 
-# The session also times every output at its table's loads, and the tables are rewritten from that.
-$(HANDOFF_DIR)/lib/oxeye_lsr_%.lib: $(HANDOFF_MODEL_SDC) $(HANDOFF_TRANSITIONS) $(HANDOFF_SPEF)
+# The session also times every output at its table's loads, earliest and latest, and the clock tree paths. The
+# late model (setup) and the early one (hold) are rewritten from that.
+$(HANDOFF_LATE_LIBS): $(HANDOFF_DIR)/lib/oxeye_lsr_%.lib: $(HANDOFF_MODEL_SDC) $(HANDOFF_TRANSITIONS) $(HANDOFF_PORTS) \
+  $(HANDOFF_SPEF)
 	@$(call handoff_session,model_$*,HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
 	  HANDOFF_CORNER=$(call handoff_corner,$(word 2,$(subst _, ,$*))) HANDOFF_OUT=$(HANDOFF_DIR),scripts/handoff_model.tcl)
 	$(PYTHON_EXE) scripts/handoff_output_tables.py --model $(HANDOFF_DIR)/model/oxeye_lsr_$*.lib \
-	  --timing $(HANDOFF_DIR)/model/oxeye_lsr_$*_outputs.txt --out $@
+	  --timing $(HANDOFF_DIR)/model/oxeye_lsr_$*_outputs.txt --clock-tree $(HANDOFF_DIR)/model/oxeye_lsr_$*_clock_tree.txt \
+	  --ports $(HANDOFF_DIR)/model/oxeye_lsr_$(word 2,$(subst _, ,$*))_ports.txt \
+	  --out $@ --early-out $(HANDOFF_DIR)/lib/oxeye_lsr_$*_early.lib
+
+$(HANDOFF_EARLY_LIBS): $(HANDOFF_DIR)/lib/oxeye_lsr_%_early.lib: $(HANDOFF_DIR)/lib/oxeye_lsr_%.lib
+	@test -f $@ || { echo "HANDOFF FAIL no $@ beside $<"; exit 1; }
 
 # Read-back check
-# Every part runs again on each call. The timing comparison needs at least 10 inputs and 10 outputs a model.
+# Every part runs again on each call. The timing comparison needs at least 10 inputs and 10 outputs a model with
+# a setup and a hold path each.
 HANDOFF_CHECK = $(HANDOFF_DIR)/check
 HANDOFF_RESULTS = $(foreach side,netlist model,$(foreach mode,$(HANDOFF_MODEL_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_CHECK)/$(side)_$(mode)_$(corner).txt)))
@@ -126,12 +138,13 @@ $(HANDOFF_CHECK)/timing.txt: $(HANDOFF_RESULTS)
 	  --corners $(HANDOFF_CORNERS) --report $@ || { rm -f $@; exit 1; }
 
 # Bad inputs (tests/cases/handoff): a LEF with one pin renamed, a FULL model at SS with one setup arc 10 ps
-# longer, and the FULL model at SS with the output timing of FF. The target passes only when each is rejected,
-# for the edit that was made.
+# longer, the FULL model at SS with the output timing of FF, and an early FULL model at SS that holds the late
+# one's timing. The target passes only when each is rejected, for the edit that was made.
 HANDOFF_BAD_CASES = tests/cases/handoff
 
 check-handoff-bad: $(HANDOFF_DIR)/gds/oxeye_lsr.gds $(HANDOFF_DIR)/lef/oxeye_lsr.lef $(HANDOFF_NETLISTS) $(HANDOFF_SPEF) \
-  $(HANDOFF_DIR)/lib/oxeye_lsr_full_ss.lib $(HANDOFF_DIR)/lib/oxeye_lsr_full_ff.lib $(HANDOFF_WRAPPER) \
+  $(HANDOFF_DIR)/lib/oxeye_lsr_full_ss.lib $(HANDOFF_DIR)/lib/oxeye_lsr_full_ss_early.lib \
+  $(HANDOFF_DIR)/lib/oxeye_lsr_full_ff.lib $(HANDOFF_WRAPPER) \
   $(HANDOFF_CHECK)/netlist_full_slow.txt
 	rm -rf $(HANDOFF_BAD_DIR)
 	mkdir -p $(HANDOFF_BAD_DIR)/logs
@@ -155,7 +168,23 @@ check-handoff-bad: $(HANDOFF_DIR)/gds/oxeye_lsr.gds $(HANDOFF_DIR)/lef/oxeye_lsr
 	grep -qF "input  $$(awk '$$1 == "input" {print $$2; exit}' $(HANDOFF_BAD_DIR)/samples_full.txt) " $(HANDOFF_BAD_DIR)/timing.log
 	if $(PYTHON_EXE) scripts/handoff_output_tables.py --model $(HANDOFF_DIR)/model/oxeye_lsr_full_ss.lib \
 	  --timing $(HANDOFF_DIR)/model/oxeye_lsr_full_ff_outputs.txt \
-	  --out $(HANDOFF_BAD_DIR)/oxeye_lsr_full_ss_fast_outputs.lib > $(HANDOFF_BAD_DIR)/tables.log 2>&1; then \
+	  --clock-tree $(HANDOFF_DIR)/model/oxeye_lsr_full_ss_clock_tree.txt --ports $(HANDOFF_DIR)/model/oxeye_lsr_ss_ports.txt \
+	  --out $(HANDOFF_BAD_DIR)/oxeye_lsr_full_ss_fast_outputs.lib \
+	  --early-out $(HANDOFF_BAD_DIR)/oxeye_lsr_full_ss_fast_outputs_early.lib > $(HANDOFF_BAD_DIR)/tables.log 2>&1; then \
 	  cat $(HANDOFF_BAD_DIR)/tables.log; echo "HANDOFF BAD CASE NOT REJECTED: output timing of the other corner"; exit 1; fi
 	grep "the model gives" $(HANDOFF_BAD_DIR)/tables.log
-	@echo "HANDOFF BAD CASES REJECTED: renamed LEF pin, setup arc 10 ps longer, output timing of the other corner"
+	mkdir -p $(HANDOFF_BAD_DIR)/late_only
+	cp $(HANDOFF_CHECK)/samples_full.txt $(HANDOFF_CHECK)/wrapper.v $(HANDOFF_CHECK)/wrapper_full.sdc $(HANDOFF_BAD_DIR)/late_only
+	sed 's/^library (oxeye_lsr_full_ss) {/library (oxeye_lsr_full_ss_early) {/' $(HANDOFF_DIR)/lib/oxeye_lsr_full_ss.lib \
+	  > $(HANDOFF_BAD_DIR)/late_only/oxeye_lsr_full_ss_early.lib
+	HANDOFF_EARLY_LIB=$(HANDOFF_BAD_DIR)/late_only/oxeye_lsr_full_ss_early.lib HANDOFF_SIDE=model HANDOFF_MODE=full \
+	  HANDOFF_CORNER=slow HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_CHECK=$(HANDOFF_BAD_DIR)/late_only $(HANDOFF_OPENROAD) \
+	  scripts/handoff_timing.tcl > $(HANDOFF_BAD_DIR)/logs/late_only_full_slow.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_BAD_DIR)/logs/late_only_full_slow.log; exit 1; }
+	if $(PYTHON_EXE) scripts/handoff_check_timing.py compare --check $(HANDOFF_CHECK) --modes full --corners slow \
+	  --model-results $(HANDOFF_BAD_DIR)/late_only/model_full_slow.txt --report $(HANDOFF_BAD_DIR)/late_only/timing.txt \
+	  > $(HANDOFF_BAD_DIR)/late_only/timing.log; then \
+	  cat $(HANDOFF_BAD_DIR)/late_only/timing.log; echo "HANDOFF BAD CASE NOT REJECTED: early model with the late timing"; exit 1; fi
+	grep -E "^full +slow +transitions +output .* hold .*OVER" $(HANDOFF_BAD_DIR)/late_only/timing.log
+	@echo "HANDOFF BAD CASES REJECTED: renamed LEF pin, setup arc 10 ps longer, output timing of the other corner," \
+	  "early model with the late timing"

@@ -12,9 +12,10 @@ INPUTS_PER_MODE = 16
 OUTPUTS_PER_MODE = 16
 MINIMUM_COMPARED = 10
 
-# Largest difference in ps between model and netlist slack that passes, the same at SS and FF, for each
-# context of the comparison
-TOLERANCE_PS = {"transitions": 3.0, "drivers": 15.0}
+# Largest difference in ps of model slack over netlist slack (optimistic) and under it (pessimistic) that
+# passes, the same at SS and FF, for each context of the comparison. Behind a driver the models may only be
+# pessimistic, by the delay of the driver across the shielded part of the port nets.
+TOLERANCE_PS = {"transitions": (3.0, 3.0), "drivers": (3.0, 30.0)}
 
 # Commands of the model SDC that refer only to ports and clocks, and those that act inside the block, which the
 # model already carries.
@@ -192,48 +193,48 @@ def compare(arguments):
             if set(netlist) != set(model):
                 fail(f"{mode} {corner}: the netlist and the model were timed on different samples")
             for context in TOLERANCE_PS:
-                compared = {"input": 0, "output": 0}
-                worst = {}
+                compared = {(direction, kind): 0 for direction in ("input", "output") for kind in ("setup", "hold")}
+                optimistic = {}
+                pessimistic = {}
                 keys = [key for key in netlist if key[0] == context]
                 for key in sorted(keys, key=lambda item: (item[1], natural(item[2]), item[3])):
                     _, direction, port, kind = key
                     clock, expected = netlist[key]
                     found = model[key][1]
-                    judged = not (direction == "output" and kind == "hold")
                     delta = None if expected is None or found is None else found - expected
                     if expected is None and found is None:
                         verdict = "no path"
-                    elif not judged:
-                        verdict = "not judged"
                     elif delta is None:
                         verdict = "MISMATCH"
                         failures += 1
-                    elif abs(delta) > TOLERANCE_PS[context]:
+                    elif delta > TOLERANCE_PS[context][0] or -delta > TOLERANCE_PS[context][1]:
                         verdict = "OVER"
                         failures += 1
                     else:
                         verdict = "ok"
                     if delta is not None:
                         label = f"{direction} {kind}"
-                        if abs(delta) >= abs(worst.get(label, 0.0)):
-                            worst[label] = delta
-                        if judged and kind == "setup":
-                            compared[direction] += 1
+                        optimistic[label] = max(optimistic.get(label, 0.0), delta)
+                        pessimistic[label] = min(pessimistic.get(label, 0.0), delta)
+                        compared[(direction, kind)] += 1
                     shown = "-" if delta is None else f"{delta:+.1f}"
                     lines.append(f"{mode:5} {corner:5} {context:11} {direction:6} {port:22} {clock:8} {kind:5} "
                                  f"{slack_text(expected):>8} {slack_text(found):>8} {shown:>7}  {verdict}")
-                for direction, count in compared.items():
+                for (direction, kind), count in compared.items():
                     if count < MINIMUM_COMPARED:
                         failures += 1
-                        lines.append(f"{mode} {corner} {context}: only {count} {direction}s with a path to compare, "
-                                     f"at least {MINIMUM_COMPARED} needed  FAIL")
-                figures = ", ".join(f"{label} {value:+.1f}" for label, value in sorted(worst.items()))
-                summaries.append(f"{mode:5} {corner:5} {context:11} largest model - netlist (ps): {figures}")
+                        lines.append(f"{mode} {corner} {context}: only {count} {direction}s with a {kind} path to "
+                                     f"compare, at least {MINIMUM_COMPARED} needed  FAIL")
+                figures = ", ".join(f"{label} {optimistic[label]:+.1f}/{pessimistic[label]:+.1f}"
+                                    for label in sorted(optimistic))
+                summaries.append(f"{mode:5} {corner:5} {context:11} largest model - netlist, optimistic/pessimistic "
+                                 f"(ps): {figures}")
 
     header = (f"{'mode':5} {'corner':5} {'context':11} {'dir':6} {'port':22} {'clock':8} {'check':5} "
               f"{'netlist':>8} {'model':>8} {'delta':>7}  verdict (slack in ps)")
-    tolerances = ", ".join(f"{context} {value} ps" for context, value in TOLERANCE_PS.items())
-    report = "\n".join([header] + lines + ["", f"Tolerance: {tolerances}; output hold is not judged"] + summaries)
+    tolerances = ", ".join(f"{context} +{optimistic}/-{pessimistic} ps"
+                           for context, (optimistic, pessimistic) in TOLERANCE_PS.items())
+    report = "\n".join([header] + lines + ["", f"Tolerance: {tolerances}"] + summaries)
     Path(arguments.report).write_text(report + "\n")
     print("\n".join(summaries))
     if failures:

@@ -52,6 +52,59 @@ file mkdir [file dirname $model]
 write_timing_model -library_name $library -cell_name oxeye_lsr $model
 puts "HANDOFF MODEL $library: [file size $model] bytes"
 
+# Clock tree paths
+# write_timing_model gives the idle core clock the core tree's latency, because data paths of that clock pass its
+# stopped gate and reach the core's clock pins. The paths are timed again here at every register and SRAM clock
+# pin from the clock paths alone, whose tags read "clock prop", and the models take these values.
+set port_clock {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set port_clock [get_full_name $source] [get_name $clock]
+  }
+}
+set sinks [concat [all_registers -clock_pins] \
+  [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fakeram*" *] -filter "name == clk"]]
+
+# The path iterator only reads arrivals, so a search runs first.
+find_timing_paths -path_delay min_max
+set latency {}
+foreach pin $sinks {
+  set vertex [lindex [[sta::find_pin [get_full_name $pin]] vertices] 0]
+  foreach edge {rise fall} {
+    foreach bound {min max} {
+      set paths [$vertex path_iterator $edge $bound]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![string match "*(clock prop)*" [$path tag]]} continue
+        set start [$path start_path]
+        set source [get_full_name [$start pin]]
+        if {![dict exists $port_clock $source]} {
+          fail "clock path to [get_full_name $pin] starts at $source, which is not a clock port"
+        }
+        set value [expr {([$path arrival] - [$start arrival]) * 1e12}]
+        set key [list [dict get $port_clock $source] [$start edge] $edge $bound]
+        if {![dict exists $latency $key] || ($bound eq "min" && $value < [dict get $latency $key])
+            || ($bound eq "max" && $value > [dict get $latency $key])} {
+          dict set latency $key $value
+        }
+      }
+      $paths finish
+    }
+  }
+}
+set tree $out/model/${library}_clock_tree.txt
+set result [open $tree w]
+puts $result "# clock port source_edge end_edge bound latency (ps), by scripts/handoff_model.tcl"
+foreach key [lsort [dict keys $latency]] {
+  lassign $key name source edge bound
+  set port [get_full_name [get_property [get_clocks $name] sources]]
+  puts $result [format "%s %s %s %s %s %.4f" $name $port [dict get {^ rise v fall} $source] $edge $bound \
+    [dict get $latency $key]]
+}
+close $result
+set timed_clocks [lsort -unique [lmap key [dict keys $latency] {lindex $key 0}]]
+puts "HANDOFF MODEL $library: clock tree paths of [llength $timed_clocks] clocks at [llength $sinks] clock pins"
+
 # Output loads of the model
 # write_timing_model makes each output's load table from the last cell's own table, as if the load sat on the
 # cell's pin, so the resistance of the wire to the port is left out. Every output is timed again here with each
@@ -76,11 +129,11 @@ if {[dict size $outputs] == 0} {
   fail "no output table in $model"
 }
 
-proc port_arrival {name edge} {
+proc port_arrival {name edge bound} {
   set vertex [lindex [[sta::find_pin $name] vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
+  set path [sta::vertex_worst_arrival_path_rf $vertex $edge $bound]
   if {$path eq "NULL"} {
-    fail "no arrival at output $name ($edge)"
+    fail "no $bound arrival at output $name ($edge)"
   }
   return [expr {[$path arrival] * 1e12}]
 }
@@ -90,7 +143,8 @@ proc port_arrival {name edge} {
 set table_size [tcl::mathfunc::max {*}[lmap {name entry} $outputs {llength [lindex $entry 1]}]]
 set timing $out/model/${library}_outputs.txt
 set result [open $timing w]
-puts $result "# port pass load(fF) arrival_rise arrival_fall slew_rise slew_fall (ps), by scripts/handoff_model.tcl"
+puts $result "# port pass load(fF), latest arrival_rise arrival_fall slew_rise slew_fall, then the earliest (ps),\
+  by scripts/handoff_model.tcl"
 for {set pass 0} {$pass <= $table_size} {incr pass} {
   set measured {}
   dict for {name entry} $outputs {
@@ -105,11 +159,15 @@ for {set pass 0} {$pass <= $table_size} {incr pass} {
     set_load -pin_load $load [get_ports $name]
   }
   read_spef [need $out/spef/oxeye_lsr_$corner.spef]
-  find_timing_paths -to [all_outputs] -unconstrained -path_delay max
+  find_timing_paths -to [all_outputs] -unconstrained -path_delay min_max
   foreach {name load} $measured {
     set port [get_ports $name]
-    puts $result [format "%s %d %.4f %.4f %.4f %.4f %.4f" $name $pass $load [port_arrival $name rise] \
-      [port_arrival $name fall] [get_property $port slew_max_rise] [get_property $port slew_max_fall]]
+    set line [format "%s %d %.4f" $name $pass $load]
+    foreach bound {max min} {
+      append line [format " %.4f %.4f %.4f %.4f" [port_arrival $name rise $bound] [port_arrival $name fall $bound] \
+        [get_property $port slew_${bound}_rise] [get_property $port slew_${bound}_fall]]
+    }
+    puts $result $line
   }
 }
 close $result

@@ -2,8 +2,9 @@
 #
 #   HANDOFF_SIDE=netlist|model HANDOFF_MODE=full HANDOFF_CORNER=slow HANDOFF_OUT=build/handoff \
 #     HANDOFF_CHECK=build/handoff/check openroad -exit -no_splash -threads 2 scripts/handoff_timing.tcl
-# HANDOFF_LIB replaces the hand-off's model file (tests/cases/handoff). Each sampled port gets a zero port delay
-# on its clock, and the session writes the worst setup and hold slack of its paths on that clock.
+# HANDOFF_LIB and HANDOFF_EARLY_LIB replace the hand-off's late and early model (tests/cases/handoff). Each
+# sampled port gets a zero port delay on its clock, and the session writes the worst setup and hold slack of its
+# paths on that clock.
 
 proc fail {message} {
   puts "HANDOFF FAIL timing: $message"
@@ -37,12 +38,19 @@ if {[catch {
     if {[info exists ::env(HANDOFF_LIB)] && $::env(HANDOFF_LIB) ne ""} {
       set model $::env(HANDOFF_LIB)
     }
+    set early_model $out/lib/oxeye_lsr_${mode}_${process}_early.lib
+    if {[info exists ::env(HANDOFF_EARLY_LIB)] && $::env(HANDOFF_EARLY_LIB) ne ""} {
+      set early_model $::env(HANDOFF_EARLY_LIB)
+    }
     read_lef [need $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef]
     read_lef [need $out/lef/oxeye_lsr.lef]
     foreach library [corner_libraries $corner] {
       read_liberty $library
     }
-    read_liberty [need $model]
+
+    # The late model times setup and the early one hold, as a chip-level session reads them.
+    read_liberty -max [need $model]
+    read_liberty -min [need $early_model]
     read_verilog [need $check/wrapper.v]
     link_design oxeye_lsr_top
   }

@@ -45,3 +45,42 @@ foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
 }
 close $output
 puts "HANDOFF TRANSITIONS $corner: $count ports"
+
+# Pi model of each input's net
+# A Liberty pin holds one lumped capacitance, while the wire's resistance shields part of the net from the
+# driver. The early model gives each input only the near capacitance of the net's pi model, so that hold at the
+# top never sees a slower driver than the netlist does.
+set ports $out/model/oxeye_lsr_${process}_ports.txt
+file mkdir [file dirname $ports]
+set output [open $ports w]
+puts $output "# port near_capacitance(fF) resistance(ohm) far_capacitance(fF) at $corner,\
+  by scripts/handoff_transitions.tcl"
+set unread 0
+foreach port [lsort [lmap input [all_inputs] {get_full_name $input}]] {
+  set net [get_nets -quiet $port]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    puts $output "$port 0.0000 0.00 0.0000"
+    incr unread
+    continue
+  }
+  set near ""
+  set far ""
+  set resistance ""
+  foreach edge {rise fall} {
+    set model [sta::find_pi_elmore [sta::find_pin $port] $edge max]
+    if {[llength $model] != 3} {
+      fail "no pi model of input $port ($edge)"
+    }
+    lassign $model edge_near edge_resistance edge_far
+    if {$near eq "" || $edge_near < $near} {
+      set near $edge_near
+    }
+    if {$far eq "" || $edge_far > $far} {
+      set far $edge_far
+      set resistance $edge_resistance
+    }
+  }
+  puts $output [format "%s %.4f %.2f %.4f" $port [expr {$near * 1e15}] $resistance [expr {$far * 1e15}]]
+}
+close $output
+puts "HANDOFF TRANSITIONS $corner: pi models of [expr {$count - $unread}] inputs, $unread inputs without a load"
