@@ -606,6 +606,72 @@ under their link column on the south edge with the link's rx clock and reset bes
 their link column on the north edge. Checkpoint, AHB-Lite, clock and reset pins sit at north middle, and each
 scan chain's ends sit on the north edge over its column.
 
+Spare cells
+-----------
+
+A functional fix after tape-out is cheap only if it can be made in the metal and via layers, with gates that are
+already in the base layers. The block therefore carries spare cells in small islands spread over the whole core,
+so that every register has a group of spare gates within 30 um.
+
+Each island holds the same mix of 20 spare cells and one tie cell, all LVT like the flops, about 2.4 um2 in all.
+The library has no 2:1 mux, so ``AO22x1`` stands in for it, with one of the island's inverters giving the inverted
+select.
+
+=========  ==============================  =======  =================================================
+Kind       Cells                           Count    Typical use
+=========  ==============================  =======  =================================================
+``inv``    ``INVx2``                       3        polarity, a mux select
+``buf``    ``BUFx2``                       2        a load split or a delay on a hold path
+``nand``   ``NAND2x1``                     3        gating, a missing term
+``nor``    ``NOR2x1``                      3        gating, a missing term
+``aoi``    ``AOI21x1``, ``AOI22x1``        2        a forced or masked bit
+``oai``    ``OAI21x1``, ``OAI22x1``        2        a forced or masked bit
+``mux``    ``AO22x1``                      2        a 2:1 select
+``xor``    ``XOR2x1``                      2        a parity or compare bit
+``flop``   ``SDFHx1``                      1        a missing pipeline stage or state bit
+``tie``    ``TIELOx1``                     1        holds every input of the island low
+=========  ==============================  =======  =================================================
+
+The islands stand on a square lattice over the core. With a pitch of at most 30 um times the square root of 2
+(42.4 um), no point of the core is farther than 30 um from a lattice point. The 307.8 by 153.9 um core takes 8 by
+4 points at a pitch of 38.5 um in both directions, so the worst point is 27.2 um away and about 3 um is left for
+the island's own size and for legalization. The row of points at mid-height falls in the band and gives eight band
+islands. The other 24 points fall in the link channels, close to their sides, and give six islands in each link
+column. A point that lies over a macro is moved into its column's channel. One more island stands in the rows
+under the two log macros at mid-north, so that the shared logic (rewind controller, AHB units and clock switch)
+has an island of its own. That gives 33 islands, 660 spare cells and 33 tie cells, which is 1.0% of the 65,423
+placed cells of run r16 and 79 um2 (0.17% of the core).
+
+The spares are placed after the placement's design repair and before detailed placement, so that repair never sees
+them there, and legalization moves them by a few um at most. The regions are found from the database: the band
+between the southern and northern macros, each column's channel between its macros, and the rows under the log
+macros. The shared island is kept below the clock switch's region, whose free sites are left to the switch. Every
+input of a spare is on its island's tie net, the flop's data, scan input and scan enable included, and every
+output is open.
+
+The flop's clock pin is the exception. It is joined to the core root before the tree is built, so each spare flop
+is a core register on a leaf like any other (33 of them, beside about 16,000 registers in the block). A flop with
+its clock tied would be an unclocked register, which the flow's own setup check rejects, and the core domain holds
+most of the registers that a fix would touch. An ECO in an rx or ``hclk`` domain moves the clock pin to a leaf net
+of that domain, which is a metal change as well. Its output drives nothing and its data is held low, so it adds no
+timed path and costs only its share of the clock power.
+
+The combinational spares, the tie cells and the tie nets are dont_touch, so that no repair step sizes, buffers or
+removes them. The spare flops are not, because the tree builder stops on a dont_touch flop. Repair leaves them
+alone all the same: a flop whose output drives nothing and whose other inputs hang on a dont_touch net has no
+slew, load or timing to fix, and dead logic is removed only at the floorplan, before the spares exist. The scan
+stitching after the tree leaves out every cell named ``spare_*``, so no spare flop joins a chain, and an ECO that
+uses one leaves its scan input and enable tied.
+
+Each spare is named ``spare_<island>_<kind><n>``, with islands ``link0_0`` to ``link3_5`` (numbered by lattice row
+from the south, west side first), ``band_0`` to ``band_7`` (from the west) and ``shared_0``. The second NAND of
+the fourth island in link 2 is ``spare_link2_3_nand1``, and its tie net is ``spare_link2_3_low``. An ECO takes the
+island nearest the registers that it changes, clears dont_touch on the cells it uses, moves their inputs from the
+tie net to the new logic, and routes the changed nets incrementally, as in any metal-only change. The floorplan
+check holds every island to the mix above, requires one island in each region and at least the lattice's count,
+every spare input but the flop's clock on a tie cell and that clock on a clock net, dont_touch as planned, every
+island's cells within 8 um of its centre and every register within 30 um of an island's centre.
+
 Core clock tree
 ---------------
 

@@ -71,6 +71,8 @@ export CAP_MARGIN             = 15
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/regions.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/post_resize.tcl
+# Spare cells join after design repair, so that they take no part in it (flow/spares.tcl).
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/spares.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

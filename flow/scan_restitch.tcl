@@ -329,10 +329,11 @@ proc run {} {
   set db [ord::get_db]
   set chains $::env(SCAN_CHAINS)
 
-  # Scan flops with their place, edge, tree and leaf. A unit is the flops of one edge on one leaf.
+  # Scan flops with their place, edge, tree and leaf. A unit is the flops of one edge on one leaf. Spare flops
+  # (flow/spares.tcl) stay out of the chains.
   set scan_flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       lappend scan_flops $inst
     }
   }

@@ -6,11 +6,13 @@ the same form (--facts, --start-facts), as the tests in tests/cases do.
 """
 import argparse
 import json
+import math
 import os
 import re
 import subprocess
 import sys
 import tempfile
+from collections import Counter
 
 SRAM_WIDTH = 16.72
 NORTH_SOUTH_LAYERS = {'M5', 'M7'}
@@ -19,6 +21,16 @@ SHARED_PINS = re.compile(r'(clk_full|clk_half|clk_sel_half|rst_core_n|hclk|hrese
 TOLERANCE = 0.002
 # A macro moves by less than one M4 or M5 track pitch from its planned spot so that its pins sit on the tracks.
 TRACK_PITCH = 0.048
+
+# Spare islands (flow/spares.tcl)
+SPARE_NAME = re.compile(r'spare_((link[0-3]|band|shared)_\d+)_([a-z]+)(\d+)$')
+SPARE_MIX = {'inv': ['INVx2'] * 3, 'buf': ['BUFx2'] * 2, 'nand': ['NAND2x1'] * 3, 'nor': ['NOR2x1'] * 3,
+             'aoi': ['AOI21x1', 'AOI22x1'], 'oai': ['OAI21x1', 'OAI22x1'], 'mux': ['AO22x1'] * 2,
+             'xor': ['XOR2x1'] * 2, 'flop': ['SDFHx1'], 'tie': ['TIELOx1']}
+SPARE_REGIONS = ('link0', 'link1', 'link2', 'link3', 'band', 'shared')
+SPARE_REACH = 30.0
+ISLAND_RADIUS = 8.0
+REGISTER = re.compile(r'(SDF|DFF|DHL|DLL)')
 
 
 def facts_of(odb):
@@ -192,6 +204,70 @@ def check_chains(check, report):
         check.expect(spread <= 0.05, f'scan chains from {min(lengths)} to {max(lengths)} flops, over 5% apart')
 
 
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def check_spares(check, placed):
+    islands = {}
+    for name, master, _, box in placed['cells']:
+        if not name.startswith('spare_'):
+            continue
+        match = SPARE_NAME.match(name)
+        check.expect(match is not None, f'spare cell {name}: name not of the form spare_<island>_<kind><n>')
+        if match:
+            islands.setdefault(match.group(1), []).append((match.group(3), master, centre(box), name))
+    check.expect(bool(islands), 'no spare cells')
+    if not islands:
+        return {}, 0.0, None
+
+    core = placed['core']
+    width, height = core[2] - core[0], core[3] - core[1]
+    lattice = math.ceil(width / (SPARE_REACH * math.sqrt(2))) * math.ceil(height / (SPARE_REACH * math.sqrt(2)))
+    check.expect(len(islands) >= lattice + 1, f'{len(islands)} spare islands, planned {lattice} on the lattice and one shared')
+    for region in SPARE_REGIONS:
+        check.expect(any(island.rsplit('_', 1)[0] == region for island in islands), f'no spare island in {region}')
+
+    centres = {}
+    for island, members in sorted(islands.items()):
+        found = Counter(f'{kind} {master.split("_ASAP7")[0]}' for kind, master, _, _ in members)
+        planned = Counter(f'{kind} {master}' for kind, masters in SPARE_MIX.items() for master in masters)
+        missing, extra = sorted((planned - found).elements()), sorted((found - planned).elements())
+        check.expect(not missing and not extra, f'spare island {island}: missing {missing}, extra {extra}')
+        middle = (sum(point[0] for _, _, point, _ in members) / len(members),
+                  sum(point[1] for _, _, point, _ in members) / len(members))
+        centres[island] = middle
+        stray = [name for _, _, point, name in members if math.dist(point, middle) > ISLAND_RADIUS]
+        check.expect(not stray, f'spare island {island}: {len(stray)} cells over {ISLAND_RADIUS} um from its centre, such as {stray[:3]}')
+
+    # Ties and dont_touch, from the database's spare entries
+    entries = {entry['name']: entry for entry in placed.get('spares', [])}
+    check.expect('spares' in placed, 'facts hold no spare entries (dont_touch and input drivers)')
+    names = {name for members in islands.values() for _, _, _, name in members}
+    check.expect(set(entries) == names, f'{len(names ^ set(entries))} spare cells missing from the cells or the spare entries')
+    for name in sorted(names & set(entries)):
+        entry = entries[name]
+        flop = SPARE_NAME.match(name).group(3) == 'flop'
+        tied = {pin: driver is not None and driver.startswith('TIE') for pin, driver in entry['inputs']}
+        loose = [pin for pin, held in tied.items() if not held and not (flop and pin == 'CLK')]
+        check.expect(not loose, f'{name}: inputs {loose} not tied')
+        if flop:
+            clock = dict(entry['inputs']).get('CLK')
+            check.expect(clock is not None and not clock.startswith('TIE'), f'{name}: clock pin driven by {clock}, not a clock')
+        check.expect(entry['dont_touch'] != flop, f'{name}: dont_touch is {entry["dont_touch"]}, planned {not flop}')
+
+    farthest, worst = 0.0, None
+    for name, master, _, box in placed['cells']:
+        if name.startswith('spare_') or not REGISTER.match(master):
+            continue
+        point = centre(box)
+        distance = min(math.dist(point, middle) for middle in centres.values())
+        if distance > farthest:
+            farthest, worst = distance, name
+        check.expect(distance <= SPARE_REACH, f'register {name}: nearest spare island {distance:.1f} um away, over {SPARE_REACH} um')
+    return islands, farthest, worst
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--odb', help='placed database')
@@ -217,8 +293,17 @@ def main():
     check_macros(check, placed, float(settings.get('MACRO_HALO_UM', '0')))
     check_pins(check, placed)
     check_chains(check, options.chains)
+    islands, farthest, worst = check_spares(check, placed)
 
     print(f'starting utilization {utilization:.2f}%, {len(placed["macros"])} macros, {len(placed["pins"])} pins, {len(placed["cells"])} cells')
+    kinds, regions = {}, {}
+    for island, members in islands.items():
+        region = island.rsplit('_', 1)[0]
+        regions[region] = regions.get(region, 0) + len(members)
+        for kind, _, _, _ in members:
+            kinds[kind] = kinds.get(kind, 0) + 1
+    print(f'spares: {sum(kinds.values())} cells in {len(islands)} islands; by kind {kinds}; by region {regions}; '
+          f'farthest register {farthest:.1f} um from an island ({worst})')
     for failure in check.failures[:60]:
         print(f'FAIL {failure}')
     if len(check.failures) > 60:

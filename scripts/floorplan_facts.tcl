@@ -1,4 +1,4 @@
-# Facts of a placed database for check_floorplan.py, written as JSON: outline, macros, pins, cells
+# Facts of a placed database for check_floorplan.py, written as JSON: outline, macros, pins, cells, spares
 
 set input $::env(FACTS_ODB)
 set output $::env(FACTS_JSON)
@@ -53,6 +53,23 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / $::dbu / $::dbu}]
   lappend entries "\[[quote [$inst getName]], [quote [$master getName]], [format %.5f $area], [box [$inst getBBox]]\]"
 }
-puts $json "\"cells\": \[\n[join $entries ",\n"]\n\]"
+puts $json "\"cells\": \[\n[join $entries ",\n"]\n\],"
+
+# Spare cells: dont_touch, and the master that drives each input pin
+set entries {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  set drivers {}
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal]} continue
+    set net [$term getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    set source [expr {$driver eq "NULL" ? "null" : [quote [[[$driver getInst] getMaster] getName]]}]
+    lappend drivers "\[[quote [[$term getMTerm] getName]], $source\]"
+  }
+  set dont_touch [expr {[$inst isDoNotTouch] ? "true" : "false"}]
+  lappend entries "\{\"name\": [quote [$inst getName]], \"dont_touch\": $dont_touch, \"inputs\": \[[join $drivers ", "]\]\}"
+}
+puts $json "\"spares\": \[\n[join $entries ",\n"]\n\]"
 puts $json "\}"
 close $json

@@ -27,6 +27,14 @@ proc draw {} {
       }
     }
   }
+  # spare cells on request (LAYOUT_SPARES=1)
+  if {[info exists ::env(LAYOUT_SPARES)] && $::env(LAYOUT_SPARES)} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 4
+      }
+    }
+  }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 600.0}] $::env(LAYOUT_PNG)
 }
