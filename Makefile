@@ -47,25 +47,20 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.
 route: cts
 	$(ORFS) route
 
-# The routed database gets the clock switch trim (flow/switch_trim.tcl) as an ECO stage before the final
-# report and the GDS. A trim that does not pass leaves the routed database as it is, and make switch-sim
-# judges it.
+# After routing come the post-route ECO, which routes the whole design again, the slew swap and the clock switch
+# trim, in that order. The trim goes last so that the switch pairs keep the wires that it measured, and ORFS
+# finish writes the final views without changing a wire (make check-switch-wires). A stage that does not pass
+# leaves the database of the stage before it in 5_route.odb, and the own checks judge the result.
 final: route
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_switch_trim.odb || \
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_route_eco.odb || \
+	  echo "ROUTE ECO did not finish: the routed database goes on without it ($(FLOW_LOGS)/5_4_*.log)"
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_slew_swap.odb || \
+	  echo "SLEW SWAP did not finish: the routed database goes on without it ($(FLOW_LOGS)/5_5_*.log)"
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_6_switch_trim.odb || \
 	  echo "SWITCH TRIM did not pass: the routed database goes on untrimmed ($(FLOW_WORK)/switch_trim/switch_trim.log)"
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_5_route_eco.odb || \
-	  echo "ROUTE ECO did not finish: the routed database goes on without it ($(FLOW_LOGS)/5_5_*.log)"
-	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_6_slew_swap.odb || \
-	  echo "SLEW SWAP did not finish: the routed database goes on without it ($(FLOW_LOGS)/5_6_*.log)"
 	$(ORFS) finish
 
-$(FLOW_RESULTS)/5_4_switch_trim.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/switch_trim.tcl
-	$(MAKE) --no-print-directory -f flow/switch_trim.mk switch-trim ODB=$< TRIMMED=$@ \
-	  SWITCH_TRIM_WORK=$(FLOW_WORK)/switch_trim
-	test -s $@
-	cp $@ $(FLOW_RESULTS)/5_route.odb
-
-# Post-route ECO (flow/route_eco.tcl): extraction of the routed (and trimmed) design, repair of hold, setup and
+# Post-route ECO (flow/route_eco.tcl): extraction of the routed design, repair of hold, setup and
 # slew in shift, full and half in a session each, detailed routing of the whole design on its guides, and a
 # report of every mode on a new extraction. The hold margin covers the difference between the flow's extraction
 # and sign-off's.
@@ -79,34 +74,34 @@ route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
 # writes a database without that net's wires for the next of at most three attempts.
 ROUTE_ECO_ROUTE_CORES = 12
 
-$(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/mode_timing.tcl flow/shift_case.tcl \
+$(FLOW_RESULTS)/5_4_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/mode_timing.tcl flow/shift_case.tcl \
   flow/clock_leaf_move.tcl flow/tree_balance.tcl \
   constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(ROUTE_ECO_WORK) && mkdir -p $(ROUTE_ECO_WORK)
-	rm -f $(FLOW_LOGS)/5_5_*.log
-	in=$(abspath $(if $(wildcard $(FLOW_RESULTS)/5_4_switch_trim.odb),$(FLOW_RESULTS)/5_4_switch_trim.odb,$<)); \
+	rm -f $(FLOW_LOGS)/5_4_*.log
+	in=$(abspath $<); \
 	spef=$(abspath $(ROUTE_ECO_WORK))/routed.spef; \
-	$(call route_eco,extract,ROUTE_ECO_IN=$$in ROUTE_ECO_SPEF=$$spef,5_5_0_eco_extract) || exit 1; \
+	$(call route_eco,extract,ROUTE_ECO_IN=$$in ROUTE_ECO_SPEF=$$spef,5_4_0_eco_extract) || exit 1; \
 	for mode in $(ROUTE_ECO_MODES); do \
 	  out=$(abspath $(ROUTE_ECO_WORK))/repair_$$mode.odb; \
-	  $(call route_eco,repair,ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$$out ROUTE_ECO_SPEF=$$spef ROUTE_ECO_MODE=$$mode,5_5_1_eco_$$mode) \
+	  $(call route_eco,repair,ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$$out ROUTE_ECO_SPEF=$$spef ROUTE_ECO_MODE=$$mode,5_4_1_eco_$$mode) \
 	    || exit 1; \
 	  in=$$out; \
 	done; \
 	for attempt in 1 2 3; do \
 	  retry=$(abspath $(ROUTE_ECO_WORK))/route_retry$$attempt.odb; \
 	  $(call route_eco,route,ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$(abspath $@).tmp ROUTE_ECO_RETRY=$$retry \
-	    ROUTE_ECO_LOG=$(abspath $(FLOW_LOGS))/5_5_2_eco_route$$attempt.log,5_5_2_eco_route$$attempt,NUM_CORES=$(ROUTE_ECO_ROUTE_CORES)) \
+	    ROUTE_ECO_LOG=$(abspath $(FLOW_LOGS))/5_4_2_eco_route$$attempt.log,5_4_2_eco_route$$attempt,NUM_CORES=$(ROUTE_ECO_ROUTE_CORES)) \
 	    && break; \
 	  test $$attempt -lt 3 && test -s $$retry || exit 1; \
 	  in=$$retry; \
 	done; \
-	$(call route_eco,extract,ROUTE_ECO_IN=$(abspath $@).tmp ROUTE_ECO_SPEF=$$spef.eco,5_5_3_eco_extract) || exit 1; \
+	$(call route_eco,extract,ROUTE_ECO_IN=$(abspath $@).tmp ROUTE_ECO_SPEF=$$spef.eco,5_4_3_eco_extract) || exit 1; \
 	for mode in $(ROUTE_ECO_MODES); do \
-	  $(call route_eco,report,ROUTE_ECO_IN=$(abspath $@).tmp ROUTE_ECO_SPEF=$$spef.eco ROUTE_ECO_MODE=$$mode,5_5_4_eco_report_$$mode) \
+	  $(call route_eco,report,ROUTE_ECO_IN=$(abspath $@).tmp ROUTE_ECO_SPEF=$$spef.eco ROUTE_ECO_MODE=$$mode,5_4_4_eco_report_$$mode) \
 	    || exit 1; \
 	done
-	grep -h -A4 "^Route ECO" $(FLOW_LOGS)/5_5_*.log > $(FLOW_REPORTS)/5_5_route_eco.txt
+	grep -h -A4 "^Route ECO" $(FLOW_LOGS)/5_4_*.log > $(FLOW_REPORTS)/5_4_route_eco.txt
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
@@ -114,22 +109,50 @@ $(FLOW_RESULTS)/5_5_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_e
 # a faster threshold voltage of the same footprint, in a session per mode on a new extraction; placement and
 # routing stay as they are (r14: one scan-enable pin 0.2 ps over after the ECO's routing).
 SLEW_SWAP_WORK = $(FLOW_WORK)/slew_swap
-$(FLOW_RESULTS)/5_6_slew_swap.odb: $(FLOW_RESULTS)/5_5_route_eco.odb flow/slew_swap.tcl flow/mode_timing.tcl flow/route_eco.tcl \
+$(FLOW_RESULTS)/5_5_slew_swap.odb: $(FLOW_RESULTS)/5_4_route_eco.odb flow/slew_swap.tcl flow/mode_timing.tcl flow/route_eco.tcl \
   flow/shift_case.tcl constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(SLEW_SWAP_WORK) && mkdir -p $(SLEW_SWAP_WORK)
-	rm -f $(FLOW_LOGS)/5_6_*.log
+	rm -f $(FLOW_LOGS)/5_5_*.log
 	in=$(abspath $<); spef=$(abspath $(SLEW_SWAP_WORK))/routed.spef; \
-	$(call route_eco,extract,ROUTE_ECO_IN=$$in ROUTE_ECO_SPEF=$$spef,5_6_0_swap_extract) || exit 1; \
+	$(call route_eco,extract,ROUTE_ECO_IN=$$in ROUTE_ECO_SPEF=$$spef,5_5_0_swap_extract) || exit 1; \
 	for mode in $(ROUTE_ECO_MODES); do \
 	  out=$(abspath $(SLEW_SWAP_WORK))/swap_$$mode.odb; \
 	  SLEW_SWAP_IN=$$in SLEW_SWAP_OUT=$$out SLEW_SWAP_SPEF=$$spef SLEW_SWAP_MODE=$$mode \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_6_1_swap_$$mode || exit 1; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_1_swap_$$mode || exit 1; \
 	  in=$$out; \
 	done; \
 	cp $$in $@.tmp
-	grep -h "^Slew swap" $(FLOW_LOGS)/5_6_1_swap_*.log > $(FLOW_REPORTS)/5_6_slew_swap.txt
+	grep -h "^Slew swap" $(FLOW_LOGS)/5_5_1_swap_*.log > $(FLOW_REPORTS)/5_5_slew_swap.txt
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+# Clock switch trim (flow/switch_trim.tcl) on the slew swap's database, the last stage that changes wires
+$(FLOW_RESULTS)/5_6_switch_trim.odb: $(FLOW_RESULTS)/5_5_slew_swap.odb flow/switch_trim.tcl flow/switch_trim.mk \
+  flow/global_route.tcl flow/set_rc.tcl scripts/corner_libraries.tcl constraints/oxeye_lsr_full.sdc
+	$(MAKE) --no-print-directory -f flow/switch_trim.mk switch-trim ODB=$< TRIMMED=$@ \
+	  SWITCH_TRIM_WORK=$(FLOW_WORK)/switch_trim
+	test -s $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+# Switch nets and cells of the final DEF against the trim's database, which must be the same
+SWITCH_WIRES_ODB ?= $(FLOW_RESULTS)/5_6_switch_trim.odb
+SWITCH_WIRES_DEF ?= $(FLOW_RESULTS)/6_final.def
+SWITCH_WIRES_WORK ?= build/switch_wires
+.PHONY: check-switch-wires check-switch-wires-bad
+check-switch-wires:
+	@mkdir -p $(SWITCH_WIRES_WORK)
+	DEF_ODB=$(SWITCH_WIRES_ODB) DEF_OUT=$(SWITCH_WIRES_WORK)/trimmed.def \
+	  openroad -exit -no_splash -threads 4 scripts/write_def.tcl > $(SWITCH_WIRES_WORK)/write_def.log 2>&1
+	$(PYTHON_EXE) scripts/check_switch_wires.py --trimmed $(SWITCH_WIRES_WORK)/trimmed.def --final $(SWITCH_WIRES_DEF)
+
+# A copy of the final DEF loses one via of the gated FULL clock, so this target must fail.
+check-switch-wires-bad:
+	@mkdir -p $(SWITCH_WIRES_WORK)-bad
+	DEF_ODB=$(SWITCH_WIRES_ODB) DEF_OUT=$(SWITCH_WIRES_WORK)-bad/trimmed.def \
+	  openroad -exit -no_splash -threads 4 scripts/write_def.tcl > $(SWITCH_WIRES_WORK)-bad/write_def.log 2>&1
+	$(PYTHON_EXE) tests/cases/switch_trim/drop_via.py $(SWITCH_WIRES_DEF) $(SWITCH_WIRES_WORK)-bad/final.def
+	$(PYTHON_EXE) scripts/check_switch_wires.py --trimmed $(SWITCH_WIRES_WORK)-bad/trimmed.def \
+	  --final $(SWITCH_WIRES_WORK)-bad/final.def
 
 # CI places the design (global, then detailed placement) and checks it.
 flow-ci: floorplan
@@ -181,17 +204,19 @@ clock-report:
 # project's own checks. Every part runs; the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/oxeye_lsr
 .PHONY: signoff own-checks
-# The command and the own checks run side by side (about 8 and 5 threads).
+# The command and the own checks run side by side (about 8 and 5 threads). The power of each mode follows,
+# since it reads the sign-off's parasitics and workload activity.
 signoff: final
 	@mkdir -p build/reports
 	status=0; \
 	signoff run signoff/oxeye_lsr.toml --out $(SIGNOFF_OUT) > build/reports/signoff.log 2>&1 & command=$$!; \
 	$(MAKE) --no-print-directory -k -j3 own-checks > build/reports/own_checks.log 2>&1 || status=1; \
 	wait $$command || status=1; \
-	cat build/reports/signoff.log build/reports/own_checks.log; \
+	$(MAKE) --no-print-directory mode-power > build/reports/mode_power.log 2>&1 || status=1; \
+	cat build/reports/signoff.log build/reports/own_checks.log build/reports/mode_power.log; \
 	exit $$status
 
-own-checks: clock-report check-floorplan check-slvt gray-skew-all scan-shift switch-sim switch-sim-block
+own-checks: check-switch-wires clock-report check-floorplan check-slvt gray-skew-all scan-shift switch-sim switch-offset switch-sim-block
 
 .PHONY: gray-skew-all
 gray-skew-all:
@@ -206,3 +231,4 @@ include flow/scan_shift.mk
 include flow/switch_sim.mk
 include flow/handoff.mk
 include flow/switch_block.mk
+include flow/power.mk

@@ -531,12 +531,68 @@ from x1 cells. The flow sizes each matched pair up together before the tree is b
 to SLVT x2, the three mux output NANDs to SLVT x2), and it turns the clock gates that synthesis inserts into
 their SLVT twins, so that the 130 gated branches do not set the depth of the whole tree.
 
-Both mux inputs are routed with equal length, so the two modes see the same latency below the mux, and each
-mode's constraints carry their own source latency. One tree then meets the port budgets from either source.
+The two source paths are built alike from the ports to the mux, and the tree below the root pin is shared, so
+the two modes differ only by the few picoseconds that arise between the ports and the root pin (see Offset
+between FULL and HALF). Each mode's port budgets count from its own core reference, so one tree meets them from
+either source.
 
 Half of the FULL period is 470.59 ps, and the switch simulation requires no pulse under 470 ps at the root pin.
 That leaves 0.59 ps of duty-cycle distortion from the port to the root, budgeted at 0.5 ps at SS and FF. This is
 why the switch and test muxes are built from inverting stages in matched pairs with equal loads.
+
+What routing leaves of the distortion is trimmed on the routed database with dummy loads (``INVx1_ASAP7_75t_SL``,
+output open) on the nets between the paired stages. The trim is the last stage that changes wires. It runs after
+the post-route ECO, which routes the whole design again, and after the slew swap, and the final views are written
+from its database without a change to any wire, so the switch pairs keep the wires on which the trim measured them.
+
+Offset between FULL and HALF
+----------------------------
+
+The core tree below the root pin is shared, but the path from ``clk_full`` to the root pin is slower than the
+path from ``clk_half``, so the core registers see FULL later than HALF. In r16 the mean arrival at the core
+registers, which sets the core reference, is 321.2 ps from ``clk_full`` in FULL and 310.2 ps from ``clk_half``
+in HALF at SS, 11.0 ps apart, and 208.8 and 202.9 ps at FF, 5.9 ps apart. All of it arises between the ports and
+the root pin. Neither mode's constraints give its source a latency, so none of it comes from the constraints.
+
+We traced both paths on r16's final database with the sign-off's extracted parasitics, one mode and corner a
+session, taking each pin's arrival as the mean of its early and late arrival, as the reference does:
+
+===============================================  ==========  ==========  ===========  ===========
+Stage                                            FULL, SS    HALF, SS    Difference   Difference
+                                                 (ps)        (ps)        SS (ps)      FF (ps)
+===============================================  ==========  ==========  ===========  ===========
+Port's driving cell and wire to the source mux   14.7        10.4        4.3          1.8
+Source test mux, two NAND2x2                     24.7        24.5        0.2          0.0
+Wire, source clock gate, wire                    19.1        15.4        3.7          2.3
+Combining NOR2 (input A in FULL, B in HALF)      15.2        12.3        2.9          1.7
+Balancing gate to the root pin                   56.0        56.0        0.0          0.0
+**Root pin**                                     **129.7**   **118.7**   **11.0**     **5.9**
+Root pin to the core reference                   191.6       191.6       0.0          0.0
+===============================================  ==========  ==========  ===========  ===========
+
+There are three causes:
+
+- The two port wires are equally long (about 24 um from the north edge down to the source muxes), but
+  ``clk_full`` has its pin on M7 beside the pin of ``clk_sel_half``, and the two wires run down on neighbouring
+  M7 tracks for about 20 um. The extraction gives the pair 2.3 fF of coupling. ``clk_half`` runs on M5 with
+  0.5 fF to its neighbour. Static timing counts coupling as load, so the port's driver sees 6.9 fF on
+  ``clk_full`` and 4.7 fF on ``clk_half``, which costs FULL 4.3 ps at SS and 1.8 ps at FF. No crosstalk
+  analysis is run, so the effect of a select change on a ``clk_full`` edge beside it has not been checked.
+- Two of the four trim loads (``u_trim_load_0`` and ``u_trim_load_1``) sit on ``full_gated``, the output of the
+  ``clk_full`` clock gate, which HALF never passes. They slow the gate and, through its slower edge, the NOR
+  after it. With the two loads taken out of the timing graph, the FULL reference moves 4.2 ps earlier at SS and
+  2.4 ps at FF. The other two loads sit inside the root test mux, which both modes pass.
+- The rest, 2.5 ps at SS and 1.7 ps at FF, comes mostly from the combining NOR2 and the nets around the
+  ``clk_full`` clock gate. At equal slew and load, the NOR2's A input is 1.2 ps slower at SS than its B input.
+  The FULL side also has more wire: 3.4 um on the source mux's output and 1.8 um on the clock gate's (part of
+  it to the trim loads), against 2.3 and 0.3 um on the HALF side.
+
+The source test muxes are matched and carry equal loads (their clock gate and one ``BUFx4f`` for the switch's
+own flops), so they add only 0.2 ps. The offset therefore follows the switch trim and the routing of the two
+port wires, and it changes whenever either is redone. It costs no timing inside the block, because every port
+budget counts from its own mode's reference. The chip balances each mode against that mode's reference, and
+keeps the two clock pins within the tolerance given in the integration notes (Oxeye-LSR chip integration,
+Clocks).
 
 Floorplan
 =========

@@ -53,8 +53,31 @@ Four-state reset run       ``make xcheck`` (CI)                             ``--
 Hand-off views             ``make check-handoff``                           ``make check-handoff-bad``
 Hold buffers by class      ``scripts/hold_buffer_classes.tcl`` (a report)   ``tests/cases/hold_classes/``
 Switch trim, an ECO        ``make -f flow/switch_trim.mk switch-trim``      ``switch-trim-bad`` target
+Switch wires after trim    ``make check-switch-wires``                      ``tests/cases/switch_trim/``
 Whole-block switch run     ``make switch-sim-block``, SDF at SS and FF      two ``switch-sim-block-*`` targets
+Power by mode and corner   ``make mode-power``, TT, SS and FF               ``tests/cases/power/``
+Core clocks' pin offset    ``make switch-offset``, -10 and +10 ps           ``switch-offset-beyond`` target
 =========================  ===============================================  ==============================
 
 ``make signoff`` builds the design from a clean checkout to GDS, runs the sign-off command in every mode and
 corner, and then runs every check above on the final database.
+
+Timing exceptions within one clock
+==================================
+
+The sign-off command lists the exceptions that it cannot prove itself. Each rests on the argument below.
+
+``set_false_path -hold`` to the scan inputs of the clock switch's own flops (FULL and HALF)
+   In both modes ``scan_en`` is 0, and it alone drives every SE pin through buffers, so each scan flop of the
+   switch captures D and never SI. A hold miss on the SI pin therefore cannot change a flop's state. The hops
+   are still bounded to one core period for setup, and the ``shift`` mode times them for setup and hold.
+
+``set_multicycle_path -setup 2`` and ``-hold 1`` from ``scan_en`` to the SE pins of the switch's two falling-edge flops (SHIFT)
+   The test protocol changes ``scan_en`` only while ``scan_clk`` is stopped, at least one period before its
+   next rising edge (specification, Test). Every edge after a change therefore comes after that rising edge,
+   and the first falling edge after a change, where these flops sample, comes 1.5 periods or more after it,
+   which is what the setup check with the multiplier of 2 allows from the launching edge. The next change
+   comes only once the clock has stopped again, after the last falling edge of the pulses that use the value,
+   so the hold check one cycle back holds as well. The scan shift simulation drives ``scan_en`` this way. The
+   protocol is a requirement on the chip's test controller, stated in the integration notes (Scan).
+

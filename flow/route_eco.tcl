@@ -1,6 +1,6 @@
 # Post-route ECO of the last hold, setup and slew misses in every mode, on the routed database
 #
-# Sessions, each run by the flow (make final, stage 5_5):
+# Sessions, each run by the flow (make final, stage 5_4, before the slew swap and the clock switch trim):
 #   ROUTE_ECO_STEP=extract  ROUTE_ECO_IN=db ROUTE_ECO_SPEF=file   extraction as in the final report, no database
 #                                        written, and an empty list of changed nets, file.changed
 #   ROUTE_ECO_STEP=repair   ROUTE_ECO_IN=db ROUTE_ECO_OUT=db ROUTE_ECO_SPEF=file ROUTE_ECO_MODE=full|half|shift
@@ -90,7 +90,7 @@ if {$step eq "route"} {
   if {$open_nets > 0} {
     # The router stops once no marker is left, so the passes beyond the main routing's six cost nothing then. In
     # r10 the ECO's routing still had 2,401 markers after its second pass.
-    set arguments [list -output_drc $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt -droute_end_iter 10 -verbose 1]
+    set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt -droute_end_iter 10 -verbose 1]
     if {[env_var_exists_and_non_empty VIA_IN_PIN_MIN_LAYER]} {
       lappend arguments -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
     }
@@ -145,7 +145,7 @@ if {$step eq "route"} {
   }
   if {$open_nets > 0} {
     set before [marker_count $::env(REPORTS_DIR)/5_route_drc.rpt]
-    set after [marker_count $::env(REPORTS_DIR)/5_5_route_eco_drc.rpt]
+    set after [marker_count $::env(REPORTS_DIR)/5_4_route_eco_drc.rpt]
     puts "Route ECO: $after router markers after the ECO, $before after the main detailed routing"
     if {$after > $before} {
       eco_fail "the ECO's routing leaves $after router markers, more than the $before of the main routing"

@@ -2,7 +2,8 @@
 # faster threshold voltage of the same cell (R to L to SL), whose footprint and pins are the same, so placement
 # and routing stay as they are and the extraction of the routed design stays valid.
 #
-# One session per mode, run by the flow (make final, stage 5_6):
+# One session per mode, run by the flow (make final, stage 5_5, after the post-route ECO and before the clock
+# switch trim):
 #   SLEW_SWAP_IN=db SLEW_SWAP_OUT=db SLEW_SWAP_SPEF=file SLEW_SWAP_MODE=full|half|shift
 #
 # A swap is kept only if the pin's slew then meets its limit at every corner and the worst setup and hold slack

@@ -1,4 +1,4 @@
-# Post-route trim of the clock switch pairs, an ECO stage on the routed database
+# Post-route trim of the clock switch pairs, the last stage on the routed database (make final, 5_6)
 #   make -f flow/switch_trim.mk switch-trim [ODB=...] [TRIMMED=...]
 #   make -f flow/switch_trim.mk switch-trim-bad [ODB=...]
 # The trimmed database gets its extracted SPEF beside it, so 'make switch-sim ODB=<trimmed>' measures it.

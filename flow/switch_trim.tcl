@@ -1,5 +1,8 @@
 # Post-route trim of the clock switch's duty-cycle distortion with dummy loads
 #
+# The flow runs it last on the routed database (make final, stage 5_6, after the post-route ECO and the slew
+# swap), so that the switch pairs' wires in the final views are the ones it measured.
+#
 # Usage: SWITCH_TRIM_ODB=6_final.odb SWITCH_TRIM_OUT=6_trim.odb SWITCH_TRIM_WORK=dir \
 #   openroad -exit -no_splash -threads 4 flow/switch_trim.tcl   (flow/switch_trim.mk)
 

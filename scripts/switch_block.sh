@@ -6,6 +6,7 @@
 #   --netlist FILE      netlist of the database (default: beside the database)
 #   --corners "LIST"    slow, fast or both (default: both)
 #   --sdf-edit FILE     Python file that changes delays before the run (tests/cases/switch_block)
+#   --half-offset PS    clk_half moved against clk_full at the pins, later when positive (not with --sdf-edit)
 #   --late-stop         the peers stop four slots after the select change instead of three slots before it
 #   --expect WHAT       a bad input: every run must fail, on flagged violations (violations) or on short root
 #                       pulses with no violation (pulses), and the script exits 0 only when they do
@@ -19,6 +20,7 @@ spef=""
 netlist=""
 corners="slow fast"
 edit=""
+offset=""
 late_stop=""
 expect=""
 limit=5400
@@ -36,6 +38,7 @@ while (($#)); do
     --netlist) netlist=$(realpath -m "$2"); shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --sdf-edit) edit=$(realpath -m "$2"); shift 2 ;;
+    --half-offset) offset=$2; shift 2 ;;
     --late-stop) late_stop=+late_stop; shift ;;
     --expect) expect=$2; shift 2 ;;
     --out) out=$(realpath -m "$2"); shift 2 ;;
@@ -45,6 +48,12 @@ while (($#)); do
   esac
 done
 [[ -n $database ]] || verdict "FAIL no database given"
+if [[ -n $offset ]]; then
+  [[ $offset =~ ^[-+]?[0-9]+(\.[0-9]+)?$ ]] || verdict "FAIL --half-offset $offset is not a number of ps"
+  [[ -z $edit ]] || verdict "FAIL --half-offset and --sdf-edit cannot be combined"
+  edit=$root/scripts/switch_offset_sdf.py
+  export SWITCH_HALF_OFFSET_PS=$offset
+fi
 [[ -n $spef ]] || spef=${database%.odb}.spef
 [[ -n $netlist ]] || netlist=${database%.odb}.v
 for file in "$database" "$spef" "$netlist" ${edit:+"$edit"}; do
@@ -154,4 +163,4 @@ if [[ -n $expect ]]; then
   verdict "PASS the bad input fails on $expect at $(sed 's/ /, /g' <<< "$corners") as it must"
 fi
 ((${#failures[@]} == 0)) || verdict "FAIL at ${failures[*]} ($(basename "$database"))"
-verdict "PASS $(basename "$database"), $(sed 's/ /, /g' <<< "$corners")"
+verdict "PASS $(basename "$database"), $(sed 's/ /, /g' <<< "$corners")${offset:+, clk_half offset $offset ps}"

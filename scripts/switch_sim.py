@@ -128,7 +128,22 @@ def pick(text, column, scale=None):
     return re.sub(triple, one, text)
 
 
-def write_sdf(netlist, sdf, column, output):
+def move_source(block, offset_ps):
+    """Delay the port wire of clk_half by a positive offset, or that of clk_full by a negative one (values in ns)."""
+    port = "clk_half" if offset_ps > 0 else "clk_full"
+    extra = abs(offset_ps) / 1000.0
+    wire = re.compile(r"^(\s*\(INTERCONNECT\s+" + port + r"\s+\S+\s+)\(([-0-9.eE]+)\)\s*\(([-0-9.eE]+)\)\)", re.M)
+    found = wire.findall(block)
+    if len(found) != 1:
+        fail(f"expected one wire from port {port} in the cone's SDF, found {len(found)}")
+    moved = wire.sub(lambda match: f"{match.group(1)}({float(match.group(2)) + extra:.9f}) "
+                     f"({float(match.group(3)) + extra:.9f}))", block)
+    print(f"Offset: clk_half {offset_ps:+.3f} ps against clk_full, {abs(offset_ps):.3f} ps added to the wire "
+          f"from {port}")
+    return moved
+
+
+def write_sdf(netlist, sdf, column, output, half_offset=0.0):
     ports, cells, nets = cone_contents(netlist)
     text = open(sdf).read()
 
@@ -180,7 +195,10 @@ def write_sdf(netlist, sdf, column, output):
         # Icarus applies a COND entry to every path between its two pins whatever the condition, so the last one
         # would win. Conditional entries are left out, and each path keeps the kit's condition-free delay, which
         # for a clock gate is the arc of a high enable.
-        kept.append(pick(remove_block(remove_block(block, "COND"), "TIMINGCHECK"), column, scale))
+        block = pick(remove_block(remove_block(block, "COND"), "TIMINGCHECK"), column, scale)
+        if instance == "" and half_offset:
+            block = move_source(block, half_offset)
+        kept.append(block)
 
     missing = [name for name, cell in cells.items() if name not in annotated and not cell.startswith("TIE")]
     if missing:
@@ -202,6 +220,8 @@ def main():
     sdf.add_argument("--sdf", required=True)
     sdf.add_argument("--column", choices=["min", "max"], default="max")
     sdf.add_argument("--output", required=True)
+    sdf.add_argument("--half-offset", type=float, default=0.0,
+                     help="ps by which clk_half reaches its pin after clk_full (negative when before)")
     arguments = parser.parse_args()
     for path in [arguments.netlist, getattr(arguments, "sdf", None)]:
         if path and not os.path.exists(path):
@@ -209,7 +229,7 @@ def main():
     if arguments.command == "models":
         write_models(arguments.netlist, arguments.kit, arguments.output)
     else:
-        write_sdf(arguments.netlist, arguments.sdf, arguments.column, arguments.output)
+        write_sdf(arguments.netlist, arguments.sdf, arguments.column, arguments.output, arguments.half_offset)
 
 
 if __name__ == "__main__":

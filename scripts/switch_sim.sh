@@ -1,14 +1,16 @@
 #!/usr/bin/env bash
 # Clock switch gate-level simulation at SS and FF, with the static duty-cycle distortion at the core root
 #
-# Usage: scripts/switch_sim.sh [--spef FILE] [--edit FILE] [--out DIR] DATABASE.odb
+# Usage: scripts/switch_sim.sh [--spef FILE] [--edit FILE] [--half-offset PS] [--out DIR] DATABASE.odb
 # --edit names a Tcl file that changes the design in memory before anything is written (tests/cases/switch_sim).
+# --half-offset moves clk_half against clk_full at the pins, later when positive, in the simulation only.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=$root/build/switch_sim
 spef=""
 edit=""
+offset=""
 database=""
 
 verdict() {
@@ -21,6 +23,7 @@ while (($#)); do
   case $1 in
     --spef) spef=$(realpath -m "$2"); shift 2 ;;
     --edit) edit=$(realpath -m "$2"); shift 2 ;;
+    --half-offset) offset=$2; shift 2 ;;
     --out) out=$(realpath -m "$2"); shift 2 ;;
     -*) verdict "FAIL unknown option $1" ;;
     *) database=$(realpath -m "$1"); shift ;;
@@ -30,6 +33,7 @@ done
 [[ -f $database ]] || verdict "FAIL no database $database"
 [[ -z $spef || -f $spef ]] || verdict "FAIL no parasitics $spef"
 [[ -z $edit || -f $edit ]] || verdict "FAIL no edit script $edit"
+[[ -z $offset || $offset =~ ^[-+]?[0-9]+(\.[0-9]+)?$ ]] || verdict "FAIL --half-offset $offset is not a number of ps"
 for tool in openroad iverilog vvp python3; do
   command -v $tool > /dev/null || verdict "FAIL $tool is not installed"
 done
@@ -68,7 +72,8 @@ for corner in "${corners[@]}"; do
   work=$out/$corner
   [[ -f $work/switch_cone.v && -f $work/oxeye_lsr.sdf ]] || verdict "FAIL the $corner session wrote no cone or SDF"
   "$python" "$root/scripts/switch_sim.py" sdf --netlist "$work/switch_cone.v" --sdf "$work/oxeye_lsr.sdf" \
-    --column max --output "$work/switch_cone.sdf" || verdict "FAIL SDF of the $corner cone"
+    --column max ${offset:+--half-offset "$offset"} --output "$work/switch_cone.sdf" \
+    || verdict "FAIL SDF of the $corner cone"
   "$python" "$root/scripts/switch_sim.py" models --netlist "$work/switch_cone.v" --kit "$kit" \
     --output "$work/cells.v" || verdict "FAIL cell models of the $corner cone"
   rm -f "$work/oxeye_lsr.sdf"
@@ -91,4 +96,4 @@ done
 if ((${#failures[@]})); then
   verdict "FAIL $(IFS=,; echo "${failures[*]}" | sed 's/,/, /g') ($(basename "$database"))"
 fi
-verdict "PASS $(basename "$database"), SS and FF"
+verdict "PASS $(basename "$database"), SS and FF${offset:+, clk_half offset $offset ps}"
