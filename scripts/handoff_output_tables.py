@@ -48,24 +48,32 @@ def interpolate(axis, values, point):
     return values[index - 1] + (values[index] - values[index - 1]) * (point - low) / (high - low)
 
 
-def measurements(path):
-    """{port: {pass: (load, {(kind, edge, bound): value})}}"""
-    found = {}
+def records(path, parse):
+    """Every line of a measurement file but blanks and comments, through parse(fields), which raises ValueError
+    on a line it cannot read"""
     with open(path) as source:
         for line in source:
             if not line.strip() or line.startswith("#"):
                 continue
-            fields = line.split()
-            if len(fields) != 11:
-                fail(f"unparsed line in {path}: {line.strip()}")
             try:
-                number = int(fields[1])
-                load, *values = (float(value) for value in fields[2:])
+                parse(line.split())
             except ValueError:
                 fail(f"unparsed line in {path}: {line.strip()}")
-            keys = [(kind, edge, bound) for bound in ("max", "min") for kind in ("arrival", "slew")
-                    for edge in ("rise", "fall")]
-            found.setdefault(fields[0], {})[number] = (load, dict(zip(keys, values)))
+
+
+def measurements(path):
+    """{port: {pass: (load, {(kind, edge, bound): value})}}"""
+    found = {}
+    keys = [(kind, edge, bound) for bound in ("max", "min") for kind in ("arrival", "slew") for edge in ("rise", "fall")]
+
+    def parse(fields):
+        if len(fields) != 11:
+            raise ValueError
+        number = int(fields[1])
+        load, *values = (float(value) for value in fields[2:])
+        found.setdefault(fields[0], {})[number] = (load, dict(zip(keys, values)))
+
+    records(path, parse)
     if not found:
         fail(f"{path} holds no measurement")
     return found
@@ -118,18 +126,14 @@ def rewrite(port, capacitance, table, axis, values, timed):
 def clock_tree(path):
     """{(port, source edge, end edge, bound): latency}"""
     found = {}
-    with open(path) as source:
-        for line in source:
-            if not line.strip() or line.startswith("#"):
-                continue
-            fields = line.split()
-            if len(fields) != 6 or fields[2] not in ("rise", "fall") or fields[3] not in ("rise", "fall") \
-                    or fields[4] not in ("min", "max"):
-                fail(f"unparsed line in {path}: {line.strip()}")
-            try:
-                found[tuple(fields[1:5])] = float(fields[5])
-            except ValueError:
-                fail(f"unparsed line in {path}: {line.strip()}")
+
+    def parse(fields):
+        if len(fields) != 6 or fields[2] not in ("rise", "fall") or fields[3] not in ("rise", "fall") \
+                or fields[4] not in ("min", "max"):
+            raise ValueError
+        found[tuple(fields[1:5])] = float(fields[5])
+
+    records(path, parse)
     if not found:
         fail(f"{path} holds no clock tree path")
     return found
@@ -138,17 +142,13 @@ def clock_tree(path):
 def port_models(path):
     """{port: (near capacitance, far capacitance)} in fF"""
     found = {}
-    with open(path) as source:
-        for line in source:
-            if not line.strip() or line.startswith("#"):
-                continue
-            fields = line.split()
-            try:
-                if len(fields) != 4:
-                    raise ValueError
-                found[fields[0]] = (float(fields[1]), float(fields[3]))
-            except ValueError:
-                fail(f"unparsed line in {path}: {line.strip()}")
+
+    def parse(fields):
+        if len(fields) != 4:
+            raise ValueError
+        found[fields[0]] = (float(fields[1]), float(fields[3]))
+
+    records(path, parse)
     if not found:
         fail(f"{path} holds no port")
     return found

@@ -1,0 +1,190 @@
+=======================================================
+r17: the parts of release 1.3, tried on r16's databases
+=======================================================
+
+Release 1.3 adds capture timing, spare cells, the switch trim as the last wire change, hand-off models for hold,
+the allowed offset between the two core clocks at the pins and the power of every mode. Run r17 tried each part
+on copies of r16's databases (the clean checkout of b974c1c), and the flow as a whole from r16's global placement
+(section Flow trial). Nothing here is signed off. Figures are the sign-off command's unless marked as the flow's
+or an own check's.
+
+Capture timing
+==============
+
+The ``shift`` constraints now leave ``scan_en`` free with the tester's budget of the other inputs (0 to 50% of
+the 10 ns period), so that one mode times shift and capture. Timed this way, r16's routed database gives
+(``signoff run --only slack,sdc,constrained,exceptions,crossings`` on r16's final database)::
+
+   FAIL  slack        64 of 66 items passed, 165 s
+           fail hold/shift/TT: -0.001682 ns (at least 0), scan_en to u_link2/u_log/ram_ce$_SDFF_PP0_/SE; 5 of 49833 endpoints miss
+           fail hold/shift/FF: -0.011564 ns (at least 0), scan_en to u_link2/u_log/ram_ce$_SDFF_PP0_/SE; 14 of 49833 endpoints miss
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          39 of 39 items passed
+   PASS  crossings    15 of 15 items passed
+   figures: ... timed_endpoints=1.2285e+05 exceptions=24 excepted_endpoints=2984 multicycles=3
+
+Every capture path between the trees meets setup and hold, with the least hold at FF on a capture path
++2.5 ps (``u_link3/u_eb/rd_flit[37]``, the same endpoint as r16's worst shift hold). The misses are all
+``scan_en`` into the SE pins of link 2's log write register, which release 1.2's flow never repaired because
+its shift sessions held ``scan_en`` at 1. The flow's shift sessions now hold only ``test_mode``.
+
+Before the exception on the two falling-edge flops of the clock switch, setup failed on their SE pins by
+1.11 ns at SS: a half-cycle path from an input that may arrive half a period late. The multicycle of 2 (hold 1)
+from ``scan_en`` to those two pins rests on the test protocol (verification notes, Timing exceptions within one
+clock). With it, setup in ``shift`` is +3.66 ns at SS, as in r16. The recorded figures move to 24 exceptions,
+2,984 excepted endpoints and 122,850 timed endpoints (106,869 in r16).
+
+Spare cells
+===========
+
+The spare stage (``flow/spares.tcl``) was run on r16's global placement with 8 threads and the flow continued
+to global route, with release 1.2's shift files so that the spares were the only change. It places 33 islands,
+each of 20 spares and a tie cell:
+
+======  =====  =====  =====  =====  =====  =====  ==========  =====  ======  =====  =====
+Region  inv    buf    nand   nor    aoi    oai    mux (AO22)  xor    flop    tie    cells
+======  =====  =====  =====  =====  =====  =====  ==========  =====  ======  =====  =====
+link0   18     12     18     18     12     12     12          12     6       6      126
+link1   18     12     18     18     12     12     12          12     6       6      126
+link2   18     12     18     18     12     12     12          12     6       6      126
+link3   18     12     18     18     12     12     12          12     6       6      126
+band    24     16     24     24     16     16     16          16     8       8      168
+shared  3      2      3      3      2      2      2           2      1       1      21
+all     99     66     99     99     66     66     66          66     33      33     693
+======  =====  =====  =====  =====  =====  =====  ==========  =====  ======  =====  =====
+
+The 660 spares are 1.0% of r16's 65,423 placed cells and take 78.9 um2. The farthest register is 26.2 um from
+an island's centre (``u_link1/u_tx/skid_flit[1][130]``), against 30 um. ``make check-floorplan`` passes on the
+placed database (39,655 items), and its two new bad inputs fail: broken islands (7 failures) and a register
+36.3 um from every island (1 failure).
+
+======================================================  ======================  ======================
+Figure                                                  r16                     with spares
+======================================================  ======================  ======================
+Cells at placement / clock tree / global route          56,223 / 64,776 /       56,916 / 65,325 /
+                                                        64,952                  65,505
+Utilization with macros, placement                      52.39%                  52.56%
+Hold buffers after the tree; shift hold buffers         895; 2,834              843; 2,807
+Core insertion at SS after the tree (estimate)          316.9 to 367.0 ps       319.2 to 368.0 ps
+Global route overflow; wirelength                       0; 868,423 um           0; 860,625 um
+FULL at SS on global-route parasitics, setup / hold     +43.3 / +22.5 ps        +61.1 / +20.0 ps
+FULL at FF, hold                                        +5.01 ps                +5.05 ps
+======================================================  ======================  ======================
+
+.. image:: images/r17_placed_spares.png
+
+*Placed design with the spare islands in red (``make layout-image STAGE=3_place LAYOUT_SPARES=1``).*
+
+A first attempt tied the spare flops' clock low, which the CI flow check rejects as 33 unclocked registers, and
+set dont_touch before ``global_connect``, which then left 1,320 supply pins of the spares open. The stage now
+connects the supplies first and joins the flops' clock to the core root.
+
+Switch trim last
+================
+
+The trim was run as the new last stage on r16's slew-swap database, followed by ORFS finish. With r16's four
+trim loads already in that database it passed at its first measurement (-0.190 ps at SS, -0.106 ps at FF, both
+within 0.5 ps) and changed nothing, and the final DEF is r16's byte for byte. ``make check-switch-wires``
+passes on it (88 switch nets, 74 switch cells) and fails on its bad input (one via dropped from ``full_gated``)
+and on r16's own order (59 differences, ``clk_core``, ``full_gated`` and ``full_source`` among them), where the
+ECO routed the pairs again after the trim.
+
+To see the trim act after the ECO, r16's two loads on ``full_gated`` were deleted from a copy of the same
+database (1.617 ps at SS, 0.493 ps at FF). The trim added three loads and took two away in one round and passed
+at -0.138 ps at SS and +0.003 ps at FF, and the check passes after finish:
+
+======================================================  ======================  ======================
+Figure                                                  r16                     trim after the ECO
+======================================================  ======================  ======================
+``make switch-sim``, distortion at SS / FF              -0.123 / -0.120 ps      -0.068 / -0.015 ps
+``make switch-sim``, shortest high pulse                470.465 / 470.468 ps    470.520 / 470.573 ps
+``make switch-sim-block``, shortest high pulse          470.462 / 470.473 ps    470.516 / 470.576 ps
+Core insertion, FULL at SS                              318.5 to 374.6 ps       317.1 to 373.2 ps
+Setup, ``full`` / ``half`` / ``shift`` at SS            +25.1 / +265.5 /        +25.4 / +263.6 /
+                                                        +3664.8 ps              +3664.8 ps
+Hold, ``full`` at FF / ``shift`` at FF                  +3.6 / +2.5 ps          +3.6 / +2.6 ps
+======================================================  ======================  ======================
+
+The second case starts from a database the flow would never write, and its first attempt, with all four loads
+deleted, failed on two fill shorts against wire stubs that the deletion had left. Only a whole run shows the
+trim on a database that the ECO routed without loads (section Flow trial).
+
+Hand-off models
+===============
+
+``make handoff`` on r16's final database with the late and early models: every sampled port at SS and FF reads
+back within 0.3 ps of the netlist with the models' own input transitions, on setup and hold of inputs and
+outputs. Behind the SDC's ``BUFx4`` drivers the models are never more than 0.2 ps optimistic and up to 17.8 ps
+pessimistic (input setup of ``pcs_rx0_flit[120]`` at SS), within the tolerances of 3 ps and 30 ps. Output hold
+was 39.1 to 40.0 ps optimistic at SS with release 1.2's models. The four bad inputs are rejected, the new one
+(an early model copied from the late one) on all 16 sampled outputs' hold. The idle core clock's tree paths now
+end at the switch registers that it drives: 47.65 ps at SS for ``clk_half`` in FULL, where
+``write_timing_model`` gave 336.07 ps.
+
+Offset between the core clocks
+==============================
+
+The 11.0 ps at SS (5.9 ps at FF) between the FULL and HALF core references of r16 arises between the ports and
+the root pin: 4.3 ps from the coupling of the ``clk_full`` port wire to ``clk_sel_half``, 4.2 ps from the two
+trim loads on ``full_gated``, and 2.5 ps from the combining NOR and the FULL side's longer nets (specification,
+Clocking). The allowed offset at the pins comes from two hold paths between the switch's own flops:
+
+=================  ==============================================  ============================================
+Offset             Run on r16's database                           Result
+=================  ==============================================  ============================================
+-10 and +10 ps     ``make switch-offset``                          SWITCH OFFSET PASS
+-15 and +25 ps     the same, with these ends                       pass, least hold 0.8 and 0.2 ps at FF
+-16 and +26 ps     the same                                        hold fails at FF, -0.2 ps (``full_sync``)
+                                                                   and -0.8 ps (``half_sync``)
+-40 and +40 ps     ``make switch-offset-beyond``                   fails in FULL and HALF at FF, as it must
+-15 and +25 ps     ``make switch-sim-offset``                      470.465 / 470.468 ps, as without offset
+-15 and +25 ps     ``make switch-sim-block-offset``                0 violations, 470.462 / 470.473 ps
+=================  ==============================================  ============================================
+
+Power
+=====
+
+``make mode-power`` on r16's final database with the sign-off's parasitics and activity (9 min 38 s):
+
+=====  ================  ================  ================
+Mode   TT (mW)           SS (mW)           FF (mW)
+=====  ================  ================  ================
+FULL   134.2             128.1             150.1
+HALF   86.7              84.5              94.7
+SHIFT  52.1              52.0              54.9
+=====  ================  ================  ================
+
+FULL at TT is the sign-off's 134.19 mW to within 0.01 mW. Every figure is an estimate, since the macros have
+typical views only. The bad input (a frozen shift VCD) fails on the core root's toggle rate.
+
+Flow trial
+==========
+
+The whole flow of main at 5ccb21b was started in a clean clone, with r16's databases up to global placement
+(``3_3_place_gp``, which a build from an empty folder reproduces bit for bit, as the record of r16 shows) and
+the Makefile's 12 threads: ``make route``, then ``make signoff``, the layout picture and ``make handoff``. It
+reached detailed routing with these figures of the flow:
+
+======================================================  ======================  ======================
+Figure                                                  r16                     r17 flow trial
+======================================================  ======================  ======================
+Shift hold buffers (4_2), capture included              2,834                   2,807
+Global route overflow; wirelength                       0; 868,423 um           0; 860,625 um
+Detailed routing markers after passes 0 and 1           26,945; 3,559           27,403; 3,493
+======================================================  ======================  ======================
+
+The shift hold repair after the tree now sees capture as well, and added the same 2,807 buffers as the spare
+trial, whose shift session still held ``scan_en`` at 1: at placement estimates no capture path needed one. The
+rest of this run is not recorded here.
+
+Not run or open
+===============
+
+- No ``make signoff`` of main from an empty build folder has been run, so release 1.3 is not signed off.
+- The hand-off models' internal guards (pi-model sum, missing clock tree paths, an earliest arrival after the
+  latest) have not been seen failing on a bad input, and a multi-corner session reading both models was not
+  tried.
+- The offset was timed at SS and FF, not at TT, and its limits are r16's. No crosstalk analysis is run, so the
+  coupling of ``clk_sel_half`` into the ``clk_full`` port wire is counted only as load.
+- HALF's power activity is FULL's workload at half the rate, and SHIFT's comes from random scan data.

@@ -21,8 +21,19 @@ records and the documents, so `make` rebuilt nothing before detailed routing. Th
 **SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), every own
 check passed, and `signoff/pending` is empty; `signoff run --release` on the same database passed as well.
 A fresh clone of b974c1c with an empty build folder rebuilt the stages up to global route with the same
-databases up to the clock tree and the same route guides, DEF and netlist at global route. The GDS and views
-of release 1.2 come from r16's `6_final` database.
+databases up to the clock tree and the same route guides, DEF and netlist at global route, and a whole
+`make signoff` of d3d9fca (the same flow files) from an empty build folder at the Makefile's 12 threads took
+300 minutes and ended in SIGNOFF PASS with r16's figures, so release 1.2 rebuilds from its committed files. The
+GDS and views of release 1.2 come from r16's `6_final` database.
+
+**Release 1.3 is in progress on main and not yet signed off.** Main now times capture in the `shift` mode
+(`scan_en` free, with the tester's budget), places 660 spare cells in 33 islands for metal-only changes, runs the
+clock switch trim after the post-route ECO and the slew swap so that the switch pairs keep the wires it
+measured, hands off late and early timing models for setup and hold, states the allowed offset between
+`clk_full` and `clk_half` at the pins (10 ps either way) with its cause traced, and measures the power of every
+mode at TT, SS and FF. Each part was tried on r16's databases or from r16's global placement (run r17,
+`runs/r17_release13_trials.rst`). No `make signoff` of main has yet been signed off, so the figures below are
+r16's unless a row says otherwise.
 
 In r16 routing, DRC and LVS are clean, setup and hold are met in every mode at SS, TT and FF (`full` setup
 +25.1 ps at SS, hold at least +2.5 ps at FF), no pin is over its slew or capacitance limit (worst slew 315.4 ps
@@ -44,7 +55,7 @@ a report, a review or a failing test, named in its commit.
 | Violation flag latency | at most 9 core cycles | 8 | bench, r16 sign-off |
 | First replayed flit | at most 7 core cycles | 5 | bench, r16 sign-off |
 | Setup at SS, every mode | no negative slack | `full` +25.1 ps, `half` +265.5 ps, `shift` +3.66 ns | r16 sign-off |
-| Hold at SS and FF, every mode | no negative slack | `full` and `half` +22.1 ps at SS and +3.6 ps at FF (estimate, into a context macro); `shift` +9.7 ps at SS and +2.5 ps at FF | r16 sign-off |
+| Hold at SS and FF, every mode | no negative slack | `full` and `half` +22.1 ps at SS and +3.6 ps at FF (estimate, into a context macro); `shift` +9.7 ps at SS and +2.5 ps at FF, with release 1.2's `shift` constraints, which timed shift only (with main's, which time capture too, r16 misses hold at 14 `scan_en` pins by up to 11.6 ps at FF, r17) | r16 sign-off |
 | Slew and capacitance, every mode and corner | Liberty limits (320 ps at SS) | 0 pins over; worst slew 315.4 ps at SS, worst load 16.96 of 23.04 fF | r16 sign-off |
 | Clock-pin slew | 60 ps | at most 24.9 ps at TT (16,010 pins) | r16 sign-off |
 | Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r16 sign-off |
@@ -59,7 +70,10 @@ a report, a review or a failing test, named in its commit.
 | Static IR drop | 2% per rail | 1.64% VDD, 1.61% VSS (estimates) | r16 sign-off |
 | Routing, DRC, LVS | clean | 0 routing violations; no judged deck marker; 0 shorts and 0 opens | r16 sign-off |
 | Scan shift through 16 chains | every chain | 16 chains pass on the routed netlist, 998 to 999 flops each (15,979 flops) | r16, `make scan-shift` in `make signoff` |
-| Hand-off views | built and read back | every view built and read back: views, constraints of `full`, `half` and `shift`, and the models of FULL and HALF at SS and FF pass (models within 0.3 ps of the netlist on output setup, 4.5 ps on input setup, 6.8 ps on input hold); the three bad inputs are rejected | r16, `make handoff` |
+| Hand-off views | built and read back | every view built and read back: views, constraints of `full`, `half` and `shift`, and the models of FULL and HALF at SS and FF, late and early, pass (at most 0.3 ps from the netlist on every sampled setup and hold check with the models' own transitions; behind `BUFx4` never more than 0.2 ps optimistic, up to 17.8 ps pessimistic); the four bad inputs are rejected | r16's database with main's models, `make handoff` (r17) |
+| Offset of `clk_half` against `clk_full` at the pins | 10 ps either way | timing passes at -10 and +10 ps; the switch's own flops allow -15 to +25 ps, hold fails at FF 1 ps beyond; both switch simulations pass at -15 and +25 ps | r16's database, `make switch-offset` (r17) |
+| Spare cells | about 1% of the placed cells, a group within 30 um of every register | 660 spares and 33 tie cells in 33 islands; farthest register 26.2 um from an island | r17 trial to global route |
+| Power by mode | reported | FULL 134.2 / 128.1 / 150.1 mW at TT / SS / FF, HALF 86.7 / 84.5 / 94.7, SHIFT 52.1 / 52.0 / 54.9 (estimates) | r16's database, `make mode-power` (r17) |
 
 Coverage is 98.6% of lines and 98.2% of branches, and the mutant check passes with two survivors, both shown
 equivalent in `doc/verification.rst`. The macros have only typical timing views, so every timing and power figure
@@ -71,14 +85,16 @@ the newest tag (the specification, Core clock switch, states this), so such a br
 the main testbench's `+switch_exact_start` option stops the peers at the select change, which loses no flit and
 so does not break the procedure either, and no check uses it; the hand-off models' output tables come from the
 same timer and netlist as their read-back check, which therefore tests the clock arcs and the interpolation but
-not the delay calculation.
+not the delay calculation. The internal guards of the models' table rewrite (the pi-model sum, missing or
+extra clock tree paths, an earliest arrival after the latest) have not been seen failing on a bad input.
 
 ## Hand-off views
 
 `make handoff` builds, into `build/handoff/`, the GDS, a LEF abstract, the netlist with and without physical
 cells, SPEF at SS and FF, flat SDC for `full`, `half` and `shift`, and Liberty models of the block for FULL and
-HALF at SS and FF, and reads them all back (`doc/handoff.rst`). Built from r16's final database, every view reads
-back within its tolerance, and the check rejects each of its three bad inputs. The chip team's notes are in
+HALF at SS and FF, each model as a late library for setup and an early one for hold, and reads them all back
+(`doc/handoff.rst`). Built from r16's final database, every view reads back within its tolerance, and the check
+rejects each of its four bad inputs. The chip team's notes are in
 `doc/integration.rst`.
 
 ## What is here
@@ -116,19 +132,24 @@ the SLVT share of the synthesized netlist (each also shown failing on its bad in
 run (shown failing with a reset left undriven).
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make final`, whose last stages on the routed
-database are the clock switch trim, `flow/switch_trim.tcl`, the post-route ECO of hold, setup and slew in
-every mode, `flow/route_eco.tcl`, and the slew swap, `flow/slew_swap.tcl`, which gives the driver of a pin still
-over its slew limit a faster threshold voltage of the same footprint), runs `signoff run signoff/oxeye_lsr.toml` in every mode and corner, and beside
-it the project's own checks on the final database
-(`make own-checks`): insertion delay and skew of every tree in each mode at SS and FF, the floorplan and scan
-plan, the SLVT share, the Gray pointer skew in each mode at SS and FF, the scan shift simulation through all 16
-chains, the clock switch simulation with SDF at SS and FF, and the whole block's gate-level run through a live
-switch FULL to HALF to FULL with SDF at SS and FF (about 35 minutes). In r16, with 12 threads, it
-took three and a half hours from detailed routing on, after about 40 minutes up to global route. Each own
+database are the post-route ECO of hold, setup and slew in every mode, `flow/route_eco.tcl`, the slew swap,
+`flow/slew_swap.tcl`, which gives the driver of a pin still over its slew limit a faster threshold voltage of the
+same footprint, and last the clock switch trim, `flow/switch_trim.tcl`, so that the switch pairs keep the wires
+it measured), runs `signoff run signoff/oxeye_lsr.toml` in every mode and corner, and beside it the project's
+own checks on the final database (`make own-checks`): the switch nets and cells of the final DEF against the
+trim's database (`make check-switch-wires`), insertion delay and skew of every tree in each mode at SS and FF,
+the floorplan and scan plan with the spare cells' spread, the SLVT share, the Gray pointer skew in each mode at
+SS and FF, the scan shift simulation through all 16 chains, the clock switch simulation with SDF at SS and FF,
+FULL and HALF timing with `clk_half` 10 ps early and late at its pin (`make switch-offset`), and the whole
+block's gate-level run through a live switch FULL to HALF to FULL with SDF at SS and FF (about 35 minutes).
+The power of every mode at TT, SS and FF (`make mode-power`) follows the sign-off, whose parasitics and
+workload activity it reads. In r16, with 12 threads, `make signoff` took three and a half hours from detailed
+routing on, after about 40 minutes up to global route, and five hours in all from an empty build folder. Each own
 check has a target of its own and a bad input in `tests/cases/` (`doc/verification.rst`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make model` (the Murphi models, outside CI, about 3 minutes), `make vectors` (regenerates `tb/vectors/`),
 `make bench`, `make xcheck`, `make handoff`, `make -f flow/switch_trim.mk switch-trim` (the switch's post-route
-trim) and `make layout-image STAGE=6_final PNG=FILE`. `build/` holds everything that is
+trim), `make check-switch-wires`, `make switch-offset`, `make mode-power` and
+`make layout-image STAGE=6_final PNG=FILE` (`LAYOUT_SPARES=1` marks the spare cells). `build/` holds everything that is
 built and is never committed.
