@@ -99,7 +99,12 @@ if {$mode eq "route"} {
   # a net without pins, so the wires cannot simply stay on nets whose pins were taken off. The small patches
   # that the router adds for minimum area are not in the obstructions. The trimmed design is checked again
   # afterwards with all its real wires.
+  # The spare cells and their tie nets are dont_touch, which would stop their removal from this copy.
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
   foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
     if {[outside [$inst getBBox]]} {
       odb::dbInst_destroy $inst
     }
