@@ -161,22 +161,89 @@ typical views only. The bad input (a frozen shift VCD) fails on the core root's 
 Flow trial
 ==========
 
-The whole flow of main at 5ccb21b was started in a clean clone, with r16's databases up to global placement
+The whole flow of main at 5ccb21b ran in a clean clone, with r16's databases up to global placement
 (``3_3_place_gp``, which a build from an empty folder reproduces bit for bit, as the record of r16 shows) and
-the Makefile's 12 threads: ``make route``, then ``make signoff``, the layout picture and ``make handoff``. It
-reached detailed routing with these figures of the flow:
+the Makefile's 12 threads: ``make route`` from 03:13 to 04:57, then ``make signoff`` from 04:57.
 
-======================================================  ======================  ======================
-Figure                                                  r16                     r17 flow trial
-======================================================  ======================  ======================
-Shift hold buffers (4_2), capture included              2,834                   2,807
-Global route overflow; wirelength                       0; 868,423 um           0; 860,625 um
-Detailed routing markers after passes 0 and 1           26,945; 3,559           27,403; 3,493
-======================================================  ======================  ======================
+==========================================  ==========  ==================================================
+Stage                                       Time        Result
+==========================================  ==========  ==================================================
+Resize, spares, detailed placement          4 min       693 spare and tie cells placed
+Clock tree and shift hold (4_1, 4_2)        14 min      2,807 shift hold buffers, capture included (r16
+                                                        2,834 with shift alone)
+Global route                                10 min      overflow 0, wirelength 860,625 um (r16 868,423)
+Detailed routing                            1 h 20 min  14 markers left (27,403, 3,493, 2,348, 97, 14, 14
+                                                        by pass; r16 3), peak 35.4 GB
+Post-route ECO (5_4)                        1 h 30 min  shift: 692 new cells (r16 466), full: 1 resized;
+                                                        routing of the whole design to 0 markers
+Slew swap (5_5)                             5 min       nothing to swap
+Switch trim (5_6)                           5 min       SWITCH TRIM FAIL: its routing copy could not remove
+                                                        the dont_touch spares (ODB-0362), so the final
+                                                        database is untrimmed
+Sign-off and own checks                     31 min      SIGNOFF FAIL, 27 checks passed (below)
+==========================================  ==========  ==================================================
 
-The shift hold repair after the tree now sees capture as well, and added the same 2,807 buffers as the spare
-trial, whose shift session still held ``scan_en`` at 1: at placement estimates no capture path needed one. The
-rest of this run is not recorded here.
+The ECO's own report after its routing, with both corners in one session, gave ``full`` -14.52 ps and
+``half`` -10.65 ps of setup at SS and ``shift`` -16.89 ps of hold at SS. The sign-off, one corner a session,
+finds both functional modes met and three hold misses in ``shift``::
+
+   FAIL  slack        63 of 66 items passed, 324 s
+           fail hold/shift/SS: -0.00087 ns (at least 0), pt_in[154] to u_passthrough/west_stage[154]$_DFF_P_/D; 1 of 49832 endpoints miss
+           fail hold/shift/TT: -0.000645 ns (at least 0), pt_in[346] to u_passthrough/west_stage[346]$_DFF_P_/D; 1 of 49832 endpoints miss
+           fail hold/shift/FF: -0.006678 ns (at least 0), fab_tx1_flit[5] to u_link1/u_tx/in_flit[5]$_DFF_P_/D; 3 of 49832 endpoints miss
+
+The whole sign-off ended::
+
+   FAIL  record       20 of 21 items passed
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): multicycles
+   figures: ... cell_area_um2=10630 wire_length_um=7.5674e+05 power_mw=134.47 setup_slack_ns=0.033314
+            hold_slack_ns=-0.006678 timed_endpoints=1.2284e+05 exceptions=24 excepted_endpoints=2984 multicycles=3
+   SIGNOFF FAIL oxeye_lsr (not signed off): 27 passed; failed: slack, record; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+Every other check passed with the spares in the netlist and the GDS: structure, equiv, rtl, lvs, drc, routing,
+electrical, clocks, crossings and the rest. ``full`` setup is +33.3 ps at SS (r16 +25.1), and every recorded
+figure lies within its tolerance of r16's in ``runs/signoff.csv`` but the new multicycle count, which the file
+now lists (3). The own checks:
+
+============================  ===========================================================================
+Check                         Result
+============================  ===========================================================================
+Floorplan and scan plan       pass, 39,655 items, spares included
+SLVT share                    pass, 18.51% of 66,197 cells
+Clock report                  pass; core 309.9 to 366.5 ps at SS in ``full``, skew 56.6 ps (48.2 at FF)
+Gray pointer skew             pass, 79.9 ps at SS, 40.1 ps at FF
+Scan shift                    pass, 16 chains, 15,979 flops, no spare flop in a chain
+Switch offset, -10 and +10    pass in FULL and HALF at SS and FF (untrimmed switch)
+Switch simulation             fail at SS, distortion 0.644 ps on the untrimmed switch; pass at FF
+Whole-block switch run        fail at SS (2,531 root pulses under 470 ps, shortest 469.947 ps), 0
+                              violations; pass at FF
+Switch wires after the trim   fail, no trimmed database
+============================  ===========================================================================
+
+The core tree's insertion is about 8 ps earlier than r16's (318.5 to 374.6 ps), on an untrimmed switch, where
+r16 carried four trim loads, two of them on the FULL path. The trim that now passes on this database adds
+11.3 ps from port to root at SS, which would take the latest core arrival to about 377.8 ps against the limit
+of 380 ps, so the insertion and the offset figures must be taken again on the next run.
+
+The three misses are tester inputs into their first register (``fab_tx1_flit[5]``, ``pt_in[154]`` and
+``pt_in[346]``), not capture paths between trees. The ECO's shift session repaired them to its 5 ps margin on
+placement estimates of the changed nets, and its routing of the whole design then took up to 12 ps from them
+(``fab_tx1_flit[5]``: -6.7 ps at FF behind one hold buffer, ``hold15075``). In r16 the least such slack after the
+ECO was +2.5 ps. The fix is for the next run: a hold margin that covers the ECO's own rerouting in ``shift``, or
+a touch-up after it that swaps a driver on the miss to a slower threshold voltage of the same footprint, as
+the slew swap does for slew.
+
+.. image:: images/r17_final.png
+
+*Final database of the flow trial, cells only, spare islands in red (``make layout-image STAGE=6_final
+LAYOUT_SPARES=1``).*
+
+The switch trim failed because its routing copy removes every cell outside a window around the switch, and
+the spares are dont_touch. The copy now clears dont_touch first (e3d01fc). Run on this trial's slew-swap
+database with that fix, the trim passes at -0.037 ps at SS and -0.016 ps at FF with five loads (0.681 ps and
+-0.149 ps before), and moves the FULL port-to-root delay by +11.3 ps at SS and +6.5 ps at FF. The final
+database of the trial stays untrimmed, so its switch simulation and the switch-wire check fail.
 
 Not run or open
 ===============

@@ -57,11 +57,13 @@ r16   dfa0f20 to      make signoff      +25.1 (half +265.5)   +2.5 ps at FF;    
       b974c1c         from a clean                            met in every mode   and lvs clean
                       checkout;
                       SIGNOFF PASS
-r17   3f64817 to      parts of 1.3 on   +25.1 (r16's, with    capture: 14         overflow 0 with     65,505
-      5ccb21b         r16's databases;  capture timed)        ``scan_en`` pins    spares              at global
-                      flow trial from                         -11.6 ps at FF                          route
-                      r16's global                            (r16's database)
-                      placement
+r17   3f64817 to      parts of 1.3 on   +33.3 (half and       shift -6.7 ps at    0 markers; drc      --
+      5ccb21b         r16's databases;  shift met)            FF on 3 tester      and lvs clean;
+                      make signoff                            inputs; capture     trim failed on the
+                      from r16's                              met                 spares
+                      global
+                      placement;
+                      SIGNOFF FAIL
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off

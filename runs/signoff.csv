@@ -10,6 +10,7 @@ oxeye_lsr,excepted_endpoints,2984
 oxeye_lsr,exceptions,24
 oxeye_lsr,hold_slack_ns,0.002475
 oxeye_lsr,max_delays_ns,0.941176
+oxeye_lsr,multicycles,3
 oxeye_lsr,period_ns,0.941176
 oxeye_lsr,power_mw,134.194
 oxeye_lsr,rx_payload_gbps,544

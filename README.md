@@ -32,8 +32,13 @@ clock switch trim after the post-route ECO and the slew swap so that the switch 
 measured, hands off late and early timing models for setup and hold, states the allowed offset between
 `clk_full` and `clk_half` at the pins (10 ps either way) with its cause traced, and measures the power of every
 mode at TT, SS and FF. Each part was tried on r16's databases or from r16's global placement (run r17,
-`runs/r17_release13_trials.rst`). No `make signoff` of main has yet been signed off, so the figures below are
-r16's unless a row says otherwise.
+`runs/r17_release13_trials.rst`). In r17, `make signoff` of main at 5ccb21b, started from r16's global
+placement, ended in SIGNOFF FAIL with 27 checks passed: three tester inputs miss hold in `shift` by up to
+6.7 ps at FF after the post-route ECO's rerouting, and the new multicycle count was not yet recorded (it is
+now). The spares passed every other check, capture paths met hold, and `full` setup was +33.3 ps at SS, but
+the switch trim failed on the dont_touch spares and left the switch untrimmed, which the switch simulation
+then failed (fixed in e3d01fc, and the trim passes on r17's database with the fix). No `make signoff` of main
+has yet been signed off, so the figures below are r16's unless a row says otherwise.
 
 In r16 routing, DRC and LVS are clean, setup and hold are met in every mode at SS, TT and FF (`full` setup
 +25.1 ps at SS, hold at least +2.5 ps at FF), no pin is over its slew or capacitance limit (worst slew 315.4 ps
