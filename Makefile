@@ -63,10 +63,10 @@ final: route
 # Post-route ECO (flow/route_eco.tcl): extraction of the routed design, repair of hold, setup and
 # slew in shift, full and half in a session each, detailed routing of the whole design on its guides, and a
 # report of every mode on a new extraction. The hold margin covers the difference between the flow's extraction
-# and sign-off's.
+# and sign-off's; the tester inputs take 10 ps more in shift, for the rerouting's move of the tree's mean arrival.
 ROUTE_ECO_MODES = shift full half
 ROUTE_ECO_WORK = $(FLOW_WORK)/route_eco
-route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
+route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 ROUTE_ECO_INPUT_HOLD_MARGIN=10 $(2) \
   $(ORFS) $(4) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$(3)
 
 # The ECO's detailed routing passes over the whole die like the main routing, and nothing else runs beside it,

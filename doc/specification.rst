@@ -441,7 +441,11 @@ and leaves ``scan_en`` free, a tester input with the same budget as the others (
 the clock, at the earliest with it), so that every shift hop, every functional path between the four trees
 (all on ``scan_clk`` in test mode), the reset bypasses and ``scan_en`` itself are checked for setup and hold at
 every corner. The flow's shift hold repair after the clock tree and the shift session of the post-route ECO
-use the same constraints, so capture hold is repaired there too. Only the ``scan_en`` pins of the switch's two
+use the same constraints, so capture hold is repaired there too. The tester's times refer to the register nearest
+the tree's mean arrival, and the post-route ECO routes the whole design again after its repair, which moves that
+mean and the capturing registers by a few ps; its shift session therefore repairs the tester inputs' hold with
+10 ps more than the 5 ps margin of every other path, and all its sessions read the extraction before the
+constraints, as the sign-off does, so that they choose the same kind of reference register. Only the ``scan_en`` pins of the switch's two
 falling-edge flops get an exception, a setup check one cycle later and the hold check one cycle earlier. The
 first edge after a change of ``scan_en`` is the rising edge of a pulse, so a falling-edge flop samples the new
 value 1.5 periods or more after the change, and the next change comes only once the clock has stopped again.
