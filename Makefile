@@ -200,6 +200,18 @@ clock-report:
 	  grep -E "^(clk_core|rx_clk|hclk|CLOCK REPORT)" build/reports/clock_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 
+# Hold buffers and delay cells of the final database by what they delay, first by their worst hold path in FULL,
+# then those without one there (test paths only) in SHIFT
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p build/reports
+	HOLD_CLASSES_ODB=$(CLOCK_ODB) HOLD_CLASSES_SPEF=$(CLOCK_SPEF) HOLD_CLASSES_REST=$(abspath build/reports/hold_classes_rest.txt) \
+	  openroad -exit -no_splash -threads 4 scripts/hold_buffer_classes.tcl > build/reports/hold_classes_full.log 2>&1
+	HOLD_CLASSES_ODB=$(CLOCK_ODB) HOLD_CLASSES_SPEF=$(CLOCK_SPEF) HOLD_CLASSES_MODE=shift \
+	  HOLD_CLASSES_ONLY=$(abspath build/reports/hold_classes_rest.txt) HOLD_CLASSES_LIST=$(abspath build/reports/hold_classes.txt) \
+	  openroad -exit -no_splash -threads 4 scripts/hold_buffer_classes.tcl > build/reports/hold_classes_shift.log 2>&1
+	grep -A16 "^Hold buffers:" build/reports/hold_classes_shift.log
+
 # Whole sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the
 # project's own checks. Every part runs; the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/oxeye_lsr

@@ -3,8 +3,12 @@
 # Usage, from the repository root:
 #   HOLD_CLASSES_ODB=build/flow/results/asap7/oxeye_lsr/base/6_final.odb \
 #   openroad -exit -no_splash -threads 4 scripts/hold_buffer_classes.tcl
-# HOLD_CLASSES_SPEF names extracted parasitics (else placement estimates), HOLD_CLASSES_MODE the functional mode
-# of the hold repair (full), HOLD_CLASSES_LIST a file that gets one line a cell.
+# HOLD_CLASSES_SPEF names extracted parasitics (else placement estimates), HOLD_CLASSES_MODE the mode (full, half
+# or shift; full by default), HOLD_CLASSES_LIST a file that gets one line a cell.
+# The flow repairs hold in shift too, so a cell can lie on a path that only one mode times (a test mux input in
+# shift, a reset synchronizer's output in full). With HOLD_CLASSES_REST a session writes the cells without a
+# hold path in its mode to that file, with its counts beside it (.counts), instead of stopping; a second session
+# with HOLD_CLASSES_ONLY (that file) in the other mode classifies only those and adds the first one's counts.
 # The session exits with status 1 when a cell cannot be classified.
 
 proc fail {message} {
@@ -22,8 +26,13 @@ if {![file exists $odb]} {
 set mode [expr {[info exists ::env(HOLD_CLASSES_MODE)] ? $::env(HOLD_CLASSES_MODE) : "full"}]
 set root [file normalize [file join [file dirname [info script]] ..]]
 set sdc $root/constraints/oxeye_lsr_$mode.sdc
-if {$mode ni {full half} || ![file exists $sdc]} {
-  fail "mode '$mode' has no functional constraints"
+if {$mode ni {full half shift} || ![file exists $sdc]} {
+  fail "mode '$mode' has no constraints"
+}
+set rest_file [expr {[info exists ::env(HOLD_CLASSES_REST)] ? $::env(HOLD_CLASSES_REST) : ""}]
+set only_file [expr {[info exists ::env(HOLD_CLASSES_ONLY)] ? $::env(HOLD_CLASSES_ONLY) : ""}]
+if {$rest_file ne "" && $only_file ne ""} {
+  fail "HOLD_CLASSES_REST and HOLD_CLASSES_ONLY name the first and the second session; give one"
 }
 if {![info exists ::env(PROJECT_ROOT)]} {
   set ::env(PROJECT_ROOT) $root
@@ -55,6 +64,10 @@ if {[catch {
   read_db $odb
   set ::clock_tree_built 1
   read_sdc $sdc
+  if {$mode eq "shift"} {
+    source $root/flow/shift_case.tcl
+    shift_case_on_loads
+  }
   source $root/flow/set_rc.tcl
   if {$parasitics eq "placement estimate"} {
     estimate_parasitics -placement
@@ -179,6 +192,27 @@ foreach inst [$block getInsts] {
 if {![llength $cells]} {
   fail "no hold buffer or delay cell in [file tail $odb]; the check needs a database after hold repair"
 }
+set all_cells [llength $cells]
+
+# Second session: only the first one's rest, on top of its counts
+if {$only_file ne ""} {
+  foreach file [list $only_file $only_file.counts] {
+    if {![file exists $file]} {
+      fail "no file $file from the first session"
+    }
+  }
+  set stream [open $only_file]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  set cells {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![hold_cell $inst]} {
+      fail "$name from $only_file is not a hold cell of [file tail $odb]"
+    }
+    lappend cells $inst
+  }
+}
 
 # Each cell by its source and loads, and by its worst hold path where that decides
 set rows {scan_same_leaf scan_other_leaf scan_other_tree input_port input_logic cross_tree other_scan
@@ -187,7 +221,20 @@ foreach row $rows {
   set count($row,BUF) 0
   set count($row,HB) 0
 }
+if {$only_file ne ""} {
+  set stream [open $only_file.counts]
+  foreach line [split [string trim [read $stream]] \n] {
+    if {[llength $line] != 3 || [lindex $line 0] ni $rows || [lindex $line 1] ni {BUF HB} ||
+        ![string is integer -strict [lindex $line 2]]} {
+      fail "unparsed line in $only_file.counts: $line"
+    }
+    lassign $line row kind number
+    incr count($row,$kind) $number
+  }
+  close $stream
+}
 set listing {}
+set rest {}
 set timed 0
 foreach inst $cells {
   set name [$inst getName]
@@ -236,6 +283,10 @@ foreach inst $cells {
       fail "$name: no timing pin $name/Y"
     }
     set ends [find_timing_paths -through $output -path_delay min -group_path_count 1 -sort_by_slack]
+    if {![llength $ends] && $rest_file ne ""} {
+      lappend rest $name
+      continue
+    }
     incr timed
     if {![llength $ends]} {
       fail "$name: no hold path through the cell in mode $mode"
@@ -286,7 +337,23 @@ proc sum {names kind} {
   return $total
 }
 
-set total [llength $cells]
+# First session: the rest goes to the second
+if {$rest_file ne ""} {
+  set stream [open $rest_file w]
+  puts -nonewline $stream [join $rest \n]
+  close $stream
+  set stream [open $rest_file.counts w]
+  foreach row $rows {
+    foreach kind {BUF HB} {
+      puts $stream "$row $kind $count($row,$kind)"
+    }
+  }
+  close $stream
+  puts "HOLD CLASSES REST [llength $rest] of $all_cells cells have no hold path in mode $mode, listed in $rest_file"
+  exit 0
+}
+
+set total $all_cells
 set table {
   "scan hop" {scan_same_leaf scan_other_leaf scan_other_tree}
   "  same leaf" {scan_same_leaf}
@@ -302,7 +369,8 @@ set table {
   "  into an SRAM" {other_sram}
   "  to an output" {other_output}
 }
-puts "Hold buffers: [file tail $odb], mode $mode, corners slow and fast, $parasitics"
+set modes [expr {$only_file ne "" ? "the first session's mode, then $mode" : "mode $mode"}]
+puts "Hold buffers: [file tail $odb], $modes, corners slow and fast, $parasitics"
 puts [format "%-26s %7s %7s %7s %7s" class cells BUF HB share]
 foreach {label names} $table {
   set cells_in [sum $names all]
@@ -319,4 +387,4 @@ if {[info exists ::env(HOLD_CLASSES_LIST)] && $::env(HOLD_CLASSES_LIST) ne ""} {
   puts $file [join $listing \n]
   close $file
 }
-puts "HOLD CLASSES DONE $total cells in [file tail $odb], $timed classified by their worst hold path"
+puts "HOLD CLASSES DONE $total cells in [file tail $odb], $timed classified by their worst hold path in mode $mode"

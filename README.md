@@ -155,6 +155,7 @@ check has a target of its own and a bad input in `tests/cases/` (`doc/verificati
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make model` (the Murphi models, outside CI, about 3 minutes), `make vectors` (regenerates `tb/vectors/`),
 `make bench`, `make xcheck`, `make handoff`, `make -f flow/switch_trim.mk switch-trim` (the switch's post-route
-trim), `make check-switch-wires`, `make switch-offset`, `make mode-power` and
+trim), `make check-switch-wires`, `make switch-offset`, `make mode-power`, `make hold-classes` (the hold buffers of the
+final database by what they delay) and
 `make layout-image STAGE=6_final PNG=FILE` (`LAYOUT_SPARES=1` marks the spare cells). `build/` holds everything that is
 built and is never committed.
