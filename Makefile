@@ -63,10 +63,10 @@ final: route
 # Post-route ECO (flow/route_eco.tcl): extraction of the routed design, repair of hold, setup and
 # slew in shift, full and half in a session each, detailed routing of the whole design on its guides, and a
 # report of every mode on a new extraction. The hold margin covers the difference between the flow's extraction
-# and sign-off's; the tester inputs take 10 ps more in shift, for the rerouting's move of the tree's mean arrival.
+# and sign-off's. What the ECO's routing still takes from hold is given back by the hold touch-up after it.
 ROUTE_ECO_MODES = shift full half
 ROUTE_ECO_WORK = $(FLOW_WORK)/route_eco
-route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 ROUTE_ECO_INPUT_HOLD_MARGIN=10 $(2) \
+route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
   $(ORFS) $(4) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=$(3)
 
 # The ECO's detailed routing passes over the whole die like the main routing, and nothing else runs beside it,
@@ -108,7 +108,11 @@ $(FLOW_RESULTS)/5_4_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_e
 # Slew touch-up (flow/slew_swap.tcl) on the ECO's routed database: the driver of a pin over its slew limit takes
 # a faster threshold voltage of the same footprint, in a session per mode on a new extraction; placement and
 # routing stay as they are (r14: one scan-enable pin 0.2 ps over after the ECO's routing).
+# The hold touch-up works to 2 ps in the flow's extraction, which read the last miss of r18 0.05 ps above the
+# sign-off (-0.49 against -0.54 ps at FF), and takes cells with 30 ps of setup slack or more through them.
 SLEW_SWAP_WORK = $(FLOW_WORK)/slew_swap
+SLEW_SWAP_HOLD_MARGIN = 2
+SLEW_SWAP_HOLD_SETUP = 30
 $(FLOW_RESULTS)/5_5_slew_swap.odb: $(FLOW_RESULTS)/5_4_route_eco.odb flow/slew_swap.tcl flow/mode_timing.tcl flow/route_eco.tcl \
   flow/shift_case.tcl constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(SLEW_SWAP_WORK) && mkdir -p $(SLEW_SWAP_WORK)
@@ -118,11 +122,12 @@ $(FLOW_RESULTS)/5_5_slew_swap.odb: $(FLOW_RESULTS)/5_4_route_eco.odb flow/slew_s
 	for mode in $(ROUTE_ECO_MODES); do \
 	  out=$(abspath $(SLEW_SWAP_WORK))/swap_$$mode.odb; \
 	  SLEW_SWAP_IN=$$in SLEW_SWAP_OUT=$$out SLEW_SWAP_SPEF=$$spef SLEW_SWAP_MODE=$$mode \
+	    SLEW_SWAP_HOLD_MARGIN=$(SLEW_SWAP_HOLD_MARGIN) SLEW_SWAP_HOLD_SETUP=$(SLEW_SWAP_HOLD_SETUP) \
 	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/slew_swap.tcl RUN_LOG_NAME_STEM=5_5_1_swap_$$mode || exit 1; \
 	  in=$$out; \
 	done; \
 	cp $$in $@.tmp
-	grep -h "^Slew swap" $(FLOW_LOGS)/5_5_1_swap_*.log > $(FLOW_REPORTS)/5_5_slew_swap.txt
+	grep -h "^Slew swap\|^Hold swap" $(FLOW_LOGS)/5_5_1_swap_*.log > $(FLOW_REPORTS)/5_5_slew_swap.txt
 	mv $@.tmp $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 

@@ -442,10 +442,12 @@ the clock, at the earliest with it), so that every shift hop, every functional p
 (all on ``scan_clk`` in test mode), the reset bypasses and ``scan_en`` itself are checked for setup and hold at
 every corner. The flow's shift hold repair after the clock tree and the shift session of the post-route ECO
 use the same constraints, so capture hold is repaired there too. The tester's times refer to the register nearest
-the tree's mean arrival, and the post-route ECO routes the whole design again after its repair, which moves that
-mean and the capturing registers by a few ps; its shift session therefore repairs the tester inputs' hold with
-10 ps more than the 5 ps margin of every other path, and all its sessions read the extraction before the
-constraints, as the sign-off does, so that they choose the same kind of reference register. Only the ``scan_en`` pins of the switch's two
+the tree's mean arrival, which the constraints choose when they are read, so every post-route session reads the
+extraction first, as the sign-off does. The post-route ECO routes the whole design again after its repair, and
+what that rerouting takes from hold is given back by the hold touch-up that follows it: a cell on the path takes
+a slower threshold voltage of the same footprint, only where at least 30 ps of setup slack pass through it in
+every mode. A larger hold margin for the tester inputs in the ECO was tried (run r18) and put delay cells of
+187 ps on ``pt_in`` paths whose FULL setup then had 0.7 ps left, since the repair sees one mode's setup. Only the ``scan_en`` pins of the switch's two
 falling-edge flops get an exception, a setup check one cycle later and the hold check one cycle earlier. The
 first edge after a change of ``scan_en`` is the rising edge of a pulse, so a falling-edge flop samples the new
 value 1.5 periods or more after the change, and the next change comes only once the clock has stopped again.

@@ -208,24 +208,6 @@ if {$step eq "report"} {
 
 eco_report "before repair"
 
-# The tester inputs' hold in shift is judged against the register nearest the tree's mean arrival, and the
-# ECO's rerouting of the whole design moves both that mean and the capturing registers' arrivals by a few ps
-# (r17: three tester inputs missed hold by up to 6.7 ps at FF after the rerouting, with the 5 ps margin). Their
-# repair therefore takes ROUTE_ECO_INPUT_HOLD_MARGIN more, by a lower minimum input delay in this session only;
-# the report sessions and the sign-off read the constraints as written.
-if {$mode eq "shift"} {
-  set input_margin [need_env ROUTE_ECO_INPUT_HOLD_MARGIN]
-  if {![string is double -strict $input_margin] || $input_margin < 0} {
-    eco_fail "ROUTE_ECO_INPUT_HOLD_MARGIN '$input_margin' is not a margin in ps"
-  }
-  if {![info exists ::outside] || ![info exists ::tester_inputs] || ![llength $::tester_inputs]} {
-    eco_fail "the shift constraints no longer set outside and tester_inputs, which the input hold margin uses"
-  }
-  set_input_delay {*}$::outside -min [expr {-$input_margin}] $::tester_inputs
-  puts "Route ECO shift: [llength $::tester_inputs] tester inputs repaired for hold with $input_margin ps more margin"
-  eco_report "with the tester inputs' extra hold margin"
-}
-
 # State before the edits: each instance's master and place, each signal net's pins
 set before_insts {}
 foreach inst [$block getInsts] {

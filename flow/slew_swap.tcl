@@ -1,6 +1,7 @@
-# Post-route slew touch-up on the routed database: the driver of each pin over its slew limit takes the next
-# faster threshold voltage of the same cell (R to L to SL), whose footprint and pins are the same, so placement
-# and routing stay as they are and the extraction of the routed design stays valid.
+# Post-route slew and hold touch-up on the routed database: the driver of each pin over its slew limit takes the
+# next faster threshold voltage of the same cell (R to L to SL), and a cell on the path of a hold miss the next
+# slower one, whose footprint and pins are the same, so placement and routing stay as they are and the extraction
+# of the routed design stays valid.
 #
 # One session per mode, run by the flow (make final, stage 5_5, after the post-route ECO and before the clock
 # switch trim):
@@ -157,6 +158,167 @@ set after [sta::max_slew_violation_count]
 puts "Slew swap $mode: $swapped drivers swapped, slew violations $before -> $after"
 foreach item $unrepaired {
   puts "Slew swap $mode: not repaired: $item"
+}
+
+# Hold touch-up: a cell on the worst hold path of an endpoint under the margin takes the next slower threshold
+# voltage of the same footprint (SL to L to R), so that the ECO's rerouting needs no second round of routing
+# (r18: one scan-clock hop in link 0's elastic buffer at -0.5 ps at FF after it). A cell qualifies only with
+# setup slack of at least SLEW_SWAP_HOLD_SETUP ps through it in this mode, and the later sessions give an
+# earlier session's cell its old master back where their own setup slack through it is less.
+proc slower_masters {master} {
+  set name [$master getName]
+  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
+    return {}
+  }
+  set order {SL L R}
+  set masters {}
+  foreach next [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
+    set candidate [$::db findMaster $stem$next]
+    if {$candidate ne "NULL" && [same_footprint $master $candidate]} {
+      lappend masters $candidate
+    }
+  }
+  return $masters
+}
+
+proc setup_through {inst} {
+  set worst ""
+  foreach term [$inst getITerms] {
+    if {![$term isOutputSignal]} continue
+    set slack [get_property [get_pins [$inst getName]/[[$term getMTerm] getName]] slack_max]
+    if {$slack eq "" || ![string is double -strict $slack]} {
+      return -1e9
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst eq "" ? -1e9 : $worst}]
+}
+
+proc endpoint_hold {pin} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    foreach end [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+foreach name {SLEW_SWAP_HOLD_MARGIN SLEW_SWAP_HOLD_SETUP} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    swap_fail "$name is not a time in ps"
+  }
+}
+set hold_margin $::env(SLEW_SWAP_HOLD_MARGIN)
+set setup_floor $::env(SLEW_SWAP_HOLD_SETUP)
+set hold_list [file join [file dirname $::env(SLEW_SWAP_OUT)] hold_swaps.txt]
+
+# Earlier sessions' swaps against this mode's setup
+set kept_swaps {}
+if {[file exists $hold_list]} {
+  set stream [open $hold_list]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  foreach line $lines {
+    if {$line eq ""} continue
+    if {[llength $line] != 4} {
+      swap_fail "unparsed line in $hold_list: $line"
+    }
+    lassign $line swap_mode inst_name old_name new_name
+    set inst [$block findInst $inst_name]
+    set old [$db findMaster $old_name]
+    if {$inst eq "NULL" || $old eq "NULL" || [[$inst getMaster] getName] ne $new_name} {
+      swap_fail "hold swap $line does not match the database"
+    }
+    set slack [setup_through $inst]
+    if {$slack < $setup_floor} {
+      $inst swapMaster $old
+      puts [format "Hold swap %s: %s back to %s, setup %.2f ps through it" $mode $inst_name $old_name $slack]
+    } else {
+      lappend kept_swaps $line
+    }
+  }
+}
+
+# Each search frees the paths of the one before, and a swap makes them invalid too, so the endpoints are taken
+# by name first and each path is read right after its own search.
+set endpoints {}
+foreach corner $::env(CORNERS) {
+  foreach end [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin -group_path_count 200 \
+      -endpoint_path_count 1] {
+    lappend endpoints [get_full_name [get_property $end endpoint]]
+  }
+}
+set hold_swaps 0
+set hold_left {}
+foreach endpoint_name [lsort -unique $endpoints] {
+  set endpoint [get_pins $endpoint_name]
+  if {[endpoint_hold $endpoint] >= $hold_margin} continue
+  set worst_corner ""
+  foreach corner $::env(CORNERS) {
+    foreach end [find_timing_paths -to $endpoint -path_delay min -corner $corner -group_path_count 1] {
+      set slack [get_property $end slack]
+      if {$worst_corner eq "" || $slack < $worst_slack} {
+        set worst_corner $corner
+        set worst_slack $slack
+      }
+    }
+  }
+  if {$worst_corner eq ""} {
+    swap_fail "no hold path to $endpoint_name"
+  }
+  set cells {}
+  set points [get_property [lindex [find_timing_paths -to $endpoint -path_delay min -corner $worst_corner \
+    -group_path_count 1] 0] points]
+  foreach point [lrange $points 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+    if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} [[$inst getMaster] getName]]} continue
+    lappend cells [list [setup_through $inst] $inst]
+  }
+  foreach entry [lsort -real -decreasing -index 0 $cells] {
+    lassign $entry slack inst
+    if {$slack < $setup_floor || [endpoint_hold $endpoint] >= $hold_margin} continue
+    set old [$inst getMaster]
+    set slews [sta::max_slew_violation_count]
+    set kept 0
+    set hold [endpoint_hold $endpoint]
+    foreach candidate [slower_masters $old] {
+      $inst swapMaster $candidate
+      if {[endpoint_hold $endpoint] > $hold && [setup_through $inst] >= $setup_floor &&
+          [sta::max_slew_violation_count] <= $slews} {
+        set kept 1
+        break
+      }
+    }
+    if {$kept} {
+      puts [format "Hold swap %s: %s %s -> %s for %s, hold %.2f ps" $mode [$inst getName] [$old getName] \
+        [$candidate getName] $endpoint_name [endpoint_hold $endpoint]]
+      lappend kept_swaps [list $mode [$inst getName] [$old getName] [$candidate getName]]
+      incr hold_swaps
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  if {[endpoint_hold $endpoint] < $hold_margin} {
+    lappend hold_left "$endpoint_name [format %.2f [endpoint_hold $endpoint]] ps"
+  }
+}
+set stream [open $hold_list w]
+puts -nonewline $stream [join $kept_swaps \n]
+close $stream
+puts "Hold swap $mode: $hold_swaps cells swapped to a slower threshold voltage"
+foreach item [lsort -unique $hold_left] {
+  puts "Hold swap $mode: under the margin: $item"
 }
 foreach corner $::env(CORNERS) {
   puts [format "Slew swap %s: %-5s setup %8.2f ps  hold %8.2f ps" $mode $corner \
