@@ -417,12 +417,15 @@ foreach net $loads {
   foreach corner {slow fast} {
     dict set slope $corner [expr {([dict get $probed $corner distortion] - [dict get $base $corner distortion]) / 2.0}]
   }
+  dict set slope insertion [expr {([dict get $probed slow insertion] - [dict get $base slow insertion]) / 2.0}]
   lappend slopes $slope
 }
 estimate_parasitics -placement
-puts "Load sensitivities, ps of distortion per [$load_master getName] at SS and FF (placement parasitics)"
+puts "Load sensitivities per [$load_master getName], ps of distortion at SS and FF and of FULL's rising edge at SS\
+  (placement parasitics)"
 foreach net $loads slope $slopes {
-  puts [format "  %-40s %7.3f %7.3f" [$net getName] [dict get $slope slow] [dict get $slope fast]]
+  puts [format "  %-40s %7.3f %7.3f %7.3f" [$net getName] [dict get $slope slow] [dict get $slope fast] \
+    [dict get $slope insertion]]
 }
 
 # Extracted parasitics of a written database, for both corners
@@ -438,12 +441,16 @@ proc extract {database spef} {
 }
 
 # Choice of loads
-# Up to three loads on each candidate net and six in all. The combination with the smallest predicted worst
-# corner wins, then the one with fewest loads. Loads can be taken away again in a later round.
+# Up to three loads on each candidate net and six in all. Every load delays FULL's edge into the core tree, whose
+# latest register came to 380.0 ps at SS against 380 ps with the six loads of r18, so among the combinations
+# predicted within half the limit at both corners the one that adds the least delay wins; without such a
+# combination, the smallest predicted worst corner wins, then the one with fewest loads. Loads can be taken away
+# again in a later round.
 proc choose {result counts} {
   set best ""
   set best_worst inf
   set best_total 0
+  set best_delay inf
   set options [list {}]
   foreach net $::loads {
     set next {}
@@ -468,10 +475,26 @@ proc choose {result counts} {
     }
     set option_worst [expr {max(abs([lindex $predicted 0]), abs([lindex $predicted 1]))}]
     set total [expr [join $option +]]
-    if {$option_worst < $best_worst - 1e-6 || (abs($option_worst - $best_worst) <= 1e-6 && $total < $best_total)} {
+    set delay 0.0
+    foreach count $option slope $::slopes {
+      set delay [expr {$delay + $count * [dict get $slope insertion]}]
+    }
+    set within [expr {$option_worst <= $::limit / 2.0}]
+    set best_within [expr {$best_worst <= $::limit / 2.0}]
+    if {$within && (!$best_within || $delay < $best_delay - 1e-6 ||
+                    (abs($delay - $best_delay) <= 1e-6 && $option_worst < $best_worst))} {
+      set better 1
+    } elseif {!$within && !$best_within && ($option_worst < $best_worst - 1e-6 ||
+              (abs($option_worst - $best_worst) <= 1e-6 && $total < $best_total))} {
+      set better 1
+    } else {
+      set better 0
+    }
+    if {$better} {
       set best [list $option $predicted]
       set best_worst $option_worst
       set best_total $total
+      set best_delay $delay
     }
   }
   return $best
