@@ -93,12 +93,12 @@ proc same_footprint {a b} {
   return [expr {[pin_shapes $a] eq [pin_shapes $b]}]
 }
 
-proc faster_masters {master} {
+# The other threshold voltages of a cell with the same footprint, in the order given (R L SL: faster)
+proc vt_masters {master order} {
   set name [$master getName]
   if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
     return {}
   }
-  set order {R L SL}
   set masters {}
   foreach next [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
     set candidate [$::db findMaster $stem$next]
@@ -129,7 +129,7 @@ foreach pin_name $violators {
   set old [$inst getMaster]
   set slacks [worst_slacks]
   set kept 0
-  foreach candidate [faster_masters $old] {
+  foreach candidate [vt_masters $old {R L SL}] {
     $inst swapMaster $candidate
     set ok 1
     foreach a $slacks b [worst_slacks] {
@@ -165,22 +165,6 @@ foreach item $unrepaired {
 # (r18: one scan-clock hop in link 0's elastic buffer at -0.5 ps at FF after it). A cell qualifies only with
 # setup slack of at least SLEW_SWAP_HOLD_SETUP ps through it in this mode, and the later sessions give an
 # earlier session's cell its old master back where their own setup slack through it is less.
-proc slower_masters {master} {
-  set name [$master getName]
-  if {![regexp {^(.+_ASAP7_75t_)(R|L|SL)$} $name -> stem vt]} {
-    return {}
-  }
-  set order {SL L R}
-  set masters {}
-  foreach next [lrange $order [expr {[lsearch $order $vt] + 1}] end] {
-    set candidate [$::db findMaster $stem$next]
-    if {$candidate ne "NULL" && [same_footprint $master $candidate]} {
-      lappend masters $candidate
-    }
-  }
-  return $masters
-}
-
 proc setup_through {inst} {
   set worst ""
   foreach term [$inst getITerms] {
@@ -196,13 +180,19 @@ proc setup_through {inst} {
   return [expr {$worst eq "" ? -1e9 : $worst}]
 }
 
-proc endpoint_hold {pin} {
+# Worst hold slack of an endpoint over the corners, and the corner in the named variable
+proc endpoint_hold {pin {corner_name ""}} {
+  if {$corner_name ne ""} {
+    upvar 1 $corner_name worst_corner
+  }
   set worst ""
+  set worst_corner ""
   foreach corner $::env(CORNERS) {
     foreach end [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1] {
       set slack [get_property $end slack]
       if {$worst eq "" || $slack < $worst} {
         set worst $slack
+        set worst_corner $corner
       }
     }
   }
@@ -258,17 +248,7 @@ set hold_swaps 0
 set hold_left {}
 foreach endpoint_name [lsort -unique $endpoints] {
   set endpoint [get_pins $endpoint_name]
-  if {[endpoint_hold $endpoint] >= $hold_margin} continue
-  set worst_corner ""
-  foreach corner $::env(CORNERS) {
-    foreach end [find_timing_paths -to $endpoint -path_delay min -corner $corner -group_path_count 1] {
-      set slack [get_property $end slack]
-      if {$worst_corner eq "" || $slack < $worst_slack} {
-        set worst_corner $corner
-        set worst_slack $slack
-      }
-    }
-  }
+  if {[endpoint_hold $endpoint worst_corner] >= $hold_margin} continue
   if {$worst_corner eq ""} {
     swap_fail "no hold path to $endpoint_name"
   }
@@ -292,7 +272,7 @@ foreach endpoint_name [lsort -unique $endpoints] {
     set slews [sta::max_slew_violation_count]
     set kept 0
     set hold [endpoint_hold $endpoint]
-    foreach candidate [slower_masters $old] {
+    foreach candidate [vt_masters $old {SL L R}] {
       $inst swapMaster $candidate
       if {[endpoint_hold $endpoint] > $hold && [setup_through $inst] >= $setup_floor &&
           [sta::max_slew_violation_count] <= $slews} {
