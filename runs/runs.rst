@@ -64,6 +64,10 @@ r17   3f64817 to      parts of 1.3 on   +33.3 (half and       shift -6.7 ps at  
                       global
                       placement;
                       SIGNOFF FAIL
+r18   625bc27         make signoff      +0.7 (half and        shift -0.5 ps at    0 markers; drc      66,347
+                      from an empty     shift met)            FF on one capture   and lvs clean
+                      build folder;                           path; every other
+                      SIGNOFF FAIL                            met
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off
@@ -79,6 +83,8 @@ after the ECO on r14's database; its figures are the sign-off command's, and eve
 row that it made obsolete; a second sign-off on the same database with the row removed gave SIGNOFF PASS. r16 is
 the closing run of release 1.2, ``make signoff`` from a clean checkout of main (stages up to global route built
 in it at dfa0f20, the rest at b974c1c), and the first whose sign-off ends in SIGNOFF PASS; its final DEF and
-netlist are the same as r15's.
+netlist are the same as r15's. r17 tried the parts of release 1.3 on r16's databases and ran the flow from r16's
+global placement. r18 is the first closing run of release 1.3, one ``make signoff`` from an empty build folder;
+its figures are the sign-off command's, and its cells include 693 spare and tie cells.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_, `r15 <r15_slew_swap.rst>`_, `r16 <r16_closing.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_, `r15 <r15_slew_swap.rst>`_, `r16 <r16_closing.rst>`_, `r17 <r17_release13_trials.rst>`_, `r18 <r18_closing.rst>`_.

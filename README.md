@@ -26,19 +26,20 @@ databases up to the clock tree and the same route guides, DEF and netlist at glo
 300 minutes and ended in SIGNOFF PASS with r16's figures, so release 1.2 rebuilds from its committed files. The
 GDS and views of release 1.2 come from r16's `6_final` database.
 
-**Release 1.3 is in progress on main and not yet signed off.** Main now times capture in the `shift` mode
+**Release 1.3 is in progress on main and not yet signed off.** Main times capture in the `shift` mode
 (`scan_en` free, with the tester's budget), places 660 spare cells in 33 islands for metal-only changes, runs the
 clock switch trim after the post-route ECO and the slew swap so that the switch pairs keep the wires it
 measured, hands off late and early timing models for setup and hold, states the allowed offset between
 `clk_full` and `clk_half` at the pins (10 ps either way) with its cause traced, and measures the power of every
-mode at TT, SS and FF. Each part was tried on r16's databases or from r16's global placement (run r17,
-`runs/r17_release13_trials.rst`). In r17, `make signoff` of main at 5ccb21b, started from r16's global
-placement, ended in SIGNOFF FAIL with 27 checks passed: three tester inputs miss hold in `shift` by up to
-6.7 ps at FF after the post-route ECO's rerouting, and the new multicycle count was not yet recorded (it is
-now). The spares passed every other check, capture paths met hold, and `full` setup was +33.3 ps at SS, but
-the switch trim failed on the dont_touch spares and left the switch untrimmed, which the switch simulation
-then failed (fixed in e3d01fc, and the trim passes on r17's database with the fix). No `make signoff` of main
-has yet been signed off, so the figures below are r16's unless a row says otherwise.
+mode at TT, SS and FF. Its first closing run, r18 (`runs/r18_closing.rst`), was one `make signoff` of 625bc27
+from an empty build folder, 276 minutes at 12 threads. It ended in SIGNOFF FAIL with 27 checks passed: one
+capture path misses hold in `shift` by 0.5 ps at FF, and `full` setup, +0.7 ps at SS, lies outside the
+recorded figure's tolerance. Of the own checks only the clock report failed, with the latest core register at
+380.0 ps against 380 ps. The spares, the trim as the last stage, the capture timing of every other path, the
+switch simulations and the switch wires passed. Each cause has a fix on main, tried on r18's databases: a hold
+touch-up by threshold voltage after the ECO, no extra hold margin on the tester inputs in the ECO, and a trim
+that picks the loads that delay `clk_full` least (five loads, 2.1 ps less). No `make signoff` of main has yet
+been signed off, so the figures below are r16's unless a row says otherwise.
 
 In r16 routing, DRC and LVS are clean, setup and hold are met in every mode at SS, TT and FF (`full` setup
 +25.1 ps at SS, hold at least +2.5 ps at FF), no pin is over its slew or capacitance limit (worst slew 315.4 ps
@@ -139,7 +140,7 @@ run (shown failing with a reset left undriven).
 `make signoff` rebuilds everything from a clean checkout to GDS (`make final`, whose last stages on the routed
 database are the post-route ECO of hold, setup and slew in every mode, `flow/route_eco.tcl`, the slew swap,
 `flow/slew_swap.tcl`, which gives the driver of a pin still over its slew limit a faster threshold voltage of the
-same footprint, and last the clock switch trim, `flow/switch_trim.tcl`, so that the switch pairs keep the wires
+same footprint and a cell on a path still short of hold a slower one, and last the clock switch trim, `flow/switch_trim.tcl`, so that the switch pairs keep the wires
 it measured), runs `signoff run signoff/oxeye_lsr.toml` in every mode and corner, and beside it the project's
 own checks on the final database (`make own-checks`): the switch nets and cells of the final DEF against the
 trim's database (`make check-switch-wires`), insertion delay and skew of every tree in each mode at SS and FF,
@@ -148,8 +149,8 @@ SS and FF, the scan shift simulation through all 16 chains, the clock switch sim
 FULL and HALF timing with `clk_half` 10 ps early and late at its pin (`make switch-offset`), and the whole
 block's gate-level run through a live switch FULL to HALF to FULL with SDF at SS and FF (about 35 minutes).
 The power of every mode at TT, SS and FF (`make mode-power`) follows the sign-off, whose parasitics and
-workload activity it reads. In r16, with 12 threads, `make signoff` took three and a half hours from detailed
-routing on, after about 40 minutes up to global route, and five hours in all from an empty build folder. Each own
+workload activity it reads. With 12 threads, `make signoff` took 276 minutes from an empty build folder in r18
+(35 minutes up to global route, 1 h 20 min of detailed routing, 1 h 39 min of post-route ECO). Each own
 check has a target of its own and a bad input in `tests/cases/` (`doc/verification.rst`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
