@@ -84,6 +84,38 @@ HALF    86.92   84.70   94.93
 SHIFT   52.13   52.06   54.89
 ======  ======  ======  ======
 
+Against r16, the signed-off closing run of release 1.2:
+
+==========================================  ======================  ======================
+Figure                                      r16                     r18
+==========================================  ======================  ======================
+``full`` setup at SS                        +25.1 ps                +0.7 ps
+Least hold, every mode and corner           +2.5 ps (``shift`` FF)  -0.5 ps (``shift`` FF)
+Timed endpoints; exceptions                 106,869; 23             122,845; 24
+Placed standard cells; spare and tie        65,423; none            66,347; 693
+Cell area                                   10,544 um2              10,644 um2
+Wire                                        755,446 um              761,300 um
+Power, FULL at TT (estimate)                134.19 mW               134.58 mW
+Core insertion at SS in ``full``            318.5 to 374.6 ps       322.5 to 380.0 ps
+Hold cells in the final database            4,120                   4,319
+Time from an empty build folder             300 min (d3d9fca)       276 min
+==========================================  ======================  ======================
+
+Hold cells by what they delay (``make hold-classes``: the worst hold path in FULL, and in SHIFT for the cells
+with none in FULL; r16's on its sign-off extraction at SS, r18's on the flow's):
+
+==========================  ======  ======
+Class                       r16     r18
+==========================  ======  ======
+Scan hop                    255     265
+Input, at the port          1,837   1,925
+Between trees (capture)     880     935
+Between registers           605     592
+Into an SRAM                539     597
+Scan input, other loads     4       5
+All                         4,120   4,319
+==========================  ======  ======
+
 .. image:: images/r18_final.png
 
 *Final database of r18, cells only, spare islands in red (``make layout-image STAGE=6_final LAYOUT_SPARES=1``).*
@@ -121,7 +153,8 @@ corners, the one that adds the least delay (d36b7b9). On r18's slew-swap databas
 After the sign-off, ``make handoff`` on r18's final database ended in HANDOFF CHECK PASS (views, constraints of
 ``full``, ``half`` and ``shift``, late and early models of FULL and HALF at SS and FF): every sampled port's
 setup and hold, inputs and outputs, read back within 0.3 ps of the netlist with SPEF, and behind drivers the
-models were at most 0.2 ps optimistic and 19.9 ps pessimistic (input setup of HALF at SS). The release run was
+models were at most 0.2 ps optimistic and 19.9 ps pessimistic (input setup of HALF at SS), and ``make
+check-handoff-bad`` rejected its four bad inputs on r18's views. The release run was
 started and then stopped after six checks, since the sign-off had already failed.
 
 Not run or open
