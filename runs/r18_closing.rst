@@ -177,5 +177,8 @@ Not run or open
 ===============
 
 - Release 1.3 is not signed off. The three fixes have each been tried on r18's databases, not in a whole run.
+  A trial of them together from r18's detailed routing (its 5_3 database in a clean clone of main, the ECO at
+  99579e7 and the later stages at e6bff5a) was started after r18 and had not reached the sign-off when this
+  record was written, so no figure of it is recorded.
 - The margins left are small: the latest core register would be about 2 ps inside its limit, and the flow's
   extraction read the capture miss 0.05 ps above the sign-off.
