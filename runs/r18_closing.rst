@@ -179,7 +179,7 @@ Not run or open
 - Release 1.3 is not signed off. The three fixes have each been tried on r18's databases, not in a whole run.
   A trial of them together from r18's detailed routing (its 5_3 database in a clean clone of main, the ECO at
   99579e7 and the later stages at e6bff5a) was started after r18. Its ECO's shift session added 715 cells, its
-  routing of the whole design stood at 26 markers for passes 5 to 7 and reached 0 in pass 8 (2 h 0 min), and the
+  routing of the whole design stood at 26 markers for passes 5 to 7 and reached 0 in pass 8 (2 h 2 min), and the
   flow then read ``shift`` hold at +2.19 ps at SS and +0.94 ps at FF and ``full`` setup at -20.66 ps at SS
   (r18: -21.28 ps). The hold touch-up swapped two input buffers (``pt_in[113]`` and ``pt_in[499]``, LVT to RVT),
   which took ``shift`` hold to +2.23 ps at FF, and the trim needed a single load (1.061 to 0.097 ps at SS, 0.109
