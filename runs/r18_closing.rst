@@ -183,7 +183,9 @@ Not run or open
   flow then read ``shift`` hold at +2.19 ps at SS and +0.94 ps at FF and ``full`` setup at -20.66 ps at SS
   (r18: -21.28 ps). The hold touch-up swapped two input buffers (``pt_in[113]`` and ``pt_in[499]``, LVT to RVT),
   which took ``shift`` hold to +2.23 ps at FF, and the trim needed a single load (1.061 to 0.097 ps at SS, 0.109
-  to -0.213 ps at FF, +2.7 ps from ``clk_full`` to the root). Its sign-off had not run when this record was
-  written, so no sign-off figure of it is recorded.
+  to -0.213 ps at FF, +2.7 ps from ``clk_full`` to the root). Its sign-off was still running when this record
+  was written. Its ``slack`` check passed in every mode at SS, TT and FF (worst paths in its timing reports:
+  ``full`` setup +35.8 ps at SS, hold at least +1.8 ps, in ``shift`` at FF), and its clock report passed with
+  the core tree at 311.8 to 371.4 ps at SS in ``full``. Its other checks and the whole verdict are not known.
 - The margins left are small: the latest core register would be about 2 ps inside its limit, and the flow's
   extraction read the capture miss 0.05 ps above the sign-off.
