@@ -47,7 +47,7 @@ uses M1 to M9, so nothing can be routed across it. The supply pins are the 47 ``
 the M9 mesh, the grid's pin layer. M8 carries the mesh too but is only an obstruction in the LEF.
 
 ``write_verilog -include_pwr_gnd`` writes the physical netlist. The logical one leaves out every master of type
-``CORE_SPACER`` or ``CORE_WELLTAP`` (fill, decaps and taps, 117,554 instances in r16).
+``CORE_SPACER`` or ``CORE_WELLTAP`` (fill, decaps and taps, 117,079 instances in r19).
 
 Parasitics
 ----------
@@ -56,7 +56,7 @@ We extract the final database again at each corner in its own session, with ``ex
 platform's rules (``rcx_patterns.rules``), rather than copying a sign-off run's files, so that the hand-off needs
 only the flow's database. The rules hold a single process model, so SS and FF get the same wire parasitics.
 Via resistance comes from the database, where the flow has written the platform's per-cut values. The session
-checks them against the platform before extracting. On r16 the result equals the flow's ``6_final.spef`` apart
+checks them against the platform before extracting. On r19 the result equals the flow's ``6_final.spef`` apart
 from the date line, and the sign-off's ``SS.spef`` and ``FF.spef`` apart from the date line and the hierarchy
 divider.
 
@@ -75,7 +75,7 @@ Each model is written by ``write_timing_model`` in an OpenROAD session of its ow
 second corner in the session the FF model would take the SS delays and hide hold misses. The netlist carries the
 corner's SPEF, and every clock is propagated, so each arc includes the insertion delay from its clock port and
 each clock port has min and max clock tree paths (``clk_full`` 43 to 343 ps at SS, 26 to 230 ps at FF in
-r16).
+r19).
 
 The model constraints (``oxeye_lsr_<mode>_model.sdc``) are the mode's flat SDC with three changes:
 
@@ -95,35 +95,36 @@ The model constraints (``oxeye_lsr_<mode>_model.sdc``) are the mode's flat SDC w
 Output tables
 ~~~~~~~~~~~~~
 
-``write_timing_model`` gives each output a table of delay and transition against the load. It makes that table
-from the last cell's own table, as if the load sat on the cell's output pin, so the resistance of the wire from
-the cell to the port is left out. The port nets are long (``pcs_tx0_flit[135]`` has 2.1 kohm and 9.51 fF in
-r16), and a load behind that wire costs the netlist about twice what the cell's table adds. At FF on r16, 4 fF
-on that port adds 8.2 ps in the netlist and 4.4 ps in the model. The same session therefore times every output
-again, once without a load and once for each point of its table, with that point's load less the port's own
-capacitance placed on the port. The SPEF is read again after each change of the loads, because the timer does
-not see a port load that changes after the net's parasitics were reduced. ``scripts/handoff_output_tables.py``
-then rewrites each output table from these delays and transitions. The session records the earliest arrival
-and transition of each output as well, and the early model's tables are written from those in the same way.
-Table points below the port's own capacitance cannot be reached by any load and continue the line from the port's
-capacitance to the first timed point. The rewrite fails if the model and the netlist differ by more than 0.05 ps
-at the port's own capacitance with no load, which would mean that they were not timed under the same constraints
-and corner, or if an earliest arrival lies after the latest.
+``write_timing_model`` gives each output a table of delay and transition against the load. It makes that table from
+the last cell's own table, as if the load sat on the cell's output pin, so the resistance of the wire from the cell
+to the port is left out. The port nets are long (``pcs_tx0_flit[135]`` had 2.1 kohm and 9.51 fF in r16), and a load
+behind that wire costs the netlist about twice what the cell's table adds. At FF on r16, 4 fF on that port added
+8.2 ps in the netlist and 4.4 ps in the model. This example was not timed again on r19, where the same net has 1.3
+kohm and 9.13 fF. The same session therefore times every output again, once without a load and once for each point
+of its table, with that point's load less the port's own capacitance placed on the port. The SPEF is read again
+after each change of the loads, because the timer does not see a port load that changes after the net's parasitics
+were reduced. ``scripts/handoff_output_tables.py`` then rewrites each output table from these delays and
+transitions. The session records the earliest arrival and transition of each output as well, and the early model's
+tables are written from those in the same way. Table points below the port's own capacitance cannot be reached by
+any load and continue the line from the port's capacitance to the first timed point. The rewrite fails if the model
+and the netlist differ by more than 0.05 ps at the port's own capacitance with no load, which would mean that they
+were not timed under the same constraints and corner, or if an earliest arrival lies after the latest.
 
-On r16 the rewritten tables give a later output than ``write_timing_model`` did at every output, both at the
-SDC's 4 fF and at 20 fF. At 4 fF the change is 1.6 ps in the median and at most 9.7 ps at SS (2.0 ps and
-11.4 ps at FF), and at 20 fF it is up to 47.5 ps at SS and 56.7 ps at FF. These four largest changes are all
-on ``scan_out[15]``. The largest change over the whole table, at its largest load, is 940.4 ps at SS and
-999.0 ps at FF (``fab_rx0_flit[51]``, falling). The models as ``write_timing_model`` wrote them and the output
+On r19 the rewritten tables give a later output than ``write_timing_model`` did at every output, both at the
+SDC's 4 fF and at 20 fF. At 4 fF the change is 1.6 ps in the median and at most 9.9 ps at SS (2.0 ps and
+11.7 ps at FF), and at 20 fF it is up to 48.8 ps at SS and 57.9 ps at FF. These four largest changes are all
+on ``scan_out[15]``. The largest change over the whole table, at its largest load, is 965.2 ps at SS and
+1,023.5 ps at FF (``fab_rx0_flit[54]``, falling). The models as ``write_timing_model`` wrote them and the output
 timing are kept in ``build/handoff/model/``, which is not handed off.
 
 Early and late models
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``write_timing_model`` gives each output one clock-to-output delay, the latest, and each input one lumped
-capacitance. With that alone, a hold check at the top level would see every output at its latest (up to 45.6 ps
-late at SS and 24.6 ps at FF in r16, on ``pcs_tx0_flit[106]``) and every driver of an input slower than in the
-netlist. Each mode and corner therefore has two models of the same cell, with the same pins and arcs:
+capacitance. With that alone, a hold check at the top level would see every output at its latest (up to 44.7 ps
+late at SS on ``pcs_tx3_flit[119]`` and 23.7 ps at FF on ``scan_out[4]`` in r19) and every driver of an input
+slower than in the netlist. Each mode and corner therefore has two models of the same cell, with the same pins
+and arcs:
 
 ======================================  ============  ================================  ============================
 Model                                   Analysis      Clock-to-output tables            Input pin capacitance
@@ -146,8 +147,8 @@ The two must be read as a pair. The capture clock of a hold check is timed late,
 for a hold run would make that clock early too, which is not safe.
 
 A Liberty pin carries one lumped capacitance, while in the netlist the wire's resistance shields part of the port
-net from the driver. For ``pt_in[342]`` at SS the net's pi model is 0.99 fF, 669 ohm and 8.26 fF, and the pin
-carries the whole 9.25 fF. On the late model's pin a driver at the top level sees the whole net, more than it
+net from the driver. For ``pt_in[342]`` at SS the net's pi model is 0.97 fF, 687 ohm and 8.25 fF, and the pin
+carries the whole 9.22 fF. On the late model's pin a driver at the top level sees the whole net, more than it
 effectively drives in the netlist, and on the early model's pin only the near capacitance, which is less. Its
 delay is therefore overestimated for setup and underestimated for hold, and both errors are pessimistic. The same
 holds for the clock ports. The pi models are those of the timer's own delay calculation, taken in the transitions
@@ -161,16 +162,16 @@ Each clock port has a min and a max clock tree path, which a clock tree builder 
 block's insertion delay. ``write_timing_model`` gave the idle core clock the core tree's latency, because data
 paths of that clock pass its stopped gate and reach the core's clock pins. The model session therefore times the
 paths again at every register and SRAM clock pin from the clock paths alone, and both models take these values.
-On r16 that changes only the idle clock's latest rising path, which now ends at the switch registers that the clock
+On r19 that changes only the idle clock's latest rising path, which now ends at the switch registers that the clock
 still drives:
 
 =====  ============  ======  ===========================  ==============
 Mode   Idle clock    Corner  ``write_timing_model`` (ps)  Models (ps)
 =====  ============  ======  ===========================  ==============
-FULL   ``clk_half``  SS      336.07                       47.65
-FULL   ``clk_half``  FF      225.91                       28.21
-HALF   ``clk_full``  SS      342.96                       50.35
-HALF   ``clk_full``  FF      229.88                       29.74
+FULL   ``clk_half``  SS      338.11                       47.24
+FULL   ``clk_half``  FF      227.75                       27.95
+HALF   ``clk_full``  SS      342.65                       49.71
+HALF   ``clk_full``  FF      230.36                       29.25
 =====  ============  ======  ===========================  ==============
 
 Every other clock tree path agrees with ``write_timing_model`` within 0.05 ps.
@@ -189,7 +190,7 @@ Layout views
 platform's layer map), both netlists and both SPEF files. It fails on a LEF statement it does not know.
 
 =====================================================  =====================================
-Check                                                  r16
+Check                                                  r19
 =====================================================  =====================================
 LEF macro and GDS top cell have the same name          ``oxeye_lsr``
 LEF outline equals the top cell's box within 1 nm      309.96 x 156.06 um
@@ -199,7 +200,7 @@ Each label lies on a shape of its LEF pin, same layer  all
 Netlist ports equal the LEF signal pins, same dir.     3,532
 Physical netlist ports equal all LEF pins              3,534
 SPEF ports equal the netlist ports, design name        3,532 at each corner
-Physical cells only in the physical netlist            117,554 and 0
+Physical cells only in the physical netlist            117,079 and 0
 =====================================================  =====================================
 
 Constraint read-back
@@ -236,42 +237,47 @@ drivers (``BUFx4``)         3 ps        30 ps
 Under the transitions with which the models were written, the check arcs are the timer's own figures, written to
 0.01 fs, and the output tables hold the netlist's earliest and latest arrival at their own points. Only the linear
 interpolation between two table points remains, at the check's load of the port's own capacitance plus 4 fF.
-Bounded from each table's second differences as h²·\|f''\|/8, it is at most 1.63 ps over all 1,752 outputs of the
-eight models of r16 (``pt_out[330]``, between the points at 23.04 and 46.08 fF). We allow 3 ps either way, about
-twice that bound, which is still well below the faults that the check must find: a changed arc of 10 ps, the model
-of the other corner (setup arcs 18 to 20 ps apart in the median, clock-to-output arcs at least 109 ps), or the
-latest clock-to-output in the early model (up to 45.6 ps).
+Bounded from each table's second differences as h²·\|f''\|/8, it is at most 2.81 ps over all 1,752 outputs of the
+eight models of r19 (``pcs_tx0_flit[97]`` falling in the early FF models, between the points at 11.52 and
+23.04 fF) and at most 1.56 ps at every other output. The largest values all come from second differences that take
+in a table point below the port's own capacitance, on the line continued from the port's capacitance. We allow
+3 ps either way. That was set at about twice r16's bound of 1.63 ps, and it is still well below the faults that the
+check must find: a changed arc of 10 ps, the model of the other corner (setup arcs 18 to 20 ps apart in the median
+on r16, clock-to-output arcs at least 112 ps apart on r19), or the latest clock-to-output in the early model (up to
+44.7 ps).
 
 Behind a driver the only new error is the driver's delay across the shielded part of the port net, and the pair of
 models makes it pessimistic (see Early and late models), so the optimistic limit stays at 3 ps. The pessimistic
 error of an input is at most the driver's delay per fF times the far capacitance of the pi model, once for the data
 port and once for its clock port. ``BUFx4`` adds at most 2.07 ps a fF at SS (0.93 ps at FF), between 2.88 and
-5.76 fF, the steepest part of its table. The largest sum of far capacitances among the samples is 14.0 fF
-(``pt_in[342]`` with 8.26 fF on ``clk_full`` with 5.79 fF), which gives 29.1 ps at SS, rounded to 30 ps. An output
-has only its clock port's share, at most 8.27 fF (``rx_clk3``) or 17.1 ps.
+5.76 fF, the steepest part of its table. The 30 ps allowed comes from r16's samples, whose largest sum of far
+capacitances was 14.0 fF (29.1 ps at SS). On r19 the largest sum is 15.3 fF (``fab_tx3_flit[114]`` with 11.15 fF
+on ``clk_full`` with 4.15 fF), which gives 31.7 ps at SS, above the tolerance, while the largest pessimism measured
+is 19.9 ps. The tolerance was not changed in release 1.3, so a correct model of a later database can fail the check
+on the pessimistic side. That would be a false failure and never a false pass, because the optimistic limit of 3 ps
+still applies. An output has only its clock port's share, at most 8.21 fF (``rx_clk3``) or 17.0 ps.
 
-Largest difference, optimistic and pessimistic, model slack minus netlist slack in ps, run r16 (``make handoff``
-and ``make check-handoff-bad`` on the final database of r16, the closing run of release 1.2, with the early models
-of release 1.3):
+Largest difference, optimistic and pessimistic, model slack minus netlist slack in ps, run r19 (``make handoff``
+and ``make check-handoff-bad`` on the final database of r19, the closing run of release 1.3):
 
 =====  ======  ===========  ============  ============  ============  ============
 Model  Corner  Context      Input setup   Input hold    Output setup  Output hold
 =====  ======  ===========  ============  ============  ============  ============
 FULL   SS      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.3 / 0.0    +0.0 / -0.2
-FULL   SS      drivers      +0.0 / -17.8  +0.0 / -10.3  +0.2 / -0.1   +0.0 / -11.0
+FULL   SS      drivers      +0.0 / -19.9  +0.0 / -12.0  +0.3 / 0.0    +0.0 / -9.9
 FULL   FF      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.1 / 0.0    +0.0 / -0.1
-FULL   FF      drivers      +0.0 / -9.8   +0.0 / -2.8   +0.2 / 0.0    +0.0 / -4.9
+FULL   FF      drivers      +0.0 / -10.6  +0.0 / -3.1   +0.1 / 0.0    +0.0 / -4.3
 HALF   SS      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.3 / 0.0    +0.0 / -0.2
-HALF   SS      drivers      +0.0 / -17.8  +0.0 / -10.3  +0.2 / -0.1   +0.0 / -8.1
+HALF   SS      drivers      +0.0 / -19.9  +0.0 / -12.0  +0.2 / -0.1   +0.0 / -9.9
 HALF   FF      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.1 / 0.0    +0.0 / -0.1
-HALF   FF      drivers      +0.0 / -9.8   +0.0 / -2.8   +0.2 / -0.1   +0.0 / -3.6
+HALF   FF      drivers      +0.0 / -10.6  +0.0 / -3.1   +0.1 / -0.1   +0.0 / -4.3
 =====  ======  ===========  ============  ============  ============  ============
 
-The check passes on r16 in every context, and the full table is in ``build/handoff/check/timing.txt``. The largest
-pessimism is on ``pcs_rx0_flit[120]`` (input setup), ``pt_in[342]`` (input hold) and ``fab_rx3_flit[67]`` (output
-hold). With one model of the latest timing for both analyses, as handed off up to release 1.2, the same check on r16
-gave output hold +39.1 ps at SS and +20.9 ps at FF with the models' own transitions, +40.0 ps and +21.6 ps behind
-the drivers, and input hold up to +6.8 ps behind the drivers. Output hold was then not judged.
+The check passes on r19 in every context, and the full table is in ``build/handoff/check/timing.txt``. The largest
+pessimism is on ``pcs_rx0_flit[120]`` (input setup), ``fab_tx3_flit[114]`` (input hold) and ``ahb_hrdata[6]``
+(output hold). With one model of the latest timing for both analyses, as handed off up to release 1.2, the same
+check on r16 gave output hold +39.1 ps at SS and +20.9 ps at FF with the models' own transitions, +40.0 ps and
++21.6 ps behind the drivers, and input hold up to +6.8 ps behind the drivers. Output hold was then not judged.
 
 The output tables were rewritten after r10, where the check first failed. The same comparison on r10, with
 the figures for the output tables of ``write_timing_model`` in brackets, was not made again, because the check
@@ -312,13 +318,13 @@ Bad inputs
 * an early FULL model at SS that is a copy of the late one, as the models were before they came in pairs, which
   the timing comparison must report as optimistic on output hold.
 
-On r16 the views check reports the renamed pin six times, because the GDS labels, the netlist and the physical
+On r19 the views check reports the renamed pin six times, because the GDS labels, the netlist and the physical
 netlist each have a ``ckpt_mark`` that the LEF lacks and lack its ``ckpt_mark_b``. The edited arc
-(``fab_tx1_flit[31]``) shows -10.0 ps in the transitions context, over its tolerance, and -24.8 ps behind the
+(``fab_tx1_flit[31]``) shows -10.0 ps in the transitions context, over its tolerance, and -23.2 ps behind the
 drivers, within the 30 ps allowed there, so only the first context rejects it. The rewrite stops at the first
-output (``ahb_hreadyout``, 296.9 ps in the SS model against 168.8 ps timed at FF). The copy of the late model puts
-all 16 sampled outputs over the tolerance on hold in both contexts (+15.5 to +39.1 ps with the models'
-transitions, up to +40.0 ps behind the drivers) and 7 inputs on hold behind the drivers (up to +6.8 ps).
+output (``ahb_hreadyout``, 290.7 ps in the SS model against 166.1 ps timed at FF). The copy of the late model puts
+all 16 sampled outputs over the tolerance on hold in both contexts (+15.5 to +35.6 ps with the models'
+transitions, up to +36.7 ps behind the drivers) and 7 inputs on hold behind the drivers (up to +9.2 ps).
 
 What is not covered
 ===================
@@ -328,17 +334,21 @@ What is not covered
   port's own capacitance are extrapolated.
 * The output tables count the model's output pin capacitance (the port net's) into the load, as OpenSTA does. A
   timer that leaves an output pin's capacitance out reads them at too small a load.
-* At large loads the port wire gives transitions far over the kit's 320 ps limit (3.6 ns at 737 fF on
-  ``fab_rx0_flit[51]`` at FF in r16), and the model says so. The port budgets assume 4 fF on every output
+* At large loads the port wire gives transitions far over the kit's 320 ps limit (3.7 ns at 737 fF on
+  ``fab_rx0_flit[54]`` at FF in r19), and the model says so. The port budgets assume 4 fF on every output
   (Oxeye-LSR chip integration, Port budgets), and no larger load has been agreed.
 * A changed arc of 10 ps is within the tolerance of the drivers context (see Bad inputs).
-* Behind a driver at the top level the models are pessimistic, by up to 17.8 ps on input setup, 10.3 ps on input
-  hold and 11.0 ps on output hold at SS on the sampled ports (drivers context, r16). Ports with longer nets were
-  not sampled, and the bound of the tolerance derivation is larger there: ``pt_in[107]`` has 25.1 fF behind
-  1.36 kohm, which with ``clk_full`` gives up to 64 ps on its setup and hold at SS.
+* Behind a driver at the top level the models are pessimistic, by up to 19.9 ps on input setup, 12.0 ps on input
+  hold and 9.9 ps on output hold at SS on the sampled ports (drivers context, r19). Ports with longer nets were
+  not sampled, and the bound of the tolerance derivation is larger there: ``pt_in[383]`` has 24.8 fF behind
+  2.04 kohm, which with ``clk_full`` gives up to 60 ps on its setup and hold at SS.
+* On r19's samples the bound of the tolerance derivation (31.7 ps) exceeds the 30 ps allowed behind the drivers,
+  so the drivers context can reject a correct model on the pessimistic side (see Models against the netlist).
+* On r19 the interpolation bound of one output table (2.81 ps) comes close to the 3 ps allowed in the transitions
+  context.
 * A timer that reads one library per corner cannot use the early models safely (see Early and late models).
 * In some tables of the early models the earliest path's transition is larger than the latest path's, as the
-  timer gives them (by 0.8 ps at 23.04 fF on ``ahb_hreadyout`` at SS, for example).
+  timer gives them (by 1.8 ps at 92.16 fF on ``pcs_tx0_flit[81]`` at SS in r19, for example).
 * The check arcs are scalars. They hold for the transition each input had when the model was written, not for
   another driver's.
 * The read-back propagates its clocks through the models' arcs and does not use the clock tree paths. They are
@@ -360,4 +370,4 @@ models (16 to 19 minutes on r10, 18 on r12). With the early models, and with one
 session took about 4.5 minutes and the read-back of each netlist 1.5 minutes. ``make check-handoff-bad`` then took
 14 seconds. The sessions do not log their memory. Sampled from the process list every 10 seconds in that run, the
 sessions peaked at 2.2 GB (constraints), 1.4 GB (models), 1.1 GB (read-back), 0.8 GB (transitions) and 0.4 GB
-(parasitics).
+(parasitics). Neither the times nor the memory were measured again on r19.
