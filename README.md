@@ -7,49 +7,39 @@ kept for two checkpoint intervals so that all four links can be sent again from 
 one flat level, `oxeye_lsr`, in ASAP7 at 1.0625 GHz (941.176 ps), with 16 SRAM macros, signed off in the modes
 `full`, `half` and `shift`.
 
-![Routed design, run r16](doc/layout.png)
+![Routed design, run r19](doc/layout.png)
 
-*Routed design (run r16, release 1.2), cells only: links 0 to 3 from west to east in green, yellow, cyan and
-magenta, each between its retention macros (south) and its context and log macros (north); shared logic in grey.*
+*Routed design (run r19, release 1.3), cells only: links 0 to 3 from west to east in green, yellow, cyan and
+magenta, each between its retention macros (south) and its context and log macros (north); shared logic in grey;
+the 33 islands of spare cells in red.*
 
 ## Status
 
-**Release 1.2 is signed off.** It is the closing run r16 (record `runs/r16_closing.rst`): `make signoff` in a
-clean checkout of main at commit b974c1c, whose stages up to global route were built in the same checkout before
-it was moved there (at dfa0f20 up to the clock tree). The commits between touch only the post-route stages, the
-records and the documents, so `make` rebuilt nothing before detailed routing. The sign-off command ended in
-**SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt, levels and faults not applicable), every own
-check passed, and `signoff/pending` is empty; `signoff run --release` on the same database passed as well.
-A fresh clone of b974c1c with an empty build folder rebuilt the stages up to global route with the same
-databases up to the clock tree and the same route guides, DEF and netlist at global route, and a whole
-`make signoff` of d3d9fca (the same flow files) from an empty build folder at the Makefile's 12 threads took
-300 minutes and ended in SIGNOFF PASS with r16's figures, so release 1.2 rebuilds from its committed files. The
-GDS and views of release 1.2 come from r16's `6_final` database.
+**Release 1.3 is signed off.** It is the closing run r19 (record `runs/r19_closing.rst`): one `make signoff` in a
+clean clone of main at commit 85e76d8 with an empty build folder, at the Makefile's 12 threads, which took
+328 minutes. The sign-off command ended in **SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt,
+levels and faults not applicable), every own check passed, and `signoff/pending` is empty; `signoff run
+--release` on the same database passed as well, and `make handoff` built every view and read it back. The GDS
+and views of release 1.3 come from r19's `6_final` database.
 
-**Release 1.3 is in progress on main and not yet signed off.** Main times capture in the `shift` mode
-(`scan_en` free, with the tester's budget), places 660 spare cells in 33 islands for metal-only changes, runs the
-clock switch trim after the post-route ECO and the slew swap so that the switch pairs keep the wires it
-measured, hands off late and early timing models for setup and hold, states the allowed offset between
-`clk_full` and `clk_half` at the pins (10 ps either way) with its cause traced, and measures the power of every
-mode at TT, SS and FF. Its first closing run, r18 (`runs/r18_closing.rst`), was one `make signoff` of 625bc27
-from an empty build folder, 276 minutes at 12 threads. It ended in SIGNOFF FAIL with 27 checks passed: one
-capture path misses hold in `shift` by 0.5 ps at FF, and `full` setup, +0.7 ps at SS, lies outside the
-recorded figure's tolerance. Of the own checks only the clock report failed, with the latest core register at
-380.0 ps against 380 ps. The spares, the trim as the last stage, the capture timing of every other path, the
-switch simulations and the switch wires passed. Each cause has a fix on main, tried on r18's databases: a hold
-touch-up by threshold voltage after the ECO, no extra hold margin on the tester inputs in the ECO, and a trim
-that picks the loads that delay `clk_full` least (five loads, 2.1 ps less). No `make signoff` of main has yet
-been signed off, so the figures below are r16's unless a row says otherwise.
+Release 1.3 times capture in the `shift` mode (`scan_en` free, with the tester's budget), places 660 spare cells
+and 33 tie cells in 33 islands for metal-only changes, runs the clock switch trim last, after the post-route ECO
+and the slew swap, so that the switch pairs keep the wires it measured, hands off late and early timing models
+for setup and hold, states the allowed offset between `clk_full` and `clk_half` at the pins (10 ps either way)
+with its cause traced, and measures the power of every mode at TT, SS and FF. Its first closing run, r18
+(`runs/r18_closing.rst`), failed by small margins: one capture path missed hold by 0.5 ps at FF, `full` setup
+fell outside the recorded figure's tolerance, and the latest core register was 0.05 ps over 380 ps. r19
+carries the three fixes: a hold touch-up by threshold voltage after the ECO, no extra hold margin on the tester
+inputs, and a trim that takes the loads that delay `clk_full` least.
 
-In r16 routing, DRC and LVS are clean, setup and hold are met in every mode at SS, TT and FF (`full` setup
-+25.1 ps at SS, hold at least +2.5 ps at FF), no pin is over its slew or capacitance limit (worst slew 315.4 ps
-against 320 ps), the clock-pin slew is at most 24.9 ps, and the IR drop is 1.64% (an estimate, as the
-SRAMs' power comes from typical views only). The closing work since
-release 1.1 (run r12, `runs/r12_closing.rst`, SIGNOFF FAIL with 24 checks passed) was done in runs r13 to r15 on
-r12's checkout: the post-route ECO routes the whole design again (r13), judges its new nets on placement
-estimates and hands the long wires of new delay cells to a buffer (r14), and the slew swap gives the driver of a
-pin still over its limit the faster threshold voltage of the same footprint (r15). r16's final DEF and netlist
-are byte for byte r15's. Release 1.0 was run r10 (`runs/r10_closing.rst`).
+Release 1.2 is run r16 (`runs/r16_closing.rst`, commit b974c1c), and a whole `make signoff` of d3d9fca, with the
+same flow files, from an empty build folder ended in SIGNOFF PASS with r16's figures in 300 minutes. Releases
+1.0 and 1.1 (runs r10 and r12) were not signed off. The figures below are r19's unless a row says otherwise.
+
+In r19 routing, DRC and LVS are clean, setup and hold are met in every mode at SS, TT and FF (`full` setup
++35.8 ps at SS, hold at least +1.8 ps at FF), no pin is over its slew or capacitance limit (worst slew 303.4 ps
+against 320 ps), the clock-pin slew is at most 29.2 ps, and the IR drop is 1.65% (an estimate, as the SRAMs'
+power comes from typical views only).
 
 **RTL freeze.** The RTL is frozen at commit bef48a3, with a core of 307.80 x 153.90 um (47,370 um2) at 51.90%
 and a die of 309.96 x 156.06 um (48,372 um2), now one of the locked goals. A later RTL change needs a reason from
@@ -57,29 +47,29 @@ a report, a review or a failing test, named in its commit.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Receive and transmit throughput, four links | 4.0 flits/cycle each way, 544 Gb/s | 4.000 and 4.000 flits/cycle | bench `+test=workload`, r16 sign-off |
-| Violation flag latency | at most 9 core cycles | 8 | bench, r16 sign-off |
-| First replayed flit | at most 7 core cycles | 5 | bench, r16 sign-off |
-| Setup at SS, every mode | no negative slack | `full` +25.1 ps, `half` +265.5 ps, `shift` +3.66 ns | r16 sign-off |
-| Hold at SS and FF, every mode | no negative slack | `full` and `half` +22.1 ps at SS and +3.6 ps at FF (estimate, into a context macro); `shift` +9.7 ps at SS and +2.5 ps at FF, with release 1.2's `shift` constraints, which timed shift only (with main's, which time capture too, r16 misses hold at 14 `scan_en` pins by up to 11.6 ps at FF, r17) | r16 sign-off |
-| Slew and capacitance, every mode and corner | Liberty limits (320 ps at SS) | 0 pins over; worst slew 315.4 ps at SS, worst load 16.96 of 23.04 fF | r16 sign-off |
-| Clock-pin slew | 60 ps | at most 24.9 ps at TT (16,010 pins) | r16 sign-off |
-| Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r16 sign-off |
-| Insertion delay, core / rx | 380 / 350 ps | core 318.5 to 374.6 ps at SS in `full` (306.9 to 363.0 in `half`), 199.5 to 248.0 ps at FF; rx at most 245.9 ps at SS | r16, `make clock-report` |
-| Skew per domain and mode | 80 ps | core 56.1 ps at SS, 48.5 ps at FF; rx at most 16.1 ps; hclk 20.2 ps | r16, `make clock-report` |
-| Clock switch: no root pulse under 470 ps, distortion 0.5 ps | 470 ps, 0.5 ps | shortest high pulse 470.465 ps at SS and 470.468 ps at FF; distortion -0.123 ps and -0.120 ps | r16, `make switch-sim` |
-| Live switch FULL to HALF to FULL, whole block with SDF | no false violation, no pulse under 470 ps | 0 violations, all traffic checked; shortest pulse 470.462 ps at SS, 470.473 ps at FF; the late-stop bad input fails with 116 violations (r10) | r16, `make switch-sim-block` |
-| Gray pointer skew into the core | one core period | 49.6 ps at SS, 18.5 ps at FF | r16, `make check-gray-skew` |
-| SLVT share | at most 32% of cells | 18.73% | r16, `make check-slvt` |
+| Receive and transmit throughput, four links | 4.0 flits/cycle each way, 544 Gb/s | 4.000 and 4.000 flits/cycle | bench `+test=workload`, r19 sign-off |
+| Violation flag latency | at most 9 core cycles | 8 | bench, r19 sign-off |
+| First replayed flit | at most 7 core cycles | 5 | bench, r19 sign-off |
+| Setup at SS, every mode | no negative slack | `full` +35.8 ps, `half` +268.2 ps, `shift` +3.75 ns | r19 sign-off |
+| Hold at SS and FF, every mode | no negative slack | `full` and `half` +22.9 ps at SS and +4.0 ps at FF (a scan hop inside link 3's checker); `shift`, which times shift and capture, +4.2 ps at SS and +1.8 ps at FF (from `pt_in[154]` into the pass-through's west stage) | r19 sign-off |
+| Slew and capacitance, every mode and corner | Liberty limits (320 ps at SS) | 0 pins over; worst slew 303.4 ps at SS, worst load 15.79 of 23.04 fF | r19 sign-off |
+| Clock-pin slew | 60 ps | at most 29.2 ps at TT (16,043 pins) | r19 sign-off |
+| Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r19 sign-off |
+| Insertion delay, core / rx | 380 / 350 ps | core 311.8 to 371.4 ps at SS in `full` (305.4 to 365.0 in `half`), 196.5 to 247.3 ps at FF; rx at most 238.7 ps at SS | r19, `make clock-report` |
+| Skew per domain and mode | 80 ps | core 59.6 ps at SS, 50.8 ps at FF; rx at most 17.0 ps; hclk 20.1 ps | r19, `make clock-report` |
+| Clock switch: no root pulse under 470 ps, distortion 0.5 ps | 470 ps, 0.5 ps | shortest high pulse 470.705 ps at SS and 470.377 ps at FF; distortion 0.117 ps and -0.211 ps | r19, `make switch-sim` |
+| Live switch FULL to HALF to FULL, whole block with SDF | no false violation, no pulse under 470 ps | 0 violations, all traffic checked; shortest pulse 470.469 ps at SS (low), 470.378 ps at FF (high); the late-stop bad input fails with 116 violations (r10) | r19, `make switch-sim-block` |
+| Gray pointer skew into the core | one core period | 79.3 ps at SS, 39.9 ps at FF | r19, `make check-gray-skew` |
+| SLVT share | at most 32% of cells | 18.50% | r19, `make check-slvt` |
 | Die area | at most 48,373 um2 | 48,372 um2 | every run |
-| Cells | about 46,000 planned, 92,000 limit | 65,423 placed standard cells, without taps and fill (53,421 synthesized) | r16 |
-| Static IR drop | 2% per rail | 1.64% VDD, 1.61% VSS (estimates) | r16 sign-off |
-| Routing, DRC, LVS | clean | 0 routing violations; no judged deck marker; 0 shorts and 0 opens | r16 sign-off |
-| Scan shift through 16 chains | every chain | 16 chains pass on the routed netlist, 998 to 999 flops each (15,979 flops) | r16, `make scan-shift` in `make signoff` |
-| Hand-off views | built and read back | every view built and read back: views, constraints of `full`, `half` and `shift`, and the models of FULL and HALF at SS and FF, late and early, pass (at most 0.3 ps from the netlist on every sampled setup and hold check with the models' own transitions; behind `BUFx4` never more than 0.2 ps optimistic, up to 17.8 ps pessimistic); the four bad inputs are rejected | r16's database with main's models, `make handoff` (r17) |
-| Offset of `clk_half` against `clk_full` at the pins | 10 ps either way | timing passes at -10 and +10 ps; the switch's own flops allow -15 to +25 ps, hold fails at FF 1 ps beyond; both switch simulations pass at -15 and +25 ps | r16's database, `make switch-offset` (r17) |
-| Spare cells | about 1% of the placed cells, a group within 30 um of every register | 660 spares and 33 tie cells in 33 islands; farthest register 26.2 um from an island | r17 trial to global route |
-| Power by mode | reported | FULL 134.2 / 128.1 / 150.1 mW at TT / SS / FF, HALF 86.7 / 84.5 / 94.7, SHIFT 52.1 / 52.0 / 54.9 (estimates) | r16's database, `make mode-power` (r17) |
+| Cells | about 46,000 planned, 92,000 limit | 66,221 placed standard cells with 693 spare and tie cells, without taps and fill (53,421 synthesized) | r19 |
+| Static IR drop | 2% per rail | 1.57% VDD, 1.65% VSS (estimates) | r19 sign-off |
+| Routing, DRC, LVS | clean | 0 routing violations; no judged deck marker; 0 shorts and 0 opens | r19 sign-off |
+| Scan shift through 16 chains | every chain | 16 chains pass on the routed netlist, 998 to 999 flops each (15,979 flops) | r19, `make scan-shift` in `make signoff` |
+| Hand-off views | built and read back | every view built and read back: views, constraints of `full`, `half` and `shift`, and the models of FULL and HALF at SS and FF, late and early, pass (at most 0.3 ps from the netlist on every sampled setup and hold check with the models' own transitions; behind `BUFx4` never more than 0.3 ps optimistic, up to 19.9 ps pessimistic); the four bad inputs are rejected | r19, `make handoff` and `make check-handoff-bad` |
+| Offset of `clk_half` against `clk_full` at the pins | 10 ps either way | timing passes at -10 and +10 ps; the switch's own flops allow -17 to +24 ps, and hold fails at FF 1 ps beyond; the switch simulation passes at -17 and +24 ps | r19, `make switch-offset` and `make switch-sim-offset` |
+| Spare cells | about 1% of the placed cells, a group within 30 um of every register | 660 spares and 33 tie cells in 33 islands; farthest register 26.2 um from an island | r19, `make check-floorplan` |
+| Power by mode | reported | FULL 134.5 / 128.4 / 150.5 mW at TT / SS / FF, HALF 86.9 / 84.7 / 94.9, SHIFT 52.1 / 52.1 / 54.9 (estimates) | r19, `make mode-power` |
 
 Coverage is 98.6% of lines and 98.2% of branches, and the mutant check passes with two survivors, both shown
 equivalent in `doc/verification.rst`. The macros have only typical timing views, so every timing and power figure
@@ -92,14 +82,18 @@ the main testbench's `+switch_exact_start` option stops the peers at the select 
 so does not break the procedure either, and no check uses it; the hand-off models' output tables come from the
 same timer and netlist as their read-back check, which therefore tests the clock arcs and the interpolation but
 not the delay calculation. The internal guards of the models' table rewrite (the pi-model sum, missing or
-extra clock tree paths, an earliest arrival after the latest) have not been seen failing on a bad input.
+extra clock tree paths, an earliest arrival after the latest) have not been seen failing on a bad input. The
+read-back's tolerances were derived on r16 and now sit close to their own bounds on r19: behind drivers the bound
+on the sampled ports is 31.7 ps at SS against the 30 ps allowed (19.9 ps measured), and the interpolation bound
+of one output table is 2.81 ps against 3 ps, so a correct model of a later database can fail the check (a false
+failure, not a false pass).
 
 ## Hand-off views
 
 `make handoff` builds, into `build/handoff/`, the GDS, a LEF abstract, the netlist with and without physical
 cells, SPEF at SS and FF, flat SDC for `full`, `half` and `shift`, and Liberty models of the block for FULL and
 HALF at SS and FF, each model as a late library for setup and an early one for hold, and reads them all back
-(`doc/handoff.rst`). Built from r16's final database, every view reads back within its tolerance, and the check
+(`doc/handoff.rst`). Built from r19's final database, every view reads back within its tolerance, and the check
 rejects each of its four bad inputs. The chip team's notes are in
 `doc/integration.rst`.
 
@@ -149,8 +143,9 @@ SS and FF, the scan shift simulation through all 16 chains, the clock switch sim
 FULL and HALF timing with `clk_half` 10 ps early and late at its pin (`make switch-offset`), and the whole
 block's gate-level run through a live switch FULL to HALF to FULL with SDF at SS and FF (about 35 minutes).
 The power of every mode at TT, SS and FF (`make mode-power`) follows the sign-off, whose parasitics and
-workload activity it reads. With 12 threads, `make signoff` took 276 minutes from an empty build folder in r18
-(35 minutes up to global route, 1 h 20 min of detailed routing, 1 h 39 min of post-route ECO). Each own
+workload activity it reads. With 12 threads, `make signoff` took 328 minutes from an empty build folder in r19
+(37 minutes up to global route, 1 h 36 min of detailed routing, 2 h 13 min of post-route ECO, of which
+1 h 58 min routing, and 46 minutes of sign-off, own checks and mode power). Each own
 check has a target of its own and a bad input in `tests/cases/` (`doc/verification.rst`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
