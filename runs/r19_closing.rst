@@ -163,9 +163,8 @@ output folder.
   either way keeps 7 ps early and 14 ps late.
 - ``make switch-sim-offset`` at -17 and +24 ps: pass at SS and FF, with the same shortest pulses as
   without the offset (470.471 ps at SS, 470.377 ps at FF)
-- ``make switch-sim-block-offset`` at -17 and +24 ps: at -17 ps it passes at SS and FF with no violation
-  and the same shortest pulses as without the offset (470.469 ps at SS, 470.378 ps at FF); the run at +24 ps was
-  still going when this record was written.
+- ``make switch-sim-block-offset`` at -17 and +24 ps: pass at SS and FF at both ends, with no violation
+  and the same shortest pulses as without the offset (470.469 ps at SS, 470.378 ps at FF).
 - ``make switch-sim`` with ``clk_half`` 100 ps early and late: pass at SS and FF, with the same shortest pulses as
   without the offset
 - ``make scan-shift-bad``: fails as it must, with chain 3 alone wrong and its ``scan_out``

@@ -67,7 +67,7 @@ a report, a review or a failing test, named in its commit.
 | Routing, DRC, LVS | clean | 0 routing violations; no judged deck marker; 0 shorts and 0 opens | r19 sign-off |
 | Scan shift through 16 chains | every chain | 16 chains pass on the routed netlist, 998 to 999 flops each (15,979 flops) | r19, `make scan-shift` in `make signoff` |
 | Hand-off views | built and read back | every view built and read back: views, constraints of `full`, `half` and `shift`, and the models of FULL and HALF at SS and FF, late and early, pass (at most 0.3 ps from the netlist on every sampled setup and hold check with the models' own transitions; behind `BUFx4` never more than 0.3 ps optimistic, up to 19.9 ps pessimistic); the four bad inputs are rejected | r19, `make handoff` and `make check-handoff-bad` |
-| Offset of `clk_half` against `clk_full` at the pins | 10 ps either way | timing passes at -10 and +10 ps; the switch's own flops allow -17 to +24 ps, and hold fails at FF 1 ps beyond; the switch simulation passes at -17 and +24 ps | r19, `make switch-offset` and `make switch-sim-offset` |
+| Offset of `clk_half` against `clk_full` at the pins | 10 ps either way | timing passes at -10 and +10 ps; the switch's own flops allow -17 to +24 ps, and hold fails at FF 1 ps beyond; both switch simulations pass at -17 and +24 ps | r19, `make switch-offset`, `make switch-sim-offset` and `make switch-sim-block-offset` |
 | Spare cells | about 1% of the placed cells, a group within 30 um of every register | 660 spares and 33 tie cells in 33 islands; farthest register 26.2 um from an island | r19, `make check-floorplan` |
 | Power by mode | reported | FULL 134.5 / 128.4 / 150.5 mW at TT / SS / FF, HALF 86.9 / 84.7 / 94.9, SHIFT 52.1 / 52.1 / 54.9 (estimates) | r19, `make mode-power` |
 
