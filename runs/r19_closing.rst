@@ -170,14 +170,15 @@ output folder.
 - ``make scan-shift-bad``: fails as it must, with chain 3 alone wrong and its ``scan_out``
   matching after 997 shifts; ``make mode-power-bad``: rejected, since the core root toggles 0 times a
   second instead of 2e+08
+- ``signoff run signoff/oxeye_lsr.toml --record -j 10`` (22:00 to 22:31): SIGNOFF PASS with 28 checks, record
+  not applicable in a recording run. It wrote r19's figures into ``runs/signoff.csv`` (setup 0.035805 ns, hold
+  0.001815 ns, power 134.502 mW, cell area 10,632.4 um2, wire 759,522 um, 122,845 timed endpoints), which
+  replace r16's as the figures that later runs are compared with.
 - ``make hold-classes``: the table above. ``scripts/pin_map.tcl``: the same pin tables as r16's.
 
 Not run or open
 ===============
 
-- ``runs/signoff.csv`` still holds the figures recorded before this release (r16's, with later counts), and
-  r19's lie within their tolerances, since ``record`` passed. The command writes a record only in a run of its
-  own, which was not made.
 - The hand-off read-back's tolerances were derived on r16 and sit close to their bounds on r19: behind the
   drivers the bound on the sampled ports is 31.7 ps at SS against the 30 ps allowed (19.9 ps measured), and the
   interpolation bound of one output table is 2.81 ps against 3 ps. A correct model of a later database can
