@@ -86,8 +86,24 @@ HALF    86.89   84.66   94.88
 SHIFT   52.13   52.06   54.89
 ======  ======  ======  ======
 
-The spare cells in the final DEF, by region and kind, counted by name as in r18's record, are r18's: 126 in each
-link column, 168 in the pass-through band and 21 in the shared logic, 660 spares and 33 tie cells in all.
+The spare cells in r19's final DEF, by region and kind (counted by name, ``spare_<region>_<island>_<kind><n>``;
+the masters are LVT INVx2, BUFx2, NAND2x1, NOR2x1, AOI21x1 and AOI22x1, OAI21x1 and OAI22x1, AO22x1 as the
+mux, XOR2x1, SDFHx1 and TIELOx1):
+
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+Region  inv    buf    nand   nor    aoi    oai    mux    xor    flop   tie    cells
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+link0   18     12     18     18     12     12     12     12     6      6      126
+link1   18     12     18     18     12     12     12     12     6      6      126
+link2   18     12     18     18     12     12     12     12     6      6      126
+link3   18     12     18     18     12     12     12     12     6      6      126
+band    24     16     24     24     16     16     16     16     8      8      168
+shared  3      2      3      3      2      2      2      2      1      1      21
+all     99     66     99     99     66     66     66     66     33     33     693
+======  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The floorplan check of ``make signoff`` finds the same 693 cells in 33 islands, with every register of the block
+at most 26.2 um from an island.
 
 Against r16, the signed-off closing run of release 1.2:
 
