@@ -63,7 +63,8 @@ Global registers
 ========  ==========  ======  ======================================================================
 Address   Name        Access  Fields
 ========  ==========  ======  ======================================================================
-0x0000    ID          RO      0x4F4C_5301
+0x0000    ID          RO      0x4F4C_5301 in release 1.3 (for release 1.4 see section Release
+                              1.4: log hold)
 0x0004    CONFIG      RO      7:0 EB_DEPTH, 15:8 links (4), 23:16 largest tolerance (3)
 0x0008    STATUS      RO      0 CLOCK_HALF, 1 SWITCHING, 2 REPLAY_BUSY, 7:4 link N checking
 0x000C    ERRORS      W1C     0 MARK_IN_REPLAY
@@ -80,7 +81,8 @@ Link N's registers start at 0x0100 + 0x40 x N.
 ========  ==============  ======  ===============================================================
 Offset    Name            Access  Fields
 ========  ==============  ======  ===============================================================
-0x00      LINKn_CTRL      RW      0 ARM
+0x00      LINKn_CTRL      RW      0 ARM (release 1.4 adds bit 1, see section Release 1.4: log
+                                  hold)
 0x04      LINKn_STATUS    RO      0 CHECKING, 1 SUSPENDED, 2 ALIGNED, 3 RX_IN_RESET
 0x08      LINKn_ERRORS    W1C     0 ALIGN, 1 REWIND_NOT_HELD, 2 SKID, 3 MARK_MISPLACED
 0x0C      START_TAG       RW      15:0 tag of the first flit of the first checked interval
@@ -159,4 +161,75 @@ rst_rxN_n during traffic                          Link N stops checking and forw
                                                   events after the resume.
 rst_core_n during a replay                        The replay stops. ``pcs_txN_valid`` and ``ckpt_replay_busy``
                                                   are low from the first edge of reset.
+================================================  ==============================================================
+
+Release 1.4: log hold
+=====================
+
+Release 1.4 is a metal-only change of release 1.3, made on the spare cells that release 1.3 carries. It adds
+``LOG_HOLD`` to ``LINKn_CTRL`` and sets a new layout revision in ``ID``. The ports and every other register and
+outcome are as described above for release 1.3. The behaviour is described in the specification (Oxeye-LSR
+link schedule and replay, section Release 1.4: log hold).
+
+Changed registers
+-----------------
+
+=================  ==========  ======  ======  ===========================================================
+Address            Name        Access  Reset   Fields
+=================  ==========  ======  ======  ===========================================================
+0x0000             ID          RO      --      0x4F4C_5302. Bits 7:0 are the layout revision (1 in release
+                                               1.3, 2 in release 1.4), and bits 31:8 are as in release 1.3.
+0x0100 + 0x40 x N  LINKn_CTRL  RW      0       0 ARM, 1 LOG_HOLD
+=================  ==========  ======  ======  ===========================================================
+
+======  ==========  ======  ======  ===============================================================
+Bits    Field       Access  Reset   Meaning
+======  ==========  ======  ======  ===============================================================
+0       ARM         RW      0       link N is armed, as in release 1.3
+1       LOG_HOLD    RW      0       link N's events are reported but not logged, and LOG_COUNT
+                                    holds its value
+31:2    --          --      0       read as 0, writes ignored
+======  ==========  ======  ======  ===============================================================
+
+A write of ``LINKn_CTRL`` sets ``ARM`` and ``LOG_HOLD`` together, and a read returns both. Software that holds
+or releases the log of an armed link therefore writes ``ARM`` as 1 with it (0x3 holds, 0x1 releases), and a
+write of 0x2 or 0x0 disarms the link as well. A write with ``ARM`` at 1 to a link that is already armed leaves
+checking as it is and does not re-centre the buffer. ``LINKn_CTRL`` can be written whether the link is armed
+or not. ``rst_core_n`` clears ``LOG_HOLD`` with ``ARM``, and ``hresetn`` and ``rst_rxN_n`` leave it as written.
+
+Collisions in release 1.4
+-------------------------
+
+The outcomes of the Collisions table stand, and the log read that waits for a cycle without a log write
+applies while ``LOG_HOLD`` is 0. Edge w below is the core edge at which the register file executes a write of
+``LINKn_CTRL``.
+
+================================================  ==============================================================
+Requests that meet                                Outcome
+================================================  ==============================================================
+LINKn_CTRL write and events on link N             Edge w lies between the start of the transfer and its OKAY
+                                                  response. An event whose ``ckpt_viol_valid[N]`` rises at edge
+                                                  w or earlier follows the old LOG_HOLD, and one that rises at
+                                                  edge w + 1 or later follows the new value. The log holds a run
+                                                  of the flagged events without a gap, cut at edge w.
+LOG_HOLD set with an event on its way to the log  An event flagged at edge w or earlier is logged, although
+                                                  LOG_HOLD is 1 by the time its word is written. For the event
+                                                  of edge w the write to the macro is issued at edge w + 1,
+                                                  where LOG_COUNT steps for it, and the macro takes the word at
+                                                  edge w + 2, before the OKAY response. After the response the
+                                                  log and LOG_COUNT do not move.
+LINKn_CTRL write that clears LOG_HOLD             Events flagged up to edge w are not logged, and they are not
+                                                  logged later. The first event flagged at edge w + 1 or later
+                                                  is written at ring position LOG_COUNT mod 128, after the
+                                                  newest word. Every event flagged after the OKAY response is
+                                                  logged.
+Log window read while LOG_HOLD is 1               Served without waiting, because a held event writes no word
+                                                  and leaves its cycle free. The read returns the word as it
+                                                  stands, which does not change while the hold lasts, and it
+                                                  cannot end with ERROR for want of a cycle without a log write.
+LOG_COUNT read while LOG_HOLD is 1                The same value on every read until the hold is cleared.
+Rewind, clock switch or rst_rxN_n while held      LOG_HOLD stays set. Any event is reported on ``ckpt_viol_*``
+                                                  as in release 1.3 and is not logged.
+rst_core_n while held                             LOG_HOLD, ARM and LOG_COUNT return to 0. The log macro keeps
+                                                  its words.
 ================================================  ==============================================================

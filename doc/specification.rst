@@ -294,6 +294,8 @@ The stamp is the cycle counter in the cycle in which ``ckpt_viol_valid`` is high
 two edges later, and ``LINKn_LOG_COUNT`` steps then. ``LINKn_LOG_COUNT`` counts the words written (modulo 2^16), so the newest word is at ring position
 ``(LOG_COUNT - 1) mod 128``. The log overwrites its oldest word when full.
 
+Release 1.4 adds a hold on each link's log (see Release 1.4: log hold).
+
 Transmit path, retention and replay
 ===================================
 
@@ -907,3 +909,76 @@ wide straps need, the grid blocks about 8% of the M5 tracks, 8% of M6 and 13% of
 stacks' pads 5% of M3 (4.5% of M5 and 2.6% of M3 at the 10.8 um pitch). Global routing of the trial placement
 had no overflow, with M5 at 20% and M3 at 33% usage. Over the macros it takes about 13% of M5 and 30% of M6,
 where the pass-through wires and the mid-north pins cross.
+
+Release 1.4: log hold
+=====================
+
+Release 1.4 is a metal-only change of release 1.3, made on the spare cells that release 1.3 carries (see Spare
+cells). It lets software stop a link's event log while it reads it, and it raises the layout revision in ``ID``
+from 1 to 2. Release 1.3's RTL stays as it is, so that its database can still be rebuilt, and the RTL of
+release 1.4 is release 1.3's with a small patch in the register file, the event log and their wiring. Addresses,
+fields and the outcome where requests meet are in the interface description (Oxeye-LSR interface, section
+Release 1.4: log hold).
+
+Holding the log
+---------------
+
+Each link has a hold bit, ``LINKn_CTRL.LOG_HOLD`` (bit 1, beside ``ARM``). It is cleared by ``rst_core_n``, like
+``ARM``, and it can be written whether the link is armed or not. Only a write of ``LINKn_CTRL`` or ``rst_core_n``
+changes it, and rewinds, clock switches and rx resets leave it as written.
+
+While link n's ``LOG_HOLD`` is 1, its events are reported on ``ckpt_viol_valid``, ``ckpt_viol_class`` and
+``ckpt_viol_epoch`` as in release 1.3, and a rewind that the controller asks for runs as before. No word is
+written into the link's log, however, and its ``LOG_COUNT`` does not step, so software reads a ring that does
+not move under it. The held events are not logged later. They appear on the checkpoint outputs only. The hold
+of one link has no effect on the logs of the other links.
+
+When ``LOG_HOLD`` is cleared, logging goes on at ring position ``LOG_COUNT mod 128``, which follows the newest
+word. The ring therefore has no gap, and the held events are simply missing from it. For example, if link 2's
+``LOG_COUNT`` is 300 when its hold is set, its newest word is at position 43. Five events during the hold are
+reported and leave ``LOG_COUNT`` at 300. The first event after the clear is written at position 44 and takes
+``LOG_COUNT`` to 301.
+
+To read a still log, software sets ``LOG_HOLD`` with ``ARM`` kept as it is, reads ``LOG_COUNT`` and the words it
+needs, and clears ``LOG_HOLD`` again.
+
+Which edge decides
+------------------
+
+We apply the hold where the log word is formed, in a register that is loaded at the same edge as the output
+register of ``ckpt_viol_*``. The value of ``LOG_HOLD`` at the core edge that raises ``ckpt_viol_valid[n]`` for an
+event decides whether that event is logged. Let edge w be the edge at which a write changes link n's ``LOG_HOLD``.
+An event whose flag rises at edge w or earlier follows the old value, and an event whose flag rises at edge w + 1
+or later follows the new one.
+
+An event that was flagged at or before edge w while the log was running is already on its way to the macro. Its
+word is written as in release 1.3, although ``LOG_HOLD`` is 1 by then. For an event flagged at edge w itself,
+the write is issued at edge w + 1, where ``LOG_COUNT`` steps for it, and the macro takes the word at edge w + 2.
+Clearing the hold works the same way. Events flagged up to edge w are not logged, and those flagged from edge
+w + 1 on are.
+
+Edge w is the edge at which the register file executes the write. It lies after the start of the AHB transfer and
+before its OKAY response. The response goes back to ``hclk`` through the bridge's synchronizers, which takes at
+least two ``hclk`` periods (5 ns) after edge w + 1. The last logged word reaches the macro one core period after
+edge w + 1, at most 1.88 ns later in HALF. Once the OKAY response of a write that sets ``LOG_HOLD`` has arrived,
+the ring and ``LOG_COUNT`` no longer move, and once the response of a write that clears it has arrived, every later
+event is logged. Events flagged during the transfer may fall on either side, but the cut lies at the one edge w, so
+the log holds a run of the flagged events without a gap.
+
+Reading the log while held
+--------------------------
+
+A read of the log window returns the word as it stands in the macro, and while the link is held no word
+changes. ``LOG_COUNT`` reads the same value until the hold is cleared. In release 1.3 a log read waits for a core
+cycle without a log write on its link. A held event writes no word, so its cycle is free for the read, and a
+read is not delayed by held events. A read of a held log takes as many core cycles as a read of a quiet link,
+and it cannot reach the 32-cycle limit that ends a waiting read with an error response.
+
+What stays as in release 1.3
+----------------------------
+
+All other registers, the ports, and the latency and timing figures of release 1.3 stand. With every
+``LOG_HOLD`` bit at 0, release 1.4 behaves as release 1.3 does, apart from the layout revision in ``ID``. The
+one other difference at the registers is a write of ``LINKn_CTRL`` with bit 1 set, which release 1.3 ignored
+and which now holds the log. The tests of release 1.3 must therefore give the same results on release 1.4,
+except where they read ``ID``.
