@@ -17,17 +17,20 @@
 # P & (access_wdata[0] | Y), and the read of bit 1 joins the read multiplexer where its other terms join.
 #
 # Every register of the change sits within 45 um of the register file at mid-north, so the logic uses the shared
-# island there and the four islands around it, one flop an island:
+# island there and the four islands around it, one flop an island. Link 1 takes link1_5, next to the far loads of
+# arm[1] (at about 127 131 um), whose net its logic joins:
 #
 #   island     at (um)        flop arrival SS/FF (ps)   holds
 #   shared_0   155.4 122.0    360.0 / 237.7              shared enable, reset, write data, read of bit 1
-#   link1_5    135.2 132.8    366.6 / 243.2              LOG_HOLD of link 0 (word_valid of link 0 at 130.6 125.3)
-#   band_3     135.5  97.2    352.5 / 229.2              LOG_HOLD of link 1 (word_valid of link 1 at 136.4 123.7)
-#   link2_4    174.9 132.6    348.4 / 226.3              LOG_HOLD of link 2 (word_valid of link 2 at 173.4 119.6)
+#   band_3     135.5  97.2    352.5 / 229.2              LOG_HOLD of link 0 (word_valid of link 0 at 130.6 125.3)
+#   link1_5    135.2 132.8    366.6 / 243.2              LOG_HOLD of link 1 (word_valid of link 1 at 136.4 123.7),
+#                                                        buffer of the enable for the west
+#   link2_4    174.9 132.6    348.4 / 226.3              LOG_HOLD of link 2 (word_valid of link 2 at 173.4 119.6),
+#                                                        buffer of the enable for the east
 #   band_4     173.9  97.2    335.5 / 214.7              LOG_HOLD of link 3 (word_valid of link 3 at 168.4 116.9)
 #
-# The register file's sources arrive at 238 to 239 ps at FF. The shortest new path into a LOG_HOLD flop is the
-# write data through two gates, so the later a flop's leaf, the less hold it keeps (link1_5 the least).
+# The shortest new paths are each LOG_HOLD flop's own loop (QN through the multiplexer and the reset NOR back to
+# D), so hold at FF rests on the flop's clock-to-output, not on the leaves' skew.
 
 proc fail {message} {
   puts "ECO MAP FAIL $message"
@@ -145,6 +148,10 @@ spare shared_0 nor0 eco_ctrl_partial {A u_regfile/_0278_ B u_regfile/_2162_}
 spare shared_0 inv0 eco_ctrl_partial_n {A eco_ctrl_partial}
 # eco_ctrl_write = selected[6] & !_2162_ & !_2221_, the part of !Y that the four arm registers share
 spare shared_0 nor1 eco_ctrl_write {A eco_ctrl_partial_n B u_regfile/_2221_}
+# The NOR2x1 would drive all four islands (about 78 um of wire, 293 ps of slew at SS from placement), so it drives
+# one buffer for the two western islands and one for the two eastern ones.
+spare link1_5 buf0 eco_ctrl_write_west {A eco_ctrl_write}
+spare link2_4 buf0 eco_ctrl_write_east {A eco_ctrl_write}
 # eco_reset = rst_core, buffered once for the four LOG_HOLD flops
 spare shared_0 buf0 eco_reset {A rst_core}
 # eco_write_data_n = !access_wdata[1], buffered off the bridge flop's QN
@@ -161,11 +168,11 @@ spare shared_0 buf1 eco_write_data_n {A u_ahb_bridge/_139_}
 # eco_log_hold_n<n> = the flop's QN, eco_log_hold<n> = log_hold<n>
 # eco_event_n<n> = !(|viol_class of link n), eco_event_logged<n> = |viol_class & !log_hold<n>, which takes the
 # place of the OR of the classes on the AND gate in front of word_valid (its other input stays the reset)
-foreach {link island path z event_gate} {
-  0 link1_5 u_regfile/_2316_ u_regfile/_2317_ u_link0/u_log/_572_
-  1 band_3  {}               u_regfile/_2312_ u_link1/u_log/_572_
-  2 link2_4 u_regfile/_2309_ u_regfile/_2304_ u_link2/u_log/_572_
-  3 band_4  u_regfile/_2665_ u_regfile/_2426_ u_link3/u_log/_572_
+foreach {link island path z side event_gate} {
+  0 band_3  u_regfile/_2316_ u_regfile/_2317_ west u_link0/u_log/_572_
+  1 link1_5 {}               u_regfile/_2312_ west u_link1/u_log/_572_
+  2 link2_4 u_regfile/_2309_ u_regfile/_2304_ east u_link2/u_log/_572_
+  3 band_4  u_regfile/_2665_ u_regfile/_2426_ east u_link3/u_log/_572_
 } {
   set event [[[$block findInst $event_gate] findITerm B] getNet]
   if {$event eq "NULL" || [$event getName] ne "u_link$link/u_log/_289_"} {
@@ -178,7 +185,7 @@ foreach {link island path z event_gate} {
     spare $island inv0 eco_hold_path_n$link [list A $path]
   }
   spare $island nor0 eco_hold_select$link [list A eco_hold_path_n$link B $z]
-  spare $island nand0 eco_hold_enable_n$link [list A eco_hold_select$link B eco_ctrl_write]
+  spare $island nand0 eco_hold_enable_n$link [list A eco_hold_select$link B eco_ctrl_write_$side]
   spare $island inv1 eco_hold_enable$link [list A eco_hold_enable_n$link]
   spare $island mux0 eco_hold_next_n$link [list A1 eco_hold_enable$link A2 eco_write_data_n \
     B1 eco_hold_enable_n$link B2 eco_log_hold_n$link]

@@ -1,7 +1,8 @@
 # Setup and hold through the ECO's spare cells, one mode at one corner a session
 #
 # Usage: ECO_TIMING_ODB=mapped.odb ECO_TIMING_CELLS=used_spares.txt ECO_TIMING_MODE=full ECO_TIMING_CORNER=slow \
-#   [ECO_TIMING_SPEF=x.spef] openroad -exit -no_splash -threads 4 flow/eco_timing.tcl
+#   [ECO_TIMING_NETS=changed_nets.txt] [ECO_TIMING_SLEW_PS=240] [ECO_TIMING_SPEF=x.spef] \
+#   openroad -exit -no_splash -threads 4 flow/eco_timing.tcl
 # Without a SPEF the parasitics are estimated from placement, which is how the mapping is judged before routing.
 # The session ends with ECO TIMING PASS or FAIL (a negative slack through a used cell, or nothing to time).
 
@@ -85,7 +86,7 @@ foreach cell $cells {
   set row {}
   set endpoint "-"
   foreach delay {max min} {
-    set path [find_timing_paths -through $output -path_delay $delay -group_path_count 1]
+    set path [lindex [find_timing_paths -through $output -path_delay $delay -sort_by_slack -group_path_count 1] 0]
     if {$path eq ""} {
       lappend row "untimed"
       continue
@@ -110,8 +111,51 @@ report_checks -through [get_pins -of_objects [get_cells $cells] -filter "directi
 report_checks -through [get_pins -of_objects [get_cells $cells] -filter "direction == output"] -path_delay min \
   -format full_clock_expanded -digits 1
 report_check_types -max_slew -max_capacitance -violators
-puts [format "ECO timing worst: setup %.1f ps, hold %.1f ps" [dict get $worst max] [dict get $worst min]]
-if {[dict get $worst max] < 0 || [dict get $worst min] < 0} {
+
+# Changed nets: worst setup and hold through each, and its worst slew. Before routing the slew must stay under
+# ECO_TIMING_SLEW_PS (default the limit), since extraction later finds up to about a quarter more wire than the
+# placement estimate on the register file's nets.
+set slew_bound [expr {[info exists ::env(ECO_TIMING_SLEW_PS)] ? $::env(ECO_TIMING_SLEW_PS) : [sta::max_slew_check_limit]}]
+set slew_worst 0
+set slew_over {}
+if {[info exists ::env(ECO_TIMING_NETS)] && $::env(ECO_TIMING_NETS) ne ""} {
+  set stream [open $::env(ECO_TIMING_NETS)]
+  set names [split [string trim [read $stream]] "\n"]
+  close $stream
+  puts [format "%-32s %10s %10s %9s" net setup_ps hold_ps slew_ps]
+  foreach name $names {
+    if {[string match spare_*_low $name]} continue
+    set net [get_nets -quiet $name]
+    if {$net eq ""} {
+      fail "no net $name"
+    }
+    set row {}
+    foreach delay {max min} {
+      set path [lindex [find_timing_paths -through $net -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+      if {$path eq ""} {
+        lappend row untimed
+        continue
+      }
+      set slack [expr {[get_property $path slack] * 1.0}]
+      lappend row [format %.1f $slack]
+      if {$slack < [dict get $worst $delay]} {
+        dict set worst $delay $slack
+      }
+    }
+    set slew 0
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew > $slew_bound} {
+      lappend slew_over $name
+    }
+    set slew_worst [expr {max($slew_worst, $slew)}]
+    puts [format "%-32s %10s %10s %9.1f" $name {*}$row $slew]
+  }
+}
+puts [format "ECO timing worst: setup %.1f ps, hold %.1f ps, slew of a changed net %.1f ps (bound %.1f)" \
+  [dict get $worst max] [dict get $worst min] $slew_worst $slew_bound]
+if {[dict get $worst max] < 0 || [dict get $worst min] < 0 || [llength $slew_over]} {
   puts "ECO TIMING FAIL"
   exit 1
 }
