@@ -59,6 +59,13 @@ final: route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_6_switch_trim.odb || \
 	  echo "SWITCH TRIM did not pass: the routed database goes on untrimmed ($(FLOW_WORK)/switch_trim/switch_trim.log)"
 	$(ORFS) finish
+	$(PYTHON_EXE) scripts/base_reuse.py record --results $(FLOW_RESULTS) --record $(FLOW_WORK)/base_inputs.json
+
+# A build folder from an earlier checkout: where every stage input has the content recorded with it, the inputs
+# are dated back so that make keeps its stages (scripts/base_reuse.py). Run before make signoff.
+.PHONY: base-reuse
+base-reuse:
+	$(PYTHON_EXE) scripts/base_reuse.py settle --record $(FLOW_WORK)/base_inputs.json
 
 # Post-route ECO (flow/route_eco.tcl): extraction of the routed design, repair of hold, setup and
 # slew in shift, full and half in a session each, detailed routing of the whole design on its guides, and a
@@ -165,9 +172,15 @@ flow-ci: floorplan
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/flow_checks.tcl RUN_LOG_NAME_STEM=flow_checks
 	$(PYTHON_EXE) scripts/flow_health.py $(FLOW_LOGS)
 
+# Floorplan and scan plan on the placed database. An ECO's database gives its list of used spare cells.
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+FLOORPLAN_START_ODB ?= $(FLOW_RESULTS)/2_1_floorplan.odb
+FLOORPLAN_CHAINS ?= $(FLOW_REPORTS)/scan_chains.txt
+FLOORPLAN_USED_SPARES ?=
 check-floorplan:
-	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FLOW_RESULTS)/3_place.odb --start-odb $(FLOW_RESULTS)/2_1_floorplan.odb \
-	  --chains $(FLOW_REPORTS)/scan_chains.txt --config flow/config.mk
+	$(PYTHON_EXE) scripts/check_floorplan.py --odb $(FLOORPLAN_ODB) --start-odb $(FLOORPLAN_START_ODB) \
+	  --chains $(FLOORPLAN_CHAINS) --config flow/config.mk \
+	  $(if $(FLOORPLAN_USED_SPARES),--used-spares $(FLOORPLAN_USED_SPARES))
 
 # Models, vectors and simulation checks
 .PHONY: model vectors bench xcheck layout-image
@@ -196,13 +209,14 @@ layout-image:
 # Clock insertion delay and skew of the routed design, each mode at each corner, one corner a session
 CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
 CLOCK_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+CLOCK_REPORT_WORK ?= build/reports
 .PHONY: clock-report
 clock-report:
-	@mkdir -p build/reports
+	@mkdir -p $(CLOCK_REPORT_WORK)
 	status=0; for mode in full half; do for corner in slow fast; do \
 	  CLOCK_REPORT_ODB=$(CLOCK_ODB) CLOCK_REPORT_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner \
-	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > build/reports/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep -E "^(clk_core|rx_clk|hclk|CLOCK REPORT)" build/reports/clock_$${mode}_$${corner}.log; \
+	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT_WORK)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep -E "^(clk_core|rx_clk|hclk|CLOCK REPORT)" $(CLOCK_REPORT_WORK)/clock_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 
 # Hold buffers and delay cells of the final database by what they delay, first by their worst hold path in FULL,
@@ -218,7 +232,8 @@ hold-classes:
 	grep -A16 "^Hold buffers:" build/reports/hold_classes_shift.log
 
 # Whole sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the
-# project's own checks. Every part runs; the target fails if any of them failed.
+# project's own checks, then the same for release 1.4's ECO on release 1.3's final database (flow/eco.mk).
+# Every part runs; the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/oxeye_lsr
 .PHONY: signoff own-checks
 # The command and the own checks run side by side (about 8 and 5 threads). The power of each mode follows,
@@ -231,16 +246,20 @@ signoff: final
 	wait $$command || status=1; \
 	$(MAKE) --no-print-directory mode-power > build/reports/mode_power.log 2>&1 || status=1; \
 	cat build/reports/signoff.log build/reports/own_checks.log build/reports/mode_power.log; \
+	$(MAKE) --no-print-directory eco-signoff > build/reports/eco_signoff.log 2>&1 || status=1; \
+	cat build/reports/eco_signoff.log; \
 	exit $$status
 
 own-checks: check-switch-wires clock-report check-floorplan check-slvt gray-skew-all scan-shift switch-sim switch-offset switch-sim-block
 
 .PHONY: gray-skew-all
+GRAY_SKEW_WORK ?= build/reports
 gray-skew-all:
+	@mkdir -p $(GRAY_SKEW_WORK)
 	status=0; for mode in full half; do for corner in slow fast; do \
 	  $(MAKE) --no-print-directory check-gray-skew GRAY_SKEW_MODE=$$mode GRAY_SKEW_CORNER=$$corner \
-	    > build/reports/gray_skew_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  tail -n 2 build/reports/gray_skew_$${mode}_$${corner}.log; \
+	    > $(GRAY_SKEW_WORK)/gray_skew_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  tail -n 2 $(GRAY_SKEW_WORK)/gray_skew_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 
 include flow/checks.mk
@@ -249,3 +268,7 @@ include flow/switch_sim.mk
 include flow/handoff.mk
 include flow/switch_block.mk
 include flow/power.mk
+include flow/eco_src.mk
+include flow/eco_reference.mk
+include flow/eco.mk
+include flow/eco_checks.mk

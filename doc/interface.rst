@@ -232,4 +232,7 @@ Rewind, clock switch or rst_rxN_n while held      LOG_HOLD stays set. Any event 
                                                   as in release 1.3 and is not logged.
 rst_core_n while held                             LOG_HOLD, ARM and LOG_COUNT return to 0. The log macro keeps
                                                   its words.
+hresetn during a LINKn_CTRL write                 The core may complete the write although its response is
+                                                  lost, so LOG_HOLD and ARM may hold the written value. Software
+                                                  reads LINKn_CTRL back after hresetn.
 ================================================  ==============================================================

@@ -974,6 +974,13 @@ cycle without a log write on its link. A held event writes no word, so its cycle
 read is not delayed by held events. A read of a held log takes as many core cycles as a read of a quiet link,
 and it cannot reach the 32-cycle limit that ends a waiting read with an error response.
 
+Test
+----
+
+The four ``LOG_HOLD`` registers are spare flops whose scan enable and scan input stay tied, so they are not in
+the scan chains, which stay those of release 1.3. A stuck-at test reaches them, the hold gates of the four logs
+and bit 1 of the register read only functionally.
+
 What stays as in release 1.3
 ----------------------------
 

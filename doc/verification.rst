@@ -62,6 +62,46 @@ Core clocks' pin offset    ``make switch-offset``, -10 and +10 ps           ``sw
 ``make signoff`` builds the design from a clean checkout to GDS, runs the sign-off command in every mode and
 corner, and then runs every check above on the final database.
 
+Release 1.4
+===========
+
+Release 1.4 is verified from a patched copy of the sources (``make eco-src``), so that release 1.3's bench keeps
+checking release 1.3. The patched bench runs eleven tests: the ten above, with ``ID`` expected as 0x4F4C_5302,
+and ``+test=log_hold``, which covers the specification's section Release 1.4: log hold on every link.
+
+====  ===========================================================================================================
+Case  What ``+test=log_hold`` checks
+====  ===========================================================================================================
+H1    ``ID`` reads 0x4F4C_5302
+H2    ``ARM`` and ``LOG_HOLD`` written together and read back in every combination on every link
+H3    the hold set and cleared against an event in every cycle, the log cut at one edge inside the write, reads
+      of the held log, resumption at ``LOG_COUNT mod 128`` and a wrap of the ring after it
+H4    the hold kept across a rewind
+H5    the hold kept across a live switch from FULL to HALF, and cleared in HALF
+H6    the hold set in HALF and kept across a live switch back to FULL
+H7    ``hresetn`` alone keeps ``LOG_HOLD``, and ``rst_core_n`` clears it
+====  ===========================================================================================================
+
+The bench places the edge at which a write takes effect only inside the write's span, so a design whose hold
+acted one edge later than specified would still pass. The sign-off's equivalence and RTL checks tie the layout to
+the patched RTL, where that edge is fixed.
+
+``signoff/oxeye_lsr_eco.toml`` signs off the ECO's database with the same limits, its bench from the patched copy,
+and the frozen check against release 1.3's final database. The own checks of the table above run on the ECO's
+database with ``make eco-own-checks`` (benches from the patched copy, switch wires against release 1.3's trim
+database), and the floorplan check then counts the spare cells that ``flow/eco_map.tcl`` lists as used.
+
+================================  ============================================  =============================
+Check of release 1.4              Command                                       Bad input
+================================  ============================================  =============================
+Patch applies exactly             ``make eco-src`` (CI)                         ``tests/cases/eco/``
+Tape-out reference of 1.3         ``make check-tapeout-reference``              ``check-tapeout-reference-bad``
+Layers of the two GDS             ``scripts/gds_layers.py compare``             ``check-gds-layers-bad``
+Timing of the mapped netlist      ``flow/eco_timing.tcl``, every mode at SS/FF  ``eco-timing-bad`` target
+Held wires after routing          ``scripts/check_held_wires.py``               ``tests/cases/eco_route/``
+Used spares                       ``make eco-check-floorplan`` (CI on facts)    ``tests/cases/floorplan/``
+================================  ============================================  =============================
+
 Timing exceptions within one clock
 ==================================
 

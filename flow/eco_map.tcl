@@ -13,12 +13,11 @@
 # values, reachable or not. The register file's decoded registers are one-hot after synthesis (selected[0] is ID,
 # selected[6] is LINKn_CTRL, state[2] executes an access), and a decode of our own would differ from synthesis
 # where several of their bits are set. So the new logic is taken from the release 1.3 netlist's own terms:
-# LOG_HOLD[n] loads in exactly the cycles in which arm[n] loads, which arm[n]'s next state shows as
-# P & (access_wdata[0] | Y), and the read of bit 1 joins the read multiplexer where its other terms join.
+# LOG_HOLD[n] loads in exactly the cycles in which arm[n] loads, which arm[n]'s next state shows, and the read
+# of bit 1 joins the read multiplexer where its other terms join.
 #
 # Every register of the change sits within 45 um of the register file at mid-north, so the logic uses the shared
-# island there and the four islands around it, one flop an island. Link 1 takes link1_5, next to the far loads of
-# arm[1] (at about 127 131 um), whose net its logic joins:
+# island there and the four islands around it, one flop an island:
 #
 #   island     at (um)        flop arrival SS/FF (ps)   holds
 #   shared_0   155.4 122.0    360.0 / 237.7              shared enable, reset, write data, read of bit 1
@@ -158,34 +157,36 @@ spare shared_0 buf0 eco_reset {A rst_core}
 spare shared_0 buf1 eco_write_data_n {A u_ahb_bridge/_139_}
 
 # LOG_HOLD of each link
-# arm[n]'s next state is !rst & P & (access_wdata[0] | Y), with Y = !selected[6] | _2162_ | _2221_ | Z, so arm[n]
-# loads in the cycles of P & !Y and LOG_HOLD[n] loads in the same ones:
-# eco_hold_path_n<n> = !P
-# eco_hold_select<n> = P & !Z
+# arm[n]'s next state is !rst & P & (access_wdata[0] | Y), with P = selected[6] & X | arm[n] and
+# Y = !selected[6] | _2162_ | _2221_ | Z, so arm[n] loads in the cycles of P & !Y, and LOG_HOLD[n] loads in the
+# same ones. As !Y holds selected[6], P & !Y = (X | arm[n]) & !Y. X, Z and arm[n]'s QN are nets of the register
+# file's own cells. The nets of P and of arm[n] itself are not taken: re-routed, their new wires came within the
+# corner spacing of neighbours at their drivers, and arm[n] runs out to its link.
+# eco_arm<n> = arm[n], from the flop's QN
+# eco_hold_path_n<n> = !(X | arm[n]) (the AOI21 with paired inputs is a NOR2)
+# eco_hold_select<n> = (X | arm[n]) & !Z
 # eco_hold_enable_n<n> = !(P & !Y), eco_hold_enable<n> its inverse
 # eco_hold_next_n<n> = eco_hold_enable<n> ? !access_wdata[1] : !log_hold<n>
 # eco_hold_next<n> = !rst_core & !eco_hold_next_n<n>, the flop's D
 # eco_log_hold_n<n> = the flop's QN, eco_log_hold<n> = log_hold<n>
 # eco_event_n<n> = !(|viol_class of link n), eco_event_logged<n> = |viol_class & !log_hold<n>, which takes the
 # place of the OR of the classes on the AND gate in front of word_valid (its other input stays the reset)
-foreach {link island path z side event_gate} {
-  0 band_3  u_regfile/_2316_ u_regfile/_2317_ west u_link0/u_log/_572_
-  1 link1_5 {}               u_regfile/_2312_ west u_link1/u_log/_572_
-  2 link2_4 u_regfile/_2309_ u_regfile/_2304_ east u_link2/u_log/_572_
-  3 band_4  u_regfile/_2665_ u_regfile/_2426_ east u_link3/u_log/_572_
+# Release 1.3 routed an M2 wire of u_regfile/_2104_ across the unused output of link1_5's nand0, which leaves that
+# output without access, so link 1's enable takes nand2.
+foreach {link island x arm_n z side enable_nand event_gate} {
+  0 band_3  u_regfile/_2315_ u_regfile/_0160_ u_regfile/_2317_ west nand0 u_link0/u_log/_572_
+  1 link1_5 u_regfile/_2310_ u_regfile/_0161_ u_regfile/_2312_ west nand2 u_link1/u_log/_572_
+  2 link2_4 u_regfile/_2308_ u_regfile/_0162_ u_regfile/_2304_ east nand0 u_link2/u_log/_572_
+  3 band_4  u_regfile/_2606_ u_regfile/_0025_ u_regfile/_2426_ east nand0 u_link3/u_log/_572_
 } {
   set event [[[$block findInst $event_gate] findITerm B] getNet]
   if {$event eq "NULL" || [$event getName] ne "u_link$link/u_log/_289_"} {
     fail "$event_gate/B is not on u_link$link/u_log/_289_"
   }
-  # arm[1]'s P is the OR inside its OA211 (arm[1] | _2311_), so its inverse comes from an AOI22 with paired inputs
-  if {$path eq ""} {
-    spare $island aoi1 eco_hold_path_n$link {A1 arm[1] A2 arm[1] B1 u_regfile/_2311_ B2 u_regfile/_2311_}
-  } else {
-    spare $island inv0 eco_hold_path_n$link [list A $path]
-  }
+  spare $island inv0 eco_arm$link [list A $arm_n]
+  spare $island aoi0 eco_hold_path_n$link [list A1 $x A2 $x B eco_arm$link]
   spare $island nor0 eco_hold_select$link [list A eco_hold_path_n$link B $z]
-  spare $island nand0 eco_hold_enable_n$link [list A eco_hold_select$link B eco_ctrl_write_$side]
+  spare $island $enable_nand eco_hold_enable_n$link [list A eco_hold_select$link B eco_ctrl_write_$side]
   spare $island inv1 eco_hold_enable$link [list A eco_hold_enable_n$link]
   spare $island mux0 eco_hold_next_n$link [list A1 eco_hold_enable$link A2 eco_write_data_n \
     B1 eco_hold_enable_n$link B2 eco_log_hold_n$link]

@@ -98,6 +98,25 @@ if {[info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "route"} {
   }
   puts "ECO route: $held held nets made special, $boxes shapes, [expr {[clock seconds] - $start}] s"
 
+  # Blockages where an earlier attempt left checker markers (ECO_ROUTE_BLOCKAGES: layer and box in um a line), so
+  # that the new wires keep off the held shapes there
+  if {[info exists ::env(ECO_ROUTE_BLOCKAGES)] && [file exists $::env(ECO_ROUTE_BLOCKAGES)]} {
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set stream [open $::env(ECO_ROUTE_BLOCKAGES)]
+    foreach line [split [string trim [read $stream]] "\n"] {
+      lassign $line layer_name x0 y0 x1 y1
+      set layer [$tech findLayer $layer_name]
+      if {$layer eq "NULL" || [llength $line] != 5} {
+        eco_fail "blockage '$line' not understood"
+      }
+      odb::dbObstruction_create $block $layer [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+      puts "ECO route: blockage on $layer_name at $x0 $y0 $x1 $y1"
+    }
+    close $stream
+  }
+
   set_routing_layers -signal M2-$top_layer
   global_route -verbose -congestion_report_file $work/congestion.rpt
   detailed_route -output_drc $work/route_drc.rpt -droute_end_iter 20 -verbose 1
@@ -413,6 +432,7 @@ proc box_markers {database prefix} {
   }
   return $found
 }
+file delete $work/new_markers.txt
 set after [box_markers $out check]
 set before [box_markers $in base]
 # The checker names nets without the escapes of the database's names.
@@ -432,9 +452,14 @@ foreach marker $after {
 puts "ECO route: [llength $after] checker markers in [llength $boxes] boxes around the new wires,\
   [expr {[llength $after] - [llength $new]}] of them in the edited database already and not on a changed net"
 if {[llength $new]} {
+  set stream [open $work/new_markers.txt w]
   foreach marker $new {
     puts "  $marker"
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $marker -> x0 y0 x1 y1 layer]} {
+      puts $stream "$layer $x0 $y0 $x1 $y1"
+    }
   }
+  close $stream
   eco_fail "the router's checker finds [llength $new] new markers around the new wires ($work/check_*.rpt)"
 }
 

@@ -10,6 +10,7 @@ FLOW_RESULTS ?= build/flow/results/asap7/oxeye_lsr/base
 ODB ?= $(FLOW_RESULTS)/6_final.odb
 SPEF ?= $(wildcard $(ODB:.odb=.spef))
 SWITCH_SIM_WORK ?= build/switch_sim
+TB_DIR ?= tb
 SWITCH_OFFSET_WORK ?= build/switch_offset
 SWITCH_OFFSET_JOBS ?= 2
 HALF_OFFSET ?=
@@ -23,13 +24,13 @@ HALF_OFFSET_BEYOND ?= -40 40
 .PHONY: switch-sim switch-sim-bad switch-offset switch-offset-beyond switch-sim-offset
 
 switch-sim:
-	bash scripts/switch_sim.sh $(if $(SPEF),--spef $(SPEF)) $(if $(HALF_OFFSET),--half-offset $(HALF_OFFSET)) \
+	bash scripts/switch_sim.sh --tb-dir $(TB_DIR) $(if $(SPEF),--spef $(SPEF)) $(if $(HALF_OFFSET),--half-offset $(HALF_OFFSET)) \
 	  --out $(SWITCH_SIM_WORK) $(ODB)
 
 # Same run with the balancing gate bypassed in memory. It must end in SWITCH SIM FAIL, so this target fails.
 # The edit changes nets that a SPEF would not match, so parasitics are estimated from placement.
 switch-sim-bad:
-	bash scripts/switch_sim.sh --edit tests/cases/switch_sim/bypass_balance.tcl --out $(SWITCH_SIM_WORK)-bad $(ODB)
+	bash scripts/switch_sim.sh --tb-dir $(TB_DIR) --edit tests/cases/switch_sim/bypass_balance.tcl --out $(SWITCH_SIM_WORK)-bad $(ODB)
 
 # FULL and HALF timing with the offset as source latency of clk_half
 switch-offset:
@@ -42,7 +43,7 @@ switch-offset-beyond:
 	  --jobs $(SWITCH_OFFSET_JOBS) --out $(SWITCH_OFFSET_WORK)-beyond $(ODB)
 
 switch-sim-offset:
-	bash scripts/switch_sim.sh $(if $(SPEF),--spef $(SPEF)) --half-offset $(HALF_OFFSET_EARLY) \
+	bash scripts/switch_sim.sh --tb-dir $(TB_DIR) $(if $(SPEF),--spef $(SPEF)) --half-offset $(HALF_OFFSET_EARLY) \
 	  --out $(SWITCH_SIM_WORK)-early $(ODB)
-	bash scripts/switch_sim.sh $(if $(SPEF),--spef $(SPEF)) --half-offset $(HALF_OFFSET_LATE) \
+	bash scripts/switch_sim.sh --tb-dir $(TB_DIR) $(if $(SPEF),--spef $(SPEF)) --half-offset $(HALF_OFFSET_LATE) \
 	  --out $(SWITCH_SIM_WORK)-late $(ODB)

@@ -203,3 +203,36 @@ Not run or open
   limit, and the worst slew 303.4 ps against 320 ps.
 - The DRC deck judged 100 of the die's 496 windows, and LVS traced the GDS's metal and vias only, since the kit
   has no LVS deck.
+
+Tape-out reference
+==================
+
+Release 1.3 is taped out from r19's own final files, as the run left them in the build folder of its clean clone
+(``build/flow/results/asap7/oxeye_lsr/base``). Their sha256 sums were taken there after the run. The GDS and ODB
+sums are the same as those that the sign-off's report of r19 lists for its inputs.
+
+================  ===========  ================================================================
+File              Bytes        sha256
+================  ===========  ================================================================
+``6_final.gds``   106,265,226  498b9c4420ecc8b93691e3a98affc75bb5b971cc59b0be8d9ecf1a4dca7812c8
+``6_final.def``   91,045,702   fb13676c100f47e96a5704cd2a2d955fd59c0dacd53736c65b69d0c32d3cf216
+``6_final.odb``   139,011,304  74fdfdd73216b99202cfedc1e6eb6d1244703d1a8283fe1879bfa4ff520e0324
+``6_final.v``     12,196,907   cb576e8885fee7412ac49313d495bba8168511f36a49b536208bc3fba26f2456
+``6_final.spef``  117,002,641  4637ba9a6619340cb83c54e73c1c5dc8c9d40cf3d55d6fc2d0968475af62d561
+================  ===========  ================================================================
+
+``eco/tapeout_reference.json`` keeps these sums with a digest of each layer of ``6_final.gds`` and a digest of
+``6_final.def`` (``make tapeout-reference``, ``scripts/gds_layers.py``). The GDS header carries the date of
+writing, so a rebuilt GDS of the same layout has another checksum, and the layers are compared instead. Each of
+the 47 layers and datatypes with shapes or labels under ``oxeye_lsr`` (18 base layers, from the wells to V0, and
+29 metal, via, pin and label layers from M1 up) is flattened into the top cell, merged, and hashed as sorted
+polygons in database units (0.25 nm) followed by its sorted labels. Cell names, hierarchy and dates do not
+count. The SRAM macros are empty cells in the GDS, so their own layout is not covered. The DEF digest covers the
+outline and units, the 17 vias, the 183,316 components with their places and orientations, the 3,534 pins, the
+two supply nets with 114,569 wire segments and the 67,453 signal nets with 1,386,277, each section as sorted
+statements, so that comments, header lines and order do not count. Rows, tracks and groups are not covered.
+
+``make check-tapeout-reference`` holds a rebuilt final GDS and DEF to the reference. On r19's own files it passed
+in 3.5 minutes with all 47 layers and the five DEF sections the same. ``make check-tapeout-reference-bad``
+rejected a GDS with one M6 box moved by a track, a DEF with one cell moved by a site and a missing GDS, and passed
+the DEF with its components and nets in reverse order.

@@ -2,7 +2,8 @@
 """Holds the placed design and the flow settings to the floorplan and scan plan.
 
 Facts come from floorplan_facts.tcl run in openroad on each database, or from a JSON file of
-the same form (--facts, --start-facts), as the tests in tests/cases do.
+the same form (--facts, --start-facts), as the tests in tests/cases do. An ECO's final database
+is checked with the ECO's list of used spares (--used-spares), since nothing else moves.
 """
 import argparse
 import json
@@ -33,11 +34,11 @@ ISLAND_RADIUS = 8.0
 REGISTER = re.compile(r'(SDF|DFF|DHL|DLL)')
 
 
-def facts_of(odb):
+def facts_of(odb, renamed=()):
     handle, path = tempfile.mkstemp(suffix='.json')
     os.close(handle)
     tcl = os.path.join(os.path.dirname(os.path.abspath(__file__)), 'floorplan_facts.tcl')
-    env = dict(os.environ, FACTS_ODB=odb, FACTS_JSON=path)
+    env = dict(os.environ, FACTS_ODB=odb, FACTS_JSON=path, FACTS_SPARES=' '.join(renamed))
     run = subprocess.run(['openroad', '-no_init', '-no_splash', '-exit', '-threads', '1', tcl],
                          env=env, capture_output=True, text=True, timeout=900)
     if run.returncode != 0:
@@ -208,7 +209,7 @@ def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
 
 
-def check_spares(check, placed):
+def check_spares(check, placed, used=None):
     islands = {}
     for name, master, _, box in placed['cells']:
         if not name.startswith('spare_'):
@@ -219,7 +220,7 @@ def check_spares(check, placed):
             islands.setdefault(match.group(1), []).append((match.group(3), master, centre(box), name))
     check.expect(bool(islands), 'no spare cells')
     if not islands:
-        return {}, 0.0, None
+        return {}, 0.0, None, None
 
     core = placed['core']
     width, height = core[2] - core[0], core[3] - core[1]
@@ -248,13 +249,16 @@ def check_spares(check, placed):
     for name in sorted(names & set(entries)):
         entry = entries[name]
         flop = SPARE_NAME.match(name).group(3) == 'flop'
-        tied = {pin: driver is not None and driver.startswith('TIE') for pin, driver in entry['inputs']}
-        loose = [pin for pin, held in tied.items() if not held and not (flop and pin == 'CLK')]
-        check.expect(not loose, f'{name}: inputs {loose} not tied')
+        drivers = {pin: driver for pin, driver, *_ in entry['inputs']}
+        if used is None or name not in used[0]:
+            tied = {pin: driver is not None and driver.startswith('TIE') for pin, driver in drivers.items()}
+            loose = [pin for pin, held in tied.items() if not held and not (flop and pin == 'CLK')]
+            check.expect(not loose, f'{name}: inputs {loose} not tied')
         if flop:
-            clock = dict(entry['inputs']).get('CLK')
+            clock = drivers.get('CLK')
             check.expect(clock is not None and not clock.startswith('TIE'), f'{name}: clock pin driven by {clock}, not a clock')
         check.expect(entry['dont_touch'] != flop, f'{name}: dont_touch is {entry["dont_touch"]}, planned {not flop}')
+    in_use = check_used_spares(check, placed, entries, names, used) if used is not None else None
 
     farthest, worst = 0.0, None
     for name, master, _, box in placed['cells']:
@@ -265,35 +269,124 @@ def check_spares(check, placed):
         if distance > farthest:
             farthest, worst = distance, name
         check.expect(distance <= SPARE_REACH, f'register {name}: nearest spare island {distance:.1f} um away, over {SPARE_REACH} um')
-    return islands, farthest, worst
+    return islands, farthest, worst, in_use
+
+
+def read_used_spares(path):
+    """One used spare a line, with its instance name after the ECO where that differs (a renamed flop)."""
+    names, repeated, renamed = set(), set(), {}
+    for line in open(path):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) > 2:
+            sys.exit(f'check_floorplan: {path}: line not understood: {line.strip()}')
+        name = fields[0]
+        if name in names:
+            repeated.add(name)
+        names.add(name)
+        if len(fields) == 2 and fields[1] != name:
+            renamed[name] = fields[1].replace('\\', '')
+    return names, sorted(repeated), renamed
+
+
+def restore_spare_names(check, placed, renamed):
+    """Facts of an ECO's database give a renamed spare under its new name: it goes back to its spare name, so
+    that its island, tie and dont_touch rules apply to it as to any other spare."""
+    back = {current: spare for spare, current in renamed.items()}
+    found = set()
+    cells = []
+    for name, master, area, box in placed['cells']:
+        if name.replace('\\', '') in back:
+            found.add(name.replace('\\', ''))
+            name = back[name.replace('\\', '')]
+        cells.append([name, master, area, box])
+    placed['cells'] = cells
+    for entry in placed.get('spares', []):
+        if entry['name'].replace('\\', '') in back:
+            entry['name'] = back[entry['name'].replace('\\', '')]
+    missing = sorted(set(back) - found)
+    check.expect(not missing, f'renamed spares not in the database: {missing}')
+
+
+def check_used_spares(check, placed, entries, names, used):
+    """An ECO's database: listed spares may leave their tie net, every other spare stays as placed. Returns the
+    spares that the database uses."""
+    names_used, repeated, _ = used
+    check.expect(not repeated, f'used spare list names {repeated} more than once')
+    unknown = sorted(names_used - names)
+    check.expect(not unknown, f'used spare list names {len(unknown)} cells that are not spares, such as {unknown[:3]}')
+    complete = all(len(pin) == 3 for entry in entries.values() for pin in entry['inputs']) and \
+        all('outputs' in entry for entry in entries.values()) and 'tie_nets' in placed
+    check.expect(complete, 'facts hold no nets of the spare pins, which the used spare rules need')
+    if not complete:
+        return set()
+
+    in_use = set()
+    tie_nets = dict(placed['tie_nets'])
+    for name in sorted(names & set(entries)):
+        entry = entries[name]
+        match = SPARE_NAME.match(name)
+        island, kind = match.group(1), match.group(3)
+        low = f'spare_{island}_low'
+        loads = sum(count for _, _, count in entry['outputs'])
+        if kind == 'tie':
+            check.expect(name not in names_used, f'{name}: a tie cell in the used spare list')
+            check.expect([net for _, net, _ in entry['outputs']] == [low], f'{name}: drives {entry["outputs"]}, not {low}')
+            continue
+        moved = [pin for pin, _, net in entry['inputs'] if net != low and not (kind == 'flop' and pin == 'CLK')]
+        if moved or loads:
+            in_use.add(name)
+        if name in names_used:
+            floating = [pin for pin, _, net in entry['inputs'] if net is None]
+            check.expect(not floating, f'{name}: used spare with inputs {floating} unconnected')
+            check.expect(loads > 0, f'{name}: in the used spare list but its output drives nothing')
+        else:
+            check.expect(not moved and loads == 0,
+                         f'{name}: inputs {moved} off {low} and {loads} loads on its output, but not in the used spare list')
+
+    for island in sorted({SPARE_NAME.match(name).group(1) for name in names}):
+        low = f'spare_{island}_low'
+        check.expect(low in tie_nets, f'no tie net {low}')
+        if low in tie_nets:
+            check.expect(tie_nets[low], f'tie net {low} is not dont_touch')
+    return in_use
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--odb', help='placed database')
+    parser.add_argument('--odb', help='placed database, or the final database of an ECO')
     parser.add_argument('--start-odb', help='database after the floorplan step, for the starting utilization')
     parser.add_argument('--facts', help='facts of the placed design as JSON, in place of --odb')
     parser.add_argument('--start-facts', help='facts after the floorplan step as JSON, in place of --start-odb')
     parser.add_argument('--chains', required=True, help='scan chain report from scan_stitch.tcl')
     parser.add_argument('--config', required=True, help='flow settings (config.mk)')
+    parser.add_argument('--used-spares', help='spare cells that an ECO uses, one a line, each with its new instance name '
+                        'where the ECO renamed it; the database is the ECO\'s')
     options = parser.parse_args()
     if not (options.odb or options.facts) or not (options.start_odb or options.start_facts):
         parser.error('give the placed design and the floorplan (as --odb/--facts and --start-odb/--start-facts)')
-    for path in (options.odb, options.start_odb, options.facts, options.start_facts, options.chains, options.config):
+    for path in (options.odb, options.start_odb, options.facts, options.start_facts, options.chains, options.config,
+                 options.used_spares):
         if path and not os.path.exists(path):
             sys.exit(f'check_floorplan: {path} does not exist')
 
-    placed = json.load(open(options.facts)) if options.facts else facts_of(options.odb)
+    used = read_used_spares(options.used_spares) if options.used_spares else None
+    renamed = used[2] if used else {}
+    placed = json.load(open(options.facts)) if options.facts else facts_of(options.odb, renamed.values())
     start = json.load(open(options.start_facts)) if options.start_facts else facts_of(options.start_odb)
     settings = settings_of(options.config)
 
     check = Check()
+    if renamed:
+        restore_spare_names(check, placed, renamed)
+        print(f'renamed spares: {len(renamed)} ({", ".join(f"{spare} as {name}" for spare, name in sorted(renamed.items()))})')
     check_settings(check, settings)
     utilization = check_start(check, start)
     check_macros(check, placed, float(settings.get('MACRO_HALO_UM', '0')))
     check_pins(check, placed)
     check_chains(check, options.chains)
-    islands, farthest, worst = check_spares(check, placed)
+    islands, farthest, worst, in_use = check_spares(check, placed, used)
 
     print(f'starting utilization {utilization:.2f}%, {len(placed["macros"])} macros, {len(placed["pins"])} pins, {len(placed["cells"])} cells')
     kinds, regions = {}, {}
@@ -304,6 +397,14 @@ def main():
             kinds[kind] = kinds.get(kind, 0) + 1
     print(f'spares: {sum(kinds.values())} cells in {len(islands)} islands; by kind {kinds}; by region {regions}; '
           f'farthest register {farthest:.1f} um from an island ({worst})')
+    if used is not None:
+        spares = {name: kind for members in islands.values() for kind, _, _, name in members if kind != 'tie'}
+        used_kinds = Counter(kind for name, kind in spares.items() if name in in_use)
+        free_kinds = Counter(kind for name, kind in spares.items() if name not in in_use)
+        used_islands = Counter(SPARE_NAME.match(name).group(1) for name in spares if name in in_use)
+        print(f'spares used: {sum(used_kinds.values())} of {len(spares)} in {len(used_islands)} islands ({len(used[0])} listed); '
+              f'by kind {dict(sorted(used_kinds.items()))}; by island {dict(sorted(used_islands.items()))}')
+        print(f'spares unused: {sum(free_kinds.values())}; by kind {dict(sorted(free_kinds.items()))}')
     for failure in check.failures[:60]:
         print(f'FAIL {failure}')
     if len(check.failures) > 60:

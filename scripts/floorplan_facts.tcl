@@ -55,21 +55,40 @@ foreach inst [$block getInsts] {
 }
 puts $json "\"cells\": \[\n[join $entries ",\n"]\n\],"
 
-# Spare cells: dont_touch, and the master that drives each input pin
+# Spare cells: dont_touch, the master and net on each input pin, and the net and load count of each output
+# FACTS_SPARES names spare cells that an ECO renamed, which count as spares too.
+set renamed [expr {[info exists ::env(FACTS_SPARES)] ? $::env(FACTS_SPARES) : ""}]
 set entries {}
 foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
+  if {![string match spare_* [$inst getName]] && [string map {\\ {}} [$inst getName]] ni $renamed} continue
   set drivers {}
+  set outputs {}
   foreach term [$inst getITerms] {
-    if {![$term isInputSignal]} continue
+    if {[$term getSigType] in {POWER GROUND}} continue
     set net [$term getNet]
-    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-    set source [expr {$driver eq "NULL" ? "null" : [quote [[[$driver getInst] getMaster] getName]]}]
-    lappend drivers "\[[quote [[$term getMTerm] getName]], $source\]"
+    set net_name [expr {$net eq "NULL" ? "null" : [quote [$net getName]]}]
+    set pin [quote [[$term getMTerm] getName]]
+    if {[$term isInputSignal]} {
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      set source [expr {$driver eq "NULL" ? "null" : [quote [[[$driver getInst] getMaster] getName]]}]
+      lappend drivers "\[$pin, $source, $net_name\]"
+    } elseif {[$term isOutputSignal]} {
+      set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      lappend outputs "\[$pin, $net_name, $loads\]"
+    }
   }
   set dont_touch [expr {[$inst isDoNotTouch] ? "true" : "false"}]
-  lappend entries "\{\"name\": [quote [$inst getName]], \"dont_touch\": $dont_touch, \"inputs\": \[[join $drivers ", "]\]\}"
+  lappend entries "\{\"name\": [quote [$inst getName]], \"dont_touch\": $dont_touch, \"inputs\": \[[join $drivers ", "]\], \"outputs\": \[[join $outputs ", "]\]\}"
 }
-puts $json "\"spares\": \[\n[join $entries ",\n"]\n\]"
+puts $json "\"spares\": \[\n[join $entries ",\n"]\n\],"
+
+# Tie nets of the spare islands
+set entries {}
+foreach net [$block getNets] {
+  if {![string match spare_*_low [$net getName]]} continue
+  set dont_touch [expr {[$net isDoNotTouch] ? "true" : "false"}]
+  lappend entries "\[[quote [$net getName]], $dont_touch\]"
+}
+puts $json "\"tie_nets\": \[\n[join $entries ",\n"]\n\]"
 puts $json "\}"
 close $json

@@ -53,13 +53,14 @@ def macro_allowance():
 def shift_activity(args, out):
     """Scan shift simulation of the database's netlist with a VCD of the dut's nets once every chain is full."""
     kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
-    bench = ROOT / "tb/scan_shift_tb.sv"
-    macros = sorted((ROOT / "tb/macros").glob("*.sv"))
+    tb_dir = args.tb_dir.resolve()
+    bench = tb_dir / "scan_shift_tb.sv"
+    macros = sorted((tb_dir / "macros").glob("*.sv"))
     for path in (args.odb, args.chains, bench, kit):
         if not path.exists():
             fail(f"missing {path}")
     if not macros:
-        fail("no SRAM models in tb/macros")
+        fail(f"no SRAM models in {tb_dir / 'macros'}")
     for tool in ("openroad", "iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
@@ -258,6 +259,7 @@ def main():
     parser.add_argument("--out", default=ROOT / "build/mode_power", type=Path)
     parser.add_argument("--jobs", default=3, type=int)
     parser.add_argument("--timeout", default=3600, type=int, help="seconds for each simulation or session")
+    parser.add_argument("--tb-dir", default=ROOT / "tb", type=Path, help="folder of the scan shift bench and the SRAM models")
     args = parser.parse_args()
 
     out = args.out.resolve()

@@ -138,18 +138,19 @@ def main():
     parser.add_argument("--count", default=16, type=int, help="chains that the design must have")
     parser.add_argument("--edit", type=Path, help="program that rewrites the netlist: EDIT IN OUT")
     parser.add_argument("--timeout", default=1800, type=int, help="seconds for the simulation")
+    parser.add_argument("--tb-dir", default=ROOT / "tb", type=Path, help="folder of the bench and the SRAM models")
     args = parser.parse_args()
 
     # inputs
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     kit = Path(flow_home) / "platforms/asap7/verilog/stdcell"
-    bench = ROOT / "tb/scan_shift_tb.sv"
-    macros = sorted((ROOT / "tb/macros").glob("*.sv"))
+    bench = args.tb_dir / "scan_shift_tb.sv"
+    macros = sorted((args.tb_dir / "macros").glob("*.sv"))
     for path in [args.odb, args.chains, bench, kit] + ([args.edit] if args.edit else []):
         if not path.exists():
             fail(f"missing {path}")
     if not macros:
-        fail("no SRAM models in tb/macros")
+        fail(f"no SRAM models in {args.tb_dir / 'macros'}")
     for tool in ("openroad", "iverilog", "vvp"):
         if shutil.which(tool) is None:
             fail(f"{tool} is not on PATH")
@@ -157,6 +158,7 @@ def main():
     out = args.out.resolve()
     out.mkdir(parents=True, exist_ok=True)
     print(f"database {args.odb}")
+    print(f"bench {bench}")
     print(f"chain report {args.chains}: {args.count} chains, {sum(lengths.values())} flops, "
           f"{min(lengths.values())} to {max(lengths.values())} a chain")
 

@@ -10,6 +10,7 @@
 #   --late-stop         the peers stop four slots after the select change instead of three slots before it
 #   --expect WHAT       a bad input: every run must fail, on flagged violations (violations) or on short root
 #                       pulses with no violation (pulses), and the script exits 0 only when they do
+#   --tb-dir DIR        folder of the bench, its vectors and the SRAM models (default: tb)
 #   --out DIR           build folder (default: build/switch_block)
 #   --timeout SECONDS   wall-clock limit of each simulation (default: 5400)
 set -uo pipefail
@@ -24,6 +25,7 @@ offset=""
 late_stop=""
 expect=""
 limit=5400
+tb_dir=$root/tb
 database=""
 
 verdict() {
@@ -41,6 +43,7 @@ while (($#)); do
     --half-offset) offset=$2; shift 2 ;;
     --late-stop) late_stop=+late_stop; shift ;;
     --expect) expect=$2; shift 2 ;;
+    --tb-dir) tb_dir=$(realpath -m "$2"); shift 2 ;;
     --out) out=$(realpath -m "$2"); shift 2 ;;
     --timeout) limit=$2; shift 2 ;;
     -*) verdict "FAIL unknown option $1" ;;
@@ -56,7 +59,9 @@ if [[ -n $offset ]]; then
 fi
 [[ -n $spef ]] || spef=${database%.odb}.spef
 [[ -n $netlist ]] || netlist=${database%.odb}.v
-for file in "$database" "$spef" "$netlist" ${edit:+"$edit"}; do
+# The bench reads its vectors from tb/ below the folder that it runs in.
+[[ $(basename "$tb_dir") == tb ]] || verdict "FAIL the bench folder $tb_dir is not named tb"
+for file in "$database" "$spef" "$netlist" "$tb_dir/switch_block_tb.sv" ${edit:+"$edit"}; do
   [[ -f $file ]] || verdict "FAIL no file $file"
 done
 for corner in $corners; do
@@ -73,6 +78,7 @@ mkdir -p "$out"
 echo "Database $database"
 echo "Parasitics $spef"
 echo "Netlist $netlist"
+echo "Bench $tb_dir/switch_block_tb.sv"
 
 # SDF of each corner, the sessions side by side on one thread each
 declare -A session
@@ -93,13 +99,13 @@ done
 
 # Models and build, shared by the corners
 "$python" "$root/scripts/switch_block_prepare.py" models --netlist "$netlist" --kit "$kit" \
-  --macros "$root/tb/macros" --output "$out/cells.v" || verdict "FAIL cell models"
+  --macros "$tb_dir/macros" --output "$out/cells.v" || verdict "FAIL cell models"
 "$python" "$root/scripts/switch_block_prepare.py" netlist --netlist "$netlist" --output "$out/netlist.v" \
   || verdict "FAIL netlist for Icarus"
 printf '`timescale 1ns/1fs\n' > "$out/timescale.v"
 start=$SECONDS
 timeout 1800 iverilog -g2012 -gspecify -ginterconnect -s switch_block_tb -o "$out/switch_block.vvp" \
-  "$out/timescale.v" "$root/tb/switch_block_tb.sv" "$out/netlist.v" "$out/cells.v" > "$out/build.log" 2>&1
+  "$out/timescale.v" "$tb_dir/switch_block_tb.sv" "$out/netlist.v" "$out/cells.v" > "$out/build.log" 2>&1
 status=$?
 if ((status != 0)) || grep -v 'Timing checks are not supported' "$out/build.log" | grep -qi 'error'; then
   grep -v 'Timing checks are not supported' "$out/build.log" | head -10
@@ -118,7 +124,7 @@ for corner in $corners; do
   ((status == 0)) || verdict "FAIL SDF of $corner"
   reads=$(awk '/^Read delay/ {printf " +%s_read_ns=%s", $3, $4}' "$work/prepare.log")
   [[ $(wc -w <<< "$reads") -eq 3 ]] || verdict "FAIL no SRAM read delays at $corner"
-  (cd "$root" && exec timeout "$limit" vvp -n "$work/../switch_block.vvp" +sdf="$work/icarus.sdf" +corner=$corner \
+  (cd "$(dirname "$tb_dir")" && exec timeout "$limit" vvp -n "$work/../switch_block.vvp" +sdf="$work/icarus.sdf" +corner=$corner \
     $reads $late_stop) > "$work/run.log" 2>&1 &
   simulation[$corner]=$!
   echo "$corner: simulation started"

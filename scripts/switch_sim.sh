@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Clock switch gate-level simulation at SS and FF, with the static duty-cycle distortion at the core root
 #
-# Usage: scripts/switch_sim.sh [--spef FILE] [--edit FILE] [--half-offset PS] [--out DIR] DATABASE.odb
+# Usage: scripts/switch_sim.sh [--spef FILE] [--edit FILE] [--half-offset PS] [--tb-dir DIR] [--out DIR] DATABASE.odb
 # --edit names a Tcl file that changes the design in memory before anything is written (tests/cases/switch_sim).
 # --half-offset moves clk_half against clk_full at the pins, later when positive, in the simulation only.
 set -uo pipefail
@@ -11,6 +11,7 @@ out=$root/build/switch_sim
 spef=""
 edit=""
 offset=""
+tb_dir=$root/tb
 database=""
 
 verdict() {
@@ -24,6 +25,7 @@ while (($#)); do
     --spef) spef=$(realpath -m "$2"); shift 2 ;;
     --edit) edit=$(realpath -m "$2"); shift 2 ;;
     --half-offset) offset=$2; shift 2 ;;
+    --tb-dir) tb_dir=$(realpath -m "$2"); shift 2 ;;
     --out) out=$(realpath -m "$2"); shift 2 ;;
     -*) verdict "FAIL unknown option $1" ;;
     *) database=$(realpath -m "$1"); shift ;;
@@ -33,6 +35,7 @@ done
 [[ -f $database ]] || verdict "FAIL no database $database"
 [[ -z $spef || -f $spef ]] || verdict "FAIL no parasitics $spef"
 [[ -z $edit || -f $edit ]] || verdict "FAIL no edit script $edit"
+[[ -f $tb_dir/switch_tb.sv ]] || verdict "FAIL no bench $tb_dir/switch_tb.sv"
 [[ -z $offset || $offset =~ ^[-+]?[0-9]+(\.[0-9]+)?$ ]] || verdict "FAIL --half-offset $offset is not a number of ps"
 for tool in openroad iverilog vvp python3; do
   command -v $tool > /dev/null || verdict "FAIL $tool is not installed"
@@ -79,7 +82,7 @@ for corner in "${corners[@]}"; do
   rm -f "$work/oxeye_lsr.sdf"
 
   iverilog -g2012 -gspecify -ginterconnect -s switch_tb -o "$work/switch_tb.vvp" \
-    "$root/tb/switch_tb.sv" "$work/switch_cone.v" "$work/cells.v" > "$work/build.log" 2>&1 \
+    "$tb_dir/switch_tb.sv" "$work/switch_cone.v" "$work/cells.v" > "$work/build.log" 2>&1 \
     || { grep -iv 'timing checks are not supported' "$work/build.log" | head -10; verdict "FAIL build of the $corner run"; }
   timeout 600 vvp -n "$work/switch_tb.vvp" +sdf="$work/switch_cone.sdf" +corner=$corner > "$work/run.log" 2>&1
   status=$?

@@ -41,8 +41,11 @@ def cut(facts):
     registers.sort(key=lambda cell: -min(math.dist(centre(cell[3]), point) for point in centres.values()))
     keep = {cell[0] for cell in others[::1000]} | {cell[0] for cell in registers[:20]}
     cells = [cell for cell in facts['cells'] if cell[0].startswith('spare_') or cell[0] in keep]
-    return dict(die=facts['die'], core=facts['core'], macros=facts['macros'], pins=pins, cells=cells,
+    kept = dict(die=facts['die'], core=facts['core'], macros=facts['macros'], pins=pins, cells=cells,
                 spares=facts['spares'])
+    if 'tie_nets' in facts:
+        kept['tie_nets'] = facts['tie_nets']
+    return kept
 
 
 def broken_plan(good):
@@ -103,6 +106,17 @@ def broken_spares(good):
     return bad
 
 
+def eco_lists(used, facts):
+    """The ECO's list, the list without its first flop, and the list with an unused spare and a stray name."""
+    dropped = next(name for name in used if name.endswith('_flop0'))
+    loaded = {entry['name'] for entry in facts['spares'] if any(count for _, _, count in entry.get('outputs', []))}
+    unused = next(entry['name'] for entry in facts['spares']
+                  if entry['name'] not in loaded and not entry['name'].endswith('_tie0'))
+    short = [name for name in used if name != dropped]
+    extra = sorted(used + [unused, 'u_regfile/spare_free'])
+    return {'used_spares_eco.txt': used, 'used_spares_short.txt': short, 'used_spares_extra.txt': extra}, dropped, unused
+
+
 def write(path, facts):
     with open(path, 'w') as stream:
         json.dump(facts, stream, indent=0)
@@ -113,7 +127,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('facts', help='facts of a placed database with its spares')
     parser.add_argument('--out', default=Path(__file__).parent, type=Path)
+    parser.add_argument('--used-spares', type=Path, help='spares used by an ECO: the facts are of its database')
     options = parser.parse_args()
+    if options.used_spares:
+        eco = cut(json.load(open(options.facts)))
+        write(options.out / 'placed_eco.json', eco)
+        used = [line.strip() for line in open(options.used_spares) if line.strip()]
+        lists, dropped, unused = eco_lists(used, eco)
+        for name, names in lists.items():
+            (options.out / name).write_text(''.join(f'{spare}\n' for spare in names))
+        print(f'{len(eco["cells"])} cells, {len(used)} used spares; {dropped} left out, {unused} added')
+        return
     good = cut(json.load(open(options.facts)))
     write(options.out / 'placed_good.json', good)
     write(options.out / 'placed_bad.json', broken_plan(good))
