@@ -71,7 +71,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_WORK)/mapped.odb $(ECO_WORK)/timing_mapped.txt
 	  rm -f $(ECO_WORK)/route/new_markers.txt; \
 	  ECO_ROUTE_ODB=$< ECO_ROUTE_NETS=$(ECO_WORK)/changed_nets.txt ECO_ROUTE_REFERENCE=$(BASE_RESULTS)/6_final.def \
 	    ECO_ROUTE_OUT=$(abspath $(ECO_WORK))/route/6_final.odb ECO_ROUTE_WORK=$(ECO_WORK)/route \
-	    ECO_ROUTE_BLOCKAGES=$(ECO_WORK)/route/blockages.txt \
+	    ECO_ROUTE_BLOCKAGES=$(ECO_WORK)/route/blockages.txt ECO_ROUTE_RENAMED=$(ECO_WORK)/used_spares.txt \
 	    openroad -exit -no_splash -threads $(ECO_THREADS) flow/eco_route.tcl > $(ECO_WORK)/route$$attempt.log 2>&1 \
 	    && break; \
 	  tail -n 12 $(ECO_WORK)/route$$attempt.log; \

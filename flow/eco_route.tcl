@@ -468,7 +468,8 @@ set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python
 set tech_lef [lindex $libraries 0]
 set failed [catch {exec $python $root/scripts/check_held_wires.py --result $out_def --input $work/input.def \
   --release $reference --routed $work/routed.def --changed $work/changed.txt --tech-lef $tech_lef \
-  --top-layer $top_layer > $work/check_held_wires.txt 2>@1}]
+  --top-layer $top_layer {*}[expr {[info exists ::env(ECO_ROUTE_RENAMED)] ? [list --renamed $::env(ECO_ROUTE_RENAMED)] : {}}] \
+  > $work/check_held_wires.txt 2>@1}]
 set stream [open $work/check_held_wires.txt]
 puts -nonewline [read $stream]
 close $stream

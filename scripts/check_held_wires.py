@@ -143,6 +143,8 @@ def main():
     parser.add_argument("--changed", required=True, help="changed nets, one a line")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--top-layer", default="M5")
+    parser.add_argument("--renamed", help="used spare cells, each with its instance name after the edit where the "
+                        "edit renamed it; against the released DEF a renamed cell counts under its spare name")
     args = parser.parse_args()
 
     failures = []
@@ -161,6 +163,20 @@ def main():
         print(f"HELD WIRES FAIL {error}")
         return 1
 
+    # A renamed spare keeps its spare name in the released DEF: the result is compared with it under that name.
+    back = {}
+    if args.renamed:
+        for line in Path(args.renamed).read_text().splitlines():
+            fields = line.split()
+            if len(fields) == 2 and fields[0] != fields[1]:
+                back[fields[1]] = fields[0]
+            elif len(fields) not in (1, 2):
+                print(f"HELD WIRES FAIL {args.renamed}: line not understood: {line}")
+                return 1
+    as_released = dict(result)
+    as_released["COMPONENTS"] = {back.get(key, key): value for key, value in result["COMPONENTS"].items()}
+    as_released["NETS"] = {key: [back.get(token, token) for token in value] for key, value in result["NETS"].items()}
+
     changed_set = set(changed)
     units = result["UNITS"]
     for other_vias in (result["VIAS"], edited["VIAS"], release["VIAS"]):
@@ -171,7 +187,7 @@ def main():
     # Cells, ports and the supply grid
     for name in ("COMPONENTS", "PINS", "SPECIALNETS"):
         for label, other in (("edited", edited), ("released", release)):
-            mine = result[name]
+            mine = (as_released if label == "released" else result)[name]
             theirs = other[name]
             missing = sorted(set(theirs) - set(mine))
             extra = sorted(set(mine) - set(theirs))
@@ -183,9 +199,9 @@ def main():
                 failures.append(f"{name}: {count} differences from the {label} DEF in all")
 
     # Held nets: same pins and the same route statement as in both other files
-    result_nets = result["NETS"]
     held = 0
     for label, other in (("edited", edited), ("released", release)):
+        result_nets = (as_released if label == "released" else result)["NETS"]
         names = set(result_nets) | set(other["NETS"])
         for name in sorted(names - changed_set):
             if name not in result_nets:
@@ -201,6 +217,7 @@ def main():
                 held += 1
 
     # Changed nets: the edited pins, routed, on the top layer or below
+    result_nets = result["NETS"]
     print(f"{'changed net':40} {'pins':>4} {'was':>4}  "
           + " ".join(f"{layer:>8}" for layer in order[1:top + 1:2]) + "   "
           + " ".join(f"{layer:>4}" for layer in order[2:top:2]) + "  um and vias")
