@@ -170,10 +170,10 @@ Release 1.4: log hold
 The release 1.4 change (``LINKn_CTRL.LOG_HOLD`` and the layout revision in ``ID``) and its mapping onto release
 1.3's spare cells (``flow/eco_map.tcl``) were reviewed by reading before the patch was routed, against the
 specification and the interface description (both in section Release 1.4: log hold), release 1.3's final
-netlist of run r19 and the patch as planned. The figures below come from the trial mapping of
+netlist of run r19 and the patch as planned. The findings' figures came from the trial mapping of
 ``flow/eco_map.tcl`` on r19's final database, with pre-route parasitics estimated from placement, and a few of
-them were recomputed with OpenSTA on that database. Every run of the table that has not been made yet is marked
-as to be run.
+them were recomputed with OpenSTA on that database. The answers name run r20, the first trial of the change, and
+what that trial did not make is marked as to be run.
 
 .. list-table::
    :header-rows: 1
@@ -190,16 +190,17 @@ as to be run.
      - high
      - ``flow/eco_map.tcl`` clears dont_touch on a net only while it moves one pin and sets it again, lists
        every tie net it touches as a changed net to be routed again, and leaves the used cells dont_touch.
-     - floorplan check of the ECO's final database (``make eco-check-floorplan``, which checks that the tie
-       nets are dont_touch and the used spares listed), the sign-off's routing check (to be run)
+     - floorplan check of the ECO's final database (``make eco-check-floorplan``: 58 spares used, the tie nets
+       dont_touch, r20), the held-wire check of the routing stage and the sign-off's routing and LVS checks
+       (pass in r20)
    * - R23
      - ``ID`` is read by the main bench and the whole-block switch bench, which expect ``0x4F4C_5301``. Built
        from the checkout, both fail on the new ``0x4F4C_5302``.
      - medium
      - The eco/ patch moves those expectations, and every bench of the ECO is compiled from the patched copy
        in build/eco/src.
-     - ``+test=log_hold`` (case H1), ``signoff run signoff/oxeye_lsr_eco.toml`` (bench),
-       ``make eco-switch-sim-block``, ``make eco-xcheck`` (to be run)
+     - ``+test=log_hold`` (case H1), the sign-off's bench and gatesim of ``signoff/oxeye_lsr_eco.toml`` and
+       ``make eco-xcheck`` (pass in r20), ``make eco-switch-sim-block`` (r20)
    * - R24
      - Run r19 recorded no checksum of its final DEF or GDS, so a rebuilt base that differs from the database
        taped out would still compare as unchanged with the ECO.
@@ -213,15 +214,16 @@ as to be run.
      - high
      - The windows that the change touches are listed from the per-layer GDS comparison of both releases
        (``scripts/gds_layers.py``), and every one of them is judged.
-     - per-layer comparison and DRC of every touched window on the ECO's GDS (to be run)
+     - per-layer comparison (r20: 63 windows touched) and ``make eco-drc-windows``, the flow's deck on each of
+       them in both releases (r20)
    * - R26
      - The new paths are short, and the four spare flops hang on leaves from 214.7 to 243.2 ps at FF, against
        238 ps for the register file that feeds them, so a new path can miss hold at FF.
      - high
      - ``flow/eco_timing.tcl`` times every used cell in every mode at SS and FF before routing, and the
        sign-off judges the routed ECO.
-     - ``flow/eco_timing.tcl`` on the trial mapping (hold at least +41.7 ps at FF, setup at least +156.7 ps
-       at SS, in full, half and shift), sign-off slack of the routed ECO (to be run)
+     - ``flow/eco_timing.tcl`` before routing (r20: hold at least +25.1 ps at FF, setup at least +138.7 ps at
+       SS), the sign-off's slack of the routed ECO (r20: hold at least +1.0 ps, on release 1.3's worst path)
    * - R27
      - The write enable that the four ``LOG_HOLD`` flops share (``eco_ctrl_write``) is driven by a NOR2x1 of
        the shared island to four islands about 78 um apart (24.3 fF). Estimated from placement, its slew is
@@ -232,9 +234,9 @@ as to be run.
      - high
      - The NOR2 drives two spare BUFx2, one in link1_5 for the western islands and one in link2_4 for the
        eastern ones. ``flow/eco_timing.tcl`` fails a changed net whose estimated slew is over 240 ps, three
-       quarters of the limit (worst after the fix 169.1 ps at SS, on ``arm[1]``).
+       quarters of the limit (worst after the fix 169.1 ps at SS, on ``u_regfile/_2312_``, r20).
      - ``flow/eco_timing.tcl`` and equivalence on the remapped database (both pass), the sign-off's electrical
-       check of the routed ECO (to be run)
+       check of the routed ECO (r20: worst slew 303.4 ps, the same pin as release 1.3's)
    * - R28
      - The floorplan check fails on the trial mapping. ``flow/eco_map.tcl`` writes each used spare with its
        name after the change on one line, which ``scripts/check_floorplan.py`` reads as one name (52 unknown
@@ -243,15 +245,15 @@ as to be run.
      - medium
      - One format for the list of used spares, read by both scripts: the spare's name and, where the change
        renamed it, its new name. The check counts a renamed flop in its island by its spare name.
-     - ``make eco-check-floorplan`` on the ECO's final database (to be run); in CI, a case with renamed flops
-       that passes with its list and fails with a list that lacks the new names
+     - ``make eco-check-floorplan`` on the ECO's final database (pass in r20); in CI, a case with renamed
+       flops that passes with its list and fails with a list that lacks the new names
    * - R29
      - Renaming the four used flops makes the sign-off's frozen check see four clock sinks removed and four
        added. A trial sign-off of the mapped database failed its ``clock_tree`` item with those 8 changes.
      - medium
      - The ECO's sign-off configuration names the four spare flops and the four ``log_hold`` registers under
        ``frozen.except`` with a written reason, so that everything else is still compared.
-     - ``signoff run signoff/oxeye_lsr_eco.toml``, frozen (to be run)
+     - ``signoff run signoff/oxeye_lsr_eco.toml``, frozen (pass in r20: every kept item and layer the same)
    * - R30
      - ``flow/eco_timing.tcl`` reports only paths through the used cells. Paths through existing nets that
        gain a load are not in its table. The worst setup through ``rst_core`` in full at SS falls from +178.6
@@ -259,8 +261,8 @@ as to be run.
        change as well.
      - low
      - The script also reports the worst setup and hold and the slew of every net of ``changed_nets.txt``.
-     - ``flow/eco_timing.tcl`` (through changed nets, setup at least +169.9 ps at SS and hold at least
-       +25.1 ps at FF before routing), sign-off slack of the routed ECO (to be run)
+     - ``flow/eco_timing.tcl`` (through changed nets, r20: setup at least +138.7 ps at SS and hold at least
+       +25.1 ps at FF before routing), the sign-off's slack of the routed ECO (pass in r20)
    * - R31
      - The eco/ patch also changes the main bench's model of a rewind. Release 1.3's bench dropped the events
        of slots that ended in the five edges before the rewind and let the two before those go either way.
@@ -278,8 +280,8 @@ as to be run.
      - The patch reads ``LINKn_CTRL`` after reset with a full mask and adds ``+test=log_hold``: every value of
        ``ARM`` and ``LOG_HOLD``, set and cleared against an event in every cycle, held reads, a wrap of the
        ring, a rewind, live switches, ``hresetn`` and ``rst_core_n``.
-     - ``+test=log_hold`` on the RTL and on the ECO's netlist, the sign-off's mutants of the patched RTL (to
-       be run)
+     - ``+test=log_hold`` on the RTL and on the ECO's netlist (bench and gatesim, pass in r20), the
+       sign-off's mutants of the patched RTL (29 of 30 and 19 of 20 caught)
    * - R33
      - The four ``LOG_HOLD`` flops keep their scan enable and scan input tied, so they are outside the 16
        chains and a stuck-at test can neither load nor unload them. The ``word_valid`` gates of the four logs
@@ -288,7 +290,7 @@ as to be run.
      - low
      - Accepted for a metal-only change, whose chains stay release 1.3's. The specification (Release 1.4: log
        hold) names the four flops as not scanned.
-     - ``make eco-scan-shift`` (chains unchanged, to be run)
+     - ``make eco-scan-shift`` (r20: 16 chains, 15,979 flops, the same as release 1.3)
    * - R34
      - ``hresetn`` is asserted while a write of 0x3 to ``LINK2_CTRL`` is in the core. The core completes the
        write and its answer is dropped, so ``LOG_HOLD`` is 1 although software saw no OKAY, and link 2's log
@@ -305,5 +307,5 @@ as to be run.
      - ``signoff/oxeye_lsr_eco.toml``, with the locked limits and a frozen table, synthesizes build/eco/src
        from the patch and runs every check on the routed ECO. The hand-off views are built from the ECO's
        database (``HANDOFF_ODB``, ``HANDOFF_GDS``), and the README and a run record name that run.
-     - ``signoff run signoff/oxeye_lsr_eco.toml`` and its ``--release`` run, ``make handoff`` and
-       ``make check-handoff-bad`` on the ECO (to be run)
+     - ``signoff run signoff/oxeye_lsr_eco.toml`` (r20), its ``--release`` run and ``make check-handoff-bad``
+       on the ECO (to be run in the closing run), ``make eco-handoff`` (r20)

@@ -17,7 +17,7 @@ ECO_SLEW_BOUND_PS = 240
 
 .PHONY: eco eco-signoff eco-synth eco-timing-routed
 
-eco: $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/layers.txt $(ECO_WORK)/timing_routed.txt eco-synth
+eco: $(ECO_RESULTS)/6_final.odb $(ECO_WORK)/layers.txt $(ECO_WORK)/drc_windows.txt $(ECO_WORK)/timing_routed.txt eco-synth
 
 # Reference netlist: the patched RTL through the unchanged synthesis script
 eco-synth: eco-src
@@ -137,3 +137,29 @@ eco-handoff:
 eco-timing-bad: $(ECO_WORK)/mapped.odb
 	$(call eco_timing,$<,full,slow,ECO_TIMING_SLEW_PS=100,timing_bad); \
 	status=$$?; grep -h '^ECO timing worst\|^ECO TIMING' $(ECO_WORK)/timing_bad_full_slow.log; exit $$status
+
+# The flow's DRC deck on every window that the change touches, in both releases: a new marker of a rule that
+# release 1.3 does not break in those windows fails (scripts/drc_windows.py).
+ECO_DRC_DECK = $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+.PHONY: eco-drc-windows check-drc-windows-bad
+eco-drc-windows: $(ECO_WORK)/drc_windows.txt
+$(ECO_WORK)/drc_windows.txt: $(ECO_WORK)/layers.txt scripts/drc_windows.py
+	$(PYTHON_EXE) scripts/drc_windows.py --old $(BASE_RESULTS)/6_final.gds --new $(ECO_RESULTS)/6_final.gds \
+	  --layers $< --deck $(ECO_DRC_DECK) --work $(ECO_WORK)/drc_windows --jobs 6 --python $(PYTHON_EXE) > $@.tmp \
+	  || { cat $@.tmp; exit 1; }
+	cat $@.tmp
+	mv $@.tmp $@
+
+# A 10 nm wide M2 box in window (15,11) must fail the check.
+check-drc-windows-bad: $(ECO_WORK)/layers.txt
+	@mkdir -p $(ECO_WORK)/drc_windows_bad
+	$(PYTHON_EXE) tests/cases/drc_windows/thin_m2.py $(ECO_RESULTS)/6_final.gds $(ECO_WORK)/drc_windows_bad/thin_m2.gds \
+	  152.0 112.0
+	grep '^  (15,11) at' $< > $(ECO_WORK)/drc_windows_bad/layers.txt
+	if $(PYTHON_EXE) scripts/drc_windows.py --old $(BASE_RESULTS)/6_final.gds --new $(ECO_WORK)/drc_windows_bad/thin_m2.gds \
+	  --layers $(ECO_WORK)/drc_windows_bad/layers.txt --deck $(ECO_DRC_DECK) --work $(ECO_WORK)/drc_windows_bad \
+	  --jobs 1 --python $(PYTHON_EXE) > $(ECO_WORK)/drc_windows_bad/result.txt; then \
+	  cat $(ECO_WORK)/drc_windows_bad/result.txt; echo "BAD CASE NOT REJECTED: thin M2"; exit 1; fi
+	cat $(ECO_WORK)/drc_windows_bad/result.txt
+	grep -q "M2.W.1" $(ECO_WORK)/drc_windows_bad/result.txt
+	@echo "DRC WINDOWS BAD CASE REJECTED"

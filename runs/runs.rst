@@ -72,6 +72,11 @@ r19   85e76d8         make signoff      +35.8 (half           +1.8 ps at FF;    
                       from an empty     +268.2)               met in every mode,  and lvs clean
                       build folder;                           capture included
                       SIGNOFF PASS
+r20   1227027 +       make eco on a     +35.5 (half           +1.0 ps at FF;      0 markers; drc      66,221
+                      copy of r19's     +268.0)               met in every mode   and lvs clean
+                      build; SIGNOFF
+                      FAIL on record
+                      alone
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off
@@ -90,6 +95,9 @@ in it at dfa0f20, the rest at b974c1c), and the first whose sign-off ends in SIG
 netlist are the same as r15's. r17 tried the parts of release 1.3 on r16's databases and ran the flow from r16's
 global placement. r18 is the first closing run of release 1.3, one ``make signoff`` from an empty build folder;
 its figures are the sign-off command's, and its cells include 693 spare and tie cells. r19 is the second, with
-r18's fixes, and release 1.3; its figures are the sign-off command's, and its cells include the same 693.
+r18's fixes, and release 1.3; its figures are the sign-off command's, and its cells include the same 693. r20 is
+the first trial of release 1.4's metal-only change on a copy of r19's build folder (``make eco``, then the ECO's
+sign-off); its figures are the sign-off command's, 58 of its spare cells are in use, and only ``record`` failed,
+for want of a recorded row.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_, `r15 <r15_slew_swap.rst>`_, `r16 <r16_closing.rst>`_, `r17 <r17_release13_trials.rst>`_, `r18 <r18_closing.rst>`_, `r19 <r19_closing.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_, `r15 <r15_slew_swap.rst>`_, `r16 <r16_closing.rst>`_, `r17 <r17_release13_trials.rst>`_, `r18 <r18_closing.rst>`_, `r19 <r19_closing.rst>`_, `r20 <r20_eco_trial.rst>`_.

@@ -35,6 +35,19 @@ proc draw {} {
       }
     }
   }
+  # spare cells that an ECO uses, from its list (LAYOUT_USED_SPARES=file, the name after the ECO last on a line)
+  if {[info exists ::env(LAYOUT_USED_SPARES)] && $::env(LAYOUT_USED_SPARES) ne ""} {
+    set stream [open $::env(LAYOUT_USED_SPARES)]
+    foreach line [split [string trim [read $stream]] "\n"] {
+      set name [lindex [regexp -all -inline {\S+} $line] end]
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        error "layout_image: no instance $name"
+      }
+      gui::highlight_inst [$inst getName] 5
+    }
+    close $stream
+  }
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
   save_image -resolution [expr {$height / 600.0}] $::env(LAYOUT_PNG)
 }

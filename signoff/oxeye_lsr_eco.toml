@@ -34,3 +34,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# The change's own nets: the 92 of flow/eco_map.tcl's changed_nets.txt, routed again and no other.
+[[goal]]
+figure = "nets_rerouted"
+min = 92
+max = 92

@@ -15,6 +15,19 @@ the 33 islands of spare cells in red.*
 
 ## Status
 
+**Release 1.4 is in progress and not signed off.** It is a metal-only change of release 1.3 on the spare cells
+that release 1.3 carries: `LINKn_CTRL.LOG_HOLD`, which stops a link's log while software reads it, and `ID`
+0x4F4C_5302 (the specification and the interface description, section Release 1.4: log hold). Its RTL, benches
+and model are a patch (`eco/`) that `make eco-src` applies to a copy, so that release 1.3 still builds from its
+own sources. `make eco` holds release 1.3's final database to its tape-out reference, maps the change onto 58
+spare cells (`flow/eco_map.tcl`), times it before routing, routes only its 92 nets on M2 to M5 and compares the
+layers of both GDS; `make signoff` runs release 1.4's sign-off (`signoff/oxeye_lsr_eco.toml`) and own checks
+after release 1.3's. In trial run r20 (`runs/r20_eco_trial.rst`), on a copy of r19's build folder, only M1 to M5
+and V1 to V4 changed, and the sign-off passed 29 checks, `equiv`, `rtl` and `frozen` among them, and failed only
+`record`, for want of a recorded row; every own check that had finished passed. The closing run from one clean
+checkout, which makes and signs off both releases, has not been made, and release 1.3 stays the signed-off
+release.
+
 **Release 1.3 is signed off.** It is the closing run r19 (record `runs/r19_closing.rst`): one `make signoff` in a
 clean clone of main at commit 85e76d8 with an empty build folder, at the Makefile's 12 threads, which took
 328 minutes. The sign-off command ended in **SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt,
@@ -109,6 +122,7 @@ rejects each of its four bad inputs. The chip team's notes are in
 | `scripts/` | the project's own checks (floorplan and scan plan, SLVT share, Gray pointer skew, clock insertion and skew, scan shift and clock switch simulations, flow health, four-state run) and pictures |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review, verification, integration notes, hand-off views |
+| `eco/` | release 1.4's patch of the RTL, benches and model, and release 1.3's tape-out reference |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | inputs of the project's own checks |
 
@@ -125,7 +139,8 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs `signoff run signoff/oxeye_lsr.toml --only lock,design,bench,coverage,mutants`, the flow through
+It runs `signoff run signoff/oxeye_lsr.toml --only lock,design,bench,coverage,mutants` and the same for release
+1.4's patched copy (`signoff/oxeye_lsr_eco.toml`, after `make eco-src` and two patches that it must refuse), the flow through
 detailed placement with its own health checks (constraints that match nothing, unconstrained endpoints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and scan-plan check and
 the SLVT share of the synthesized netlist (each also shown failing on its bad input), and the four-state Icarus
@@ -147,6 +162,12 @@ workload activity it reads. With 12 threads, `make signoff` took 328 minutes fro
 (37 minutes up to global route, 1 h 36 min of detailed routing, 2 h 13 min of post-route ECO, of which
 1 h 58 min routing, and 46 minutes of sign-off, own checks and mode power). Each own
 check has a target of its own and a bad input in `tests/cases/` (`doc/verification.rst`).
+
+Release 1.4: `make eco` (the ECO's database, from release 1.3's final database), `make eco-signoff` (its
+sign-off, own checks and mode power), `make eco-handoff` (its views, read back, and its LEF against release 1.3's),
+`make check-tapeout-reference`, `make eco-drc-windows` (the flow's DRC deck on every window that the change
+touches, in both releases) and `make base-reuse` (keeps the stages of an earlier build folder where every stage
+input has the content recorded with it, before `make signoff`).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make model` (the Murphi models, outside CI, about 3 minutes), `make vectors` (regenerates `tb/vectors/`),
