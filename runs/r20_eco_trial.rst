@@ -125,6 +125,25 @@ core tree's mean arrival, and new wires beside the tree at mid-north add a littl
 stays within the record's tolerance of the period's 2%. The sign-off's own DRC judged 100 windows, and 91,742
 markers lie in the 17 rules that stock blocks break too.
 
+DRC of the touched windows
+==========================
+
+The sign-off's DRC judges a sample of 100 windows, so each of the 63 windows that the comparison lists was judged
+apart: ``scripts/drc_windows.py`` cut it with a 1 um margin from both GDS, ran the flow's KLayout deck
+(``asap7.lydrc``) on each cut, and compared the markers that lie inside the window. 2,042 markers in release 1.3
+and 2,043 in release 1.4, all of rules that release 1.3 breaks in the same windows (GATE.S.1, M1.S.6, M4.S.3,
+M4.S.4, M4.S.5, M5.S.5 and V1.S.4):
+
+    DRC WINDOWS PASS 63 windows judged by the deck in both layouts: no new marker of a rule that release 1.3 does
+    not break there (9 new markers of such rules listed)
+
+The nine are eight M4.S.5 (parallel run of M4 on adjacent tracks) in windows (13,13), (15,11) and (15,12), and
+one V1.S.4 in (13,13), at the new wires of the register file and the link1_5 island; both rules are among the 17
+that the sign-off finds stock blocks break, and r19's own sample holds 1,798 and 1,258 of them. On one window the
+check failed, as it must, with a 10 nm wide M2 box added to the ECO's GDS (three new M2.W.1 markers). The trial
+cut of the earlier mapping showed that the deck does flag the corner spacing that the router's checker found
+(M4.S.3 and M2.S.6). The windows took 45 minutes at six jobs on a loaded machine.
+
 Own checks
 ==========
 
@@ -133,7 +152,31 @@ Own checks
 r19), floorplan with the used spares (58 used in 5 islands, 602 unused held to the tie and dont_touch rules,
 40,446 checks passed), SLVT share 18.50%, Gray skew 79.3 and 39.9 ps, scan shift through 16 chains (unchanged,
 15,979 flops), switch simulation (distortion 0.094 and -0.217 ps, shortest pulses 470.494 and 470.371 ps),
-switch offset at -10 and +10 ps: all passed.
+switch offset at -10 and +10 ps, and the whole-block switch simulation with the patched bench, which reads the new
+``ID`` (0 violations at SS and FF, shortest pulses 470.495 and 470.373 ps): all passed. The four-state run of the
+patched RTL (``make eco-xcheck``) passed too.
+
+``make eco-mode-power`` on the ECO's sign-off parasitics and workload (estimates, as the SRAMs' views are typical
+only):
+
+=====  ===========================  ===========================
+Mode   r19, TT / SS / FF (mW)       r20, TT / SS / FF (mW)
+=====  ===========================  ===========================
+FULL   134.49 / 128.35 / 150.53     134.49 / 128.36 / 150.54
+HALF   86.89 / 84.66 / 94.88        86.89 / 84.67 / 94.88
+SHIFT  52.13 / 52.06 / 54.89        52.13 / 52.06 / 54.90
+=====  ===========================  ===========================
+
+Hand-off
+========
+
+``make handoff`` on the ECO's database (``FLOW_WORK=build/eco/flow HANDOFF_DIR=build/eco/handoff``) built every
+view and read it back: HANDOFF CHECK PASS, at most 0.3 ps optimistic with the models' own transitions and behind
+``BUFx4`` (19.9 ps pessimistic), as on r19. The LEF abstract is byte for byte r19's. The models have the same arcs as
+r19's, and their tables differ by at most 4.41 ps at SS and 2.55 ps at FF (``scripts/compare_libs.py``, an output
+transition of ``fab_rx1_flit[0]``). The flat SDC files differ only in the reference pins of port delays
+(``rx_clk1`` ports in FULL and HALF, every ``scan_clk`` port in SHIFT): the register nearest the tree's mean
+arrival is another one once the new wires are extracted. ``make check-handoff-bad`` was not run on the ECO.
 
 Not run or open
 ===============
