@@ -11,6 +11,9 @@ command's unless marked as the flow's or an own check's.
 
 The sign-off passed 29 checks and failed one, ``record``, because ``runs/signoff.csv`` had no row for the ECO's
 configuration yet. ``equiv``, ``rtl`` and ``frozen`` passed against the patched RTL and release 1.3's database.
+A second run on the same database with ``--record`` ended in SIGNOFF PASS (29 checks passed, ``record`` not
+applicable in a recording run) and wrote the ECO's rows into ``runs/signoff.csv``, so that a later run of the
+ECO is held to r20's figures.
 
 .. image:: images/r20_eco.png
    :width: 100%
@@ -182,7 +185,11 @@ Not run or open
 ===============
 
 - The closing run: ``make signoff`` of one commit in a clean clone, which makes both releases, has not been made.
-- ``runs/signoff.csv`` has no row for ``oxeye_lsr_eco`` yet, so ``record`` failed.
+- The first sign-off failed ``record`` for want of a row; the recording run then wrote it, and no sign-off of
+  the ECO has yet passed with ``record`` judged.
+- ``make check-handoff-bad`` and ``signoff run --release`` were not run on the ECO.
+- ``flow/eco_route.tcl`` carries its own copy of the DEF route reader of ``flow/switch_trim.tcl``, because release
+  1.3's scripts are stage inputs that stay as they are.
 - The four ``LOG_HOLD`` flops are outside the scan chains. At least the 32 stuck-at faults of the 16 nets between
   each flop and its own gates (D, QN, the inverted QN and the multiplexer output) go untested by scan; no ATPG
   ran, so the count comes from the netlist's structure alone.

@@ -23,8 +23,10 @@ own sources. `make eco` holds release 1.3's final database to its tape-out refer
 spare cells (`flow/eco_map.tcl`), times it before routing, routes only its 92 nets on M2 to M5 and compares the
 layers of both GDS; `make signoff` runs release 1.4's sign-off (`signoff/oxeye_lsr_eco.toml`) and own checks
 after release 1.3's. In trial run r20 (`runs/r20_eco_trial.rst`), on a copy of r19's build folder, only M1 to M5
-and V1 to V4 changed, and the sign-off passed 29 checks, `equiv`, `rtl` and `frozen` among them, and failed only
-`record`, for want of a recorded row; every own check that had finished passed. The closing run from one clean
+and V1 to V4 changed, the sign-off passed 29 checks, `equiv`, `rtl` and `frozen` among them, and failed only
+`record`, for want of a recorded row, which a recording run on the same database (SIGNOFF PASS) then wrote; every
+own check passed, and the flow's DRC deck found no new marker of a rule that release 1.3 does not break in the 63
+windows that the change touches. The closing run from one clean
 checkout, which makes and signs off both releases, has not been made, and release 1.3 stays the signed-off
 release.
 
