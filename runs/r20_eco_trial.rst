@@ -179,7 +179,8 @@ view and read it back: HANDOFF CHECK PASS, at most 0.3 ps optimistic with the mo
 r19's, and their tables differ by at most 4.41 ps at SS and 2.55 ps at FF (``scripts/compare_libs.py``, an output
 transition of ``fab_rx1_flit[0]``). The flat SDC files differ only in the reference pins of port delays
 (``rx_clk1`` ports in FULL and HALF, every ``scan_clk`` port in SHIFT): the register nearest the tree's mean
-arrival is another one once the new wires are extracted. ``make check-handoff-bad`` was not run on the ECO.
+arrival is another one once the new wires are extracted. ``make check-handoff-bad`` then rejected its four bad
+inputs on the ECO's views as on r19's.
 
 Not run or open
 ===============
@@ -187,7 +188,7 @@ Not run or open
 - The closing run: ``make signoff`` of one commit in a clean clone, which makes both releases, has not been made.
 - The first sign-off failed ``record`` for want of a row; the recording run then wrote it, and no sign-off of
   the ECO has yet passed with ``record`` judged.
-- ``make check-handoff-bad`` and ``signoff run --release`` were not run on the ECO.
+- ``signoff run --release`` on the ECO: see Release run below.
 - ``flow/eco_route.tcl`` carries its own copy of the DEF route reader of ``flow/switch_trim.tcl``, because release
   1.3's scripts are stage inputs that stay as they are.
 - The four ``LOG_HOLD`` flops are outside the scan chains. At least the 32 stuck-at faults of the 16 nets between
