@@ -13,7 +13,9 @@ The sign-off passed 29 checks and failed one, ``record``, because ``runs/signoff
 configuration yet. ``equiv``, ``rtl`` and ``frozen`` passed against the patched RTL and release 1.3's database.
 A second run on the same database with ``--record`` ended in SIGNOFF PASS (29 checks passed, ``record`` not
 applicable in a recording run) and wrote the ECO's rows into ``runs/signoff.csv``, so that a later run of the
-ECO is held to r20's figures.
+ECO is held to r20's figures. A third, ``signoff run signoff/oxeye_lsr_eco.toml --release -j 8`` with the rows
+committed and the goal on ``nets_rerouted`` (92) added, ended in SIGNOFF PASS with 30 checks passed, ``record``
+and all 13 goals among them (antenna, rebuilt, levels and faults not applicable), in 51 minutes.
 
 .. image:: images/r20_eco.png
    :width: 100%
@@ -186,9 +188,8 @@ Not run or open
 ===============
 
 - The closing run: ``make signoff`` of one commit in a clean clone, which makes both releases, has not been made.
-- The first sign-off failed ``record`` for want of a row; the recording run then wrote it, and no sign-off of
-  the ECO has yet passed with ``record`` judged.
-- ``signoff run --release`` on the ECO: see Release run below.
+- The first sign-off failed ``record`` for want of a row; the recording run wrote it, and the release run then
+  passed with ``record`` judged. All three ran on this trial's database, not on a closing run's.
 - ``flow/eco_route.tcl`` carries its own copy of the DEF route reader of ``flow/switch_trim.tcl``, because release
   1.3's scripts are stage inputs that stay as they are.
 - The four ``LOG_HOLD`` flops are outside the scan chains. At least the 32 stuck-at faults of the 16 nets between

@@ -24,7 +24,8 @@ spare cells (`flow/eco_map.tcl`), times it before routing, routes only its 92 ne
 layers of both GDS; `make signoff` runs release 1.4's sign-off (`signoff/oxeye_lsr_eco.toml`) and own checks
 after release 1.3's. In trial run r20 (`runs/r20_eco_trial.rst`), on a copy of r19's build folder, only M1 to M5
 and V1 to V4 changed, the sign-off passed 29 checks, `equiv`, `rtl` and `frozen` among them, and failed only
-`record`, for want of a recorded row, which a recording run on the same database (SIGNOFF PASS) then wrote; every
+`record`, for want of a recorded row, which a recording run on the same database then wrote; `signoff run
+--release` on that database then ended in SIGNOFF PASS with 30 checks, `record` among them; every
 own check passed, and the flow's DRC deck found no new marker of a rule that release 1.3 does not break in the 63
 windows that the change touches. The closing run from one clean
 checkout, which makes and signs off both releases, has not been made, and release 1.3 stays the signed-off
