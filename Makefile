@@ -232,8 +232,7 @@ hold-classes:
 	grep -A16 "^Hold buffers:" build/reports/hold_classes_shift.log
 
 # Whole sign-off from a clean checkout: the flow to GDS, the command in every mode and corner, and the
-# project's own checks, then the same for release 1.4's ECO on release 1.3's final database (flow/eco.mk).
-# Every part runs; the target fails if any of them failed.
+# project's own checks. Every part runs; the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/oxeye_lsr
 .PHONY: signoff own-checks
 # The command and the own checks run side by side (about 8 and 5 threads). The power of each mode follows,
@@ -246,8 +245,6 @@ signoff: final
 	wait $$command || status=1; \
 	$(MAKE) --no-print-directory mode-power > build/reports/mode_power.log 2>&1 || status=1; \
 	cat build/reports/signoff.log build/reports/own_checks.log build/reports/mode_power.log; \
-	$(MAKE) --no-print-directory eco-signoff > build/reports/eco_signoff.log 2>&1 || status=1; \
-	cat build/reports/eco_signoff.log; \
 	exit $$status
 
 own-checks: check-switch-wires clock-report check-floorplan check-slvt gray-skew-all scan-shift switch-sim switch-offset switch-sim-block
@@ -268,7 +265,3 @@ include flow/switch_sim.mk
 include flow/handoff.mk
 include flow/switch_block.mk
 include flow/power.mk
-include flow/eco_src.mk
-include flow/eco_reference.mk
-include flow/eco.mk
-include flow/eco_checks.mk

@@ -120,7 +120,8 @@
       "+test=switch",
       "+test=ahb",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=reset_steps"
+      "+test=reset_steps",
+      "+test=log_hold"
     ]
   },
   "spec": "doc/specification.rst",

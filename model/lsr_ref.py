@@ -11,6 +11,7 @@ EPOCHS = 256
 MAX_TOL = 3
 RING = 512
 SKID = 3
+LOG_WORDS = 128
 
 EARLY = 1
 LATE = 2
@@ -95,6 +96,23 @@ class Event:
         kinds = "+".join(CLASS_NAMES[k] for k in (EARLY, LATE, MISSING, TAG_ERROR) if self.mask & k)
         return (f"Event(slot={self.slot}, {kinds}, epoch={self.epoch}, arrival={self.arrival_tag:#06x}, "
                 f"missing={self.missing_tag:#06x})")
+
+
+class EventLog:
+    """One link's log ring. Each flagged event writes a word at LOG_COUNT mod 128 and steps LOG_COUNT, unless
+    LOG_HOLD was 1 at the edge that flagged it (release 1.4)."""
+
+    def __init__(self):
+        self.words = [0] * LOG_WORDS
+        self.count = 0
+        self.hold = False
+
+    def flag(self, event, stamp):
+        if self.hold:
+            return False
+        self.words[self.count % LOG_WORDS] = event.log_word(stamp)
+        self.count = (self.count + 1) % TAG_MOD
+        return True
 
 
 class _Window:
@@ -289,6 +307,16 @@ def _self_test():
 
     # a late epoch four intervals old reads as the current one, so a missing entry of the interval before is older
     assert oldest_epoch([3, 6], 7) == 6 and oldest_epoch([2, 6], 7) == 2 and oldest_epoch([3, 7], 7) == 3
+
+    # held events write nothing, and logging goes on at LOG_COUNT mod 128
+    log = EventLog()
+    for stamp in range(200):
+        event = Event(stamp, lambda slot: 1)
+        event.add(MISSING, 1, stamp)
+        log.hold = 50 <= stamp < 120
+        assert log.flag(event, stamp) != log.hold
+    assert log.count == 130
+    assert log.words[49] >> 44 == 49 and log.words[50] >> 44 == 120 and log.words[1] >> 44 == 199
     print("lsr_ref self-test passed")
 
 

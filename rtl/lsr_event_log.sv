@@ -1,5 +1,5 @@
 // Event log of one link. Each cycle with an event writes one word into the 128-word
-// ring, and register reads of the macro are slotted into cycles without a write.
+// ring, unless the log is held, and register reads of the macro are slotted into cycles without a write.
 module lsr_event_log
   import lsr_pkg::*;
 (
@@ -12,6 +12,7 @@ module lsr_event_log
   input  logic [TAG_W-1:0]      ev_arrival_tag,
   input  logic [TAG_W-1:0]      ev_missing_tag,
   input  logic [19:0]           cycle,
+  input  logic                  log_hold,
   output logic [15:0]           log_count,
 
   // register read
@@ -36,7 +37,7 @@ module lsr_event_log
     if (rst) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= |ev_class;
+      word_valid <= |ev_class & ~log_hold;
     end
   end
 

@@ -40,6 +40,7 @@ module lsr_link
 
   // configuration
   input  logic                 arm,
+  input  logic                 log_hold,
   input  logic [TAG_W-1:0]     start_tag,
   input  logic [8:0]           flits,
   input  logic [FLIGHT_W-1:0]  flight,
@@ -202,6 +203,7 @@ module lsr_link
     .ev_arrival_tag (viol_arrival_tag),
     .ev_missing_tag (viol_missing_tag),
     .cycle          (cycle),
+    .log_hold       (log_hold),
     .log_count      (log_count),
     .log_req        (log_req),
     .log_addr       (log_addr),

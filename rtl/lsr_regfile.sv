@@ -30,6 +30,7 @@ module lsr_regfile
 
   // link configuration
   output logic [LINKS-1:0]               arm,
+  output logic [LINKS-1:0]               log_hold,
   output logic [LINKS-1:0][TAG_W-1:0]    start_tag,
   output logic [LINKS-1:0][8:0]          flits,
   output logic [LINKS-1:0][FLIGHT_W-1:0] flight,
@@ -60,7 +61,7 @@ module lsr_regfile
   input  logic [LINKS-1:0][63:0]         log_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4F4C_5301;
+  localparam logic [31:0] ID_VALUE = 32'h4F4C_5302;
 
   // register codes
   localparam logic [3:0] REG_ID = 4'd0;
@@ -218,7 +219,7 @@ module lsr_regfile
       REG_ERRORS: read_value = {31'd0, mark_error};
       REG_EPOCH: read_value = {24'd0, epoch};
       REG_CYCLE: read_value = cycle_count;
-      REG_LINK_CTRL: read_value = {31'd0, arm[link]};
+      REG_LINK_CTRL: read_value = {30'd0, log_hold[link], arm[link]};
       REG_LINK_STATUS: read_value = {28'd0, rx_in_reset[link], aligned[link], suspended[link], checking[link]};
       REG_LINK_ERRORS: read_value = {28'd0, link_errors[link]};
       REG_START_TAG: read_value = {16'd0, start_tag[link]};
@@ -336,12 +337,16 @@ module lsr_regfile
   always_ff @(posedge clk) begin
     if (rst) begin
       arm <= '0;
+      log_hold <= '0;
       start_tag <= '0;
       flits <= '0;
       flight <= '0;
     end else if (write_strobe) begin
       case (selected)
-        REG_LINK_CTRL: arm[link] <= access_wdata[0];
+        REG_LINK_CTRL: begin
+          arm[link] <= access_wdata[0];
+          log_hold[link] <= access_wdata[1];
+        end
         REG_START_TAG: start_tag[link] <= access_wdata[TAG_W-1:0];
         REG_FLITS: flits[link] <= access_wdata[8:0];
         REG_FLIGHT: flight[link] <= access_wdata[FLIGHT_W-1:0];

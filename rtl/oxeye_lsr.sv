@@ -255,6 +255,7 @@ module oxeye_lsr
   // links
   logic [19:0]                    cycle;
   logic [LINKS-1:0]               arm;
+  logic [LINKS-1:0]               log_hold;
   logic [LINKS-1:0][TAG_W-1:0]    start_tag;
   logic [LINKS-1:0][8:0]          flits;
   logic [LINKS-1:0][FLIGHT_W-1:0] flight;
@@ -301,6 +302,7 @@ module oxeye_lsr
     .viol_epoch          (viol_epoch[0]),
     .replay_busy         (replay_busy[0]),
     .arm                 (arm[0]),
+    .log_hold            (log_hold[0]),
     .start_tag           (start_tag[0]),
     .flits               (flits[0]),
     .flight              (flight[0]),
@@ -348,6 +350,7 @@ module oxeye_lsr
     .viol_epoch          (viol_epoch[1]),
     .replay_busy         (replay_busy[1]),
     .arm                 (arm[1]),
+    .log_hold            (log_hold[1]),
     .start_tag           (start_tag[1]),
     .flits               (flits[1]),
     .flight              (flight[1]),
@@ -395,6 +398,7 @@ module oxeye_lsr
     .viol_epoch          (viol_epoch[2]),
     .replay_busy         (replay_busy[2]),
     .arm                 (arm[2]),
+    .log_hold            (log_hold[2]),
     .start_tag           (start_tag[2]),
     .flits               (flits[2]),
     .flight              (flight[2]),
@@ -442,6 +446,7 @@ module oxeye_lsr
     .viol_epoch          (viol_epoch[3]),
     .replay_busy         (replay_busy[3]),
     .arm                 (arm[3]),
+    .log_hold            (log_hold[3]),
     .start_tag           (start_tag[3]),
     .flits               (flits[3]),
     .flight              (flight[3]),
@@ -543,6 +548,7 @@ module oxeye_lsr
     .epoch_wdata         (epoch_wdata),
     .cycle               (cycle),
     .arm                 (arm),
+    .log_hold            (log_hold),
     .start_tag           (start_tag),
     .flits               (flits),
     .flight              (flight),
