@@ -151,20 +151,21 @@ module lsr_ahb_bridge (
     end
   end
 
+  // The answer is not reset: it stays as acknowledged while the acknowledge crosses, even when a core reset
+  // drops the acknowledge, and only core_reset_seen on the hclk side turns an answer into an error.
   always_ff @(posedge clk_core) begin
-    if (core_state == CORE_BUSY && access_done) begin
+    if (!rst_core && core_state == CORE_BUSY && access_done) begin
+      core_error <= access_error;
       core_rdata <= access_rdata;
     end
   end
 
-  // The error answer resets to 1, so that a reset arriving just as an answer crosses turns it into an error.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       core_state <= CORE_IDLE;
       access <= 1'b0;
       engaged <= 1'b0;
       acknowledge <= 1'b0;
-      core_error <= 1'b1;
     end else begin
       access <= 1'b0;
       case (core_state)
@@ -180,7 +181,6 @@ module lsr_ahb_bridge (
           if (access_done) begin
             core_state <= CORE_ACKNOWLEDGE;
             acknowledge <= 1'b1;
-            core_error <= access_error;
           end
         end
 

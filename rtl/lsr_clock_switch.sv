@@ -2,7 +2,7 @@
 // Each source has a clock gate whose enable passes a rising-edge and a falling-edge flop on that source, and an
 // enable is raised only once the other source's flops have been seen low, so the root stops low between the two.
 // The select is first taken through a two-flop synchronizer on the clk_full side, and both sides decide on that
-// copy. The gated clocks are joined by a NOR, a balancing clock gate and a second NOR, so that every cell on the
+// copy, which also drives the status in the core domain. The gated clocks are joined by a NOR, a balancing clock gate and a second NOR, so that every cell on the
 // FULL path has an identical partner in the opposite phase and the root keeps the source's duty cycle. A reset
 // requests clk_full, so the core clock runs while the core is in reset.
 module lsr_clock_switch (
@@ -51,10 +51,25 @@ module lsr_clock_switch (
   assign select_request = select_half && !rst_core;
 
   // The two sources are edge-aligned, so a select sampled by both at the same edge could resolve differently
-  // on each side and enable both gates. One two-flop synchronizer gives both sides the same value.
+  // on each side and enable both gates. One two-flop synchronizer gives both sides the same value. Each value of
+  // select_full is held for SELECT_HOLD clk_full cycles, longer than the root can pause in a switch, so that the
+  // core root samples every value that the switch acts on and the status below sees every switch.
+  localparam logic [2:0] SELECT_HOLD = 3'd7;
+  logic [2:0] select_age;
+
   always_ff @(posedge full_source) begin
     select_sample <= select_request;
-    select_full <= select_sample;
+    if (select_age == SELECT_HOLD) begin
+      select_full <= select_sample;
+    end
+  end
+
+  always_ff @(posedge full_source) begin
+    if (select_age == SELECT_HOLD && select_sample != select_full) begin
+      select_age <= '0;
+    end else if (select_age != SELECT_HOLD) begin
+      select_age <= select_age + 1'b1;
+    end
   end
 
   // half_enable changes at a clk_full rising edge and is seen here one edge late, so half_sync is checked too
@@ -126,11 +141,13 @@ module lsr_clock_switch (
   logic select_last;
   logic settled;
 
+  // The status follows the switch's own decision, select_full, so that a select change that the switch acts on
+  // is always seen here.
   lsr_sync #(
     .WIDTH (3)
   ) u_status_sync (
     .clk (clk_core),
-    .d   ({select_half, full_enable, half_enable}),
+    .d   ({select_full, full_enable, half_enable}),
     .q   ({select_seen, full_seen, half_seen})
   );
 

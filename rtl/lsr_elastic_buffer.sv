@@ -3,7 +3,11 @@
 // taken from the middle of a 4-bit reflected code so that the wrap also changes one bit.
 // The core side starts its read pointer from the synchronized index whenever it is
 // centred and then steps it every core cycle, so the read address follows the
-// synchronized pointer and the latency does not depend on the depth.
+// synchronized pointer and the latency does not depend on the depth. Each word carries the
+// write toggle of its entry, which flips at every write, and the core side keeps the toggle
+// of the word it last took from each entry, so a word is forwarded only if the rx side has
+// written the entry since the core side last read it: an rx clock that slows, stops or
+// restarts, or a read pointer that centring moves back, never forwards a word twice.
 module lsr_elastic_buffer
   import lsr_pkg::*;
 (
@@ -41,7 +45,7 @@ module lsr_elastic_buffer
   endfunction
 
   // write side
-  logic [FLIT_W:0]     mem [EB_DEPTH];
+  logic [FLIT_W+1:0]   mem [EB_DEPTH];
   logic [PTR_W-1:0]    wr_addr;
   logic                wr_lap;
   logic [PTR_W-1:0]    wr_addr_next;
@@ -63,8 +67,37 @@ module lsr_elastic_buffer
     end
   end
 
+  // A word is {valid, valid ^ toggle, flit}. A write flips the toggle, so it changes exactly one of the two
+  // marks whatever the old and new valid bits are, and a core-side read that meets the write sees either the old
+  // word or the new one. The first rx edge of an rx reset still writes the captured word; after it no word is
+  // written until the reset ends, and only the rx side's own copy of the toggles is reset, so the reset changes
+  // no word that the core side may be reading.
+  logic [EB_DEPTH-1:0] mem_toggle;
+  logic                toggle_next;
+  logic                reset_seen;
+  logic                write;
+
+  assign toggle_next = ~mem_toggle[wr_addr];
+  assign write = ~rst_rx | ~reset_seen;
+
   always_ff @(posedge rx_clk) begin
-    mem[wr_addr] <= {wr_valid, wr_flit};
+    reset_seen <= rst_rx;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    for (int e = 0; e < EB_DEPTH; e++) begin
+      if (rst_rx & reset_seen) begin
+        mem_toggle[e] <= 1'b0;
+      end else if (write & (wr_addr == PTR_W'(e))) begin
+        mem_toggle[e] <= toggle_next;
+      end
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (write) begin
+      mem[wr_addr] <= {wr_valid, wr_valid ^ toggle_next, wr_flit};
+    end
   end
 
   // synchronized write index
@@ -126,12 +159,33 @@ module lsr_elastic_buffer
     end
   end
 
+  // Toggle of the word last taken from each entry. The word at the read address is new when its toggle differs,
+  // and only a new valid word is forwarded.
+  logic [EB_DEPTH-1:0] rd_toggle;
+  logic                word_valid;
+  logic                word_toggle;
+  logic                word_new;
+
+  assign word_valid = mem[rd_addr][FLIT_W+1];
+  assign word_toggle = mem[rd_addr][FLIT_W+1] ^ mem[rd_addr][FLIT_W];
+  assign word_new = word_toggle != rd_toggle[rd_addr];
+
+  always_ff @(posedge clk_core) begin
+    for (int e = 0; e < EB_DEPTH; e++) begin
+      if (rst_core) begin
+        rd_toggle[e] <= 1'b0;
+      end else if (word_new & (rd_addr == PTR_W'(e))) begin
+        rd_toggle[e] <= word_toggle;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       rd_valid <= 1'b0;
       centre_done <= 1'b0;
     end else begin
-      rd_valid <= mem[rd_addr][FLIT_W] & ~masked & ~hold;
+      rd_valid <= word_valid & word_new & ~masked & ~hold;
       centre_done <= do_centre;
     end
   end

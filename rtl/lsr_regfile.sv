@@ -61,7 +61,7 @@ module lsr_regfile
   input  logic [LINKS-1:0][63:0]         log_rdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4F4C_5302;
+  localparam logic [31:0] ID_VALUE = 32'h4F4C_5303;
 
   // register codes
   localparam logic [3:0] REG_ID = 4'd0;

@@ -5,6 +5,9 @@
 // through the single-port macro, one entry per cycle, and each entry carries its own
 // interval's tag base and epoch. A short delay line ahead of the compare lets the first
 // flit after centring move the tap by one slot, which aligns the path to the schedule.
+// The first three entries are read once after arming into head registers, which load the
+// positions at every start, so that a mark starts checking as soon as the cause of a stop has
+// ended, even in the cycle in which a rewind stops the previous session.
 module lsr_sched_checker
   import lsr_pkg::*;
 (
@@ -96,6 +99,16 @@ module lsr_sched_checker
   // prefetch
   logic [1:0]           preload_count;
   logic                 preload_issue;
+  logic                 a_pre;
+  logic                 m_pre;
+  logic                 f_pre;
+  logic                 b_pre;
+  logic                 head_ready;
+  logic [2:0]           head_valid;
+  logic [TOL_W-1:0]     head_tol [3];
+  logic [TAG_W-1:0]     head_exp [3];
+  logic                 head_first_known;
+  logic [SLOT_W-1:0]    head_first_slot;
   logic                 fetch_issue;
   logic [SLOT_W-1:0]    fetch_addr;
   logic                 fetch_wrap;
@@ -242,9 +255,11 @@ module lsr_sched_checker
   end
 
   assign rewind_stop = rewind_delay[REWIND_LAG-1];
+  // A start may fall in the cycle in which a rewind stops the previous session: the start then wins, and the
+  // positions are loaded from the head registers.
   assign stop = ~arm | rewind_stop | hold;
-  assign ready = (preload_count == 2'd3) & ~a_token & ~m_token & ~f_token & ~b_token;
-  assign start = mark & ~session & ~stop & centred & ready;
+  assign ready = head_ready;
+  assign start = mark & arm & ~hold & centred & ready & (~session | rewind_stop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -266,16 +281,17 @@ module lsr_sched_checker
   end
 
   always_ff @(posedge clk) begin
-    if (rst | stop) begin
+    if (rst) begin
       session <= 1'b0;
       active <= 1'b0;
-    end else begin
-      if (start) begin
-        session <= 1'b1;
-      end
-      if (session & (slot == 8'd255)) begin
-        active <= 1'b1;
-      end
+    end else if (start) begin
+      session <= 1'b1;
+      active <= 1'b0;
+    end else if (stop) begin
+      session <= 1'b0;
+      active <= 1'b0;
+    end else if (session & (slot == 8'd255)) begin
+      active <= 1'b1;
     end
   end
 
@@ -292,10 +308,10 @@ module lsr_sched_checker
   always_ff @(posedge clk) begin
     if (rst | ~arm) begin
       susp <= 1'b0;
-    end else if (rewind_stop | hold) begin
-      susp <= 1'b1;
     end else if (start) begin
       susp <= 1'b0;
+    end else if (rewind_stop | hold) begin
+      susp <= 1'b1;
     end
   end
 
@@ -333,7 +349,7 @@ module lsr_sched_checker
 
   // prefetch issue
   assign fetch_boff_next = fetch_boff + {7'd0, flits};
-  assign preload_issue = arm & ~stop & ~session & ~start & (preload_count != 2'd3);
+  assign preload_issue = arm & ~session & ~start & (preload_count != 2'd3);
   assign fetch_issue = preload_issue | start | (session & ~stop);
 
   always_comb begin
@@ -345,12 +361,18 @@ module lsr_sched_checker
       fetch_addr = {6'd0, preload_count};
     end
     fetch_wrap = session & (slot == 8'd247);
-    token_boff = fetch_wrap ? fetch_boff_next : fetch_boff;
-    token_iv = fetch_wrap ? ~fetch_iv : fetch_iv;
+    if (start) begin
+      token_boff = '0;
+      token_iv = 1'b0;
+    end else begin
+      token_boff = fetch_wrap ? fetch_boff_next : fetch_boff;
+      token_iv = fetch_wrap ? ~fetch_iv : fetch_iv;
+    end
   end
 
+  // The head entries are read once per arming, and a stop does not interrupt that read.
   always_ff @(posedge clk) begin
-    if (rst | stop) begin
+    if (rst | ~arm) begin
       preload_count <= '0;
     end else if (preload_issue) begin
       preload_count <= preload_count + 2'd1;
@@ -358,7 +380,53 @@ module lsr_sched_checker
   end
 
   always_ff @(posedge clk) begin
-    if (rst | stop | (~session & ~start)) begin
+    if (rst | ~arm) begin
+      a_pre <= 1'b0;
+      m_pre <= 1'b0;
+      f_pre <= 1'b0;
+      b_pre <= 1'b0;
+    end else begin
+      a_pre <= preload_issue;
+      m_pre <= a_pre;
+      f_pre <= m_pre;
+      b_pre <= f_pre & (f_slot[1:0] == 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~arm) begin
+      head_ready <= 1'b0;
+    end else if (b_pre) begin
+      head_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      if (rst | ~arm) begin
+        head_valid[p] <= 1'b0;
+      end else if (f_pre & (f_slot[1:0] == 2'(p))) begin
+        head_valid[p] <= f_data[31];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 3; p++) begin
+      if (f_pre & (f_slot[1:0] == 2'(p))) begin
+        head_tol[p] <= f_data[17:16];
+        head_exp[p] <= f_data[15:0];
+      end
+    end
+  end
+
+  always_comb begin
+    head_first_known = |head_valid;
+    head_first_slot = head_valid[0] ? 8'd0 : (head_valid[1] ? 8'd1 : 8'd2);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start | stop | ~session) begin
       fetch_boff <= '0;
       fetch_iv <= 1'b0;
     end else if (fetch_issue) begin
@@ -425,16 +493,16 @@ module lsr_sched_checker
 
   // token pipeline to the positions
   always_ff @(posedge clk) begin
-    if (rst | stop) begin
+    if (rst) begin
       a_token <= 1'b0;
       m_token <= 1'b0;
       f_token <= 1'b0;
       b_token <= 1'b0;
     end else begin
-      a_token <= fetch_issue;
-      m_token <= a_token;
-      f_token <= m_token;
-      b_token <= f_token;
+      a_token <= fetch_issue & (~stop | start);
+      m_token <= a_token & ~stop;
+      f_token <= m_token & ~stop;
+      b_token <= f_token & ~stop;
     end
   end
 
@@ -454,9 +522,14 @@ module lsr_sched_checker
 
   // A position is refilled in the cycle in which its old entry may still close, so the
   // classify side reads a back copy loaded one cycle after the front.
+  // At a start, positions 0 to 2 take the head entries and the others are emptied.
   always_ff @(posedge clk) begin
     for (int p = 0; p < POS; p++) begin
-      if (rst | stop) begin
+      if (rst) begin
+        front_valid[p] <= 1'b0;
+      end else if (start) begin
+        front_valid[p] <= (p < 3) ? head_valid[p % 3] : 1'b0;
+      end else if (stop) begin
         front_valid[p] <= 1'b0;
       end else if (f_token & (f_slot[2:0] == 3'(p))) begin
         front_valid[p] <= f_data[31];
@@ -466,7 +539,11 @@ module lsr_sched_checker
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < POS; p++) begin
-      if (f_token & (f_slot[2:0] == 3'(p))) begin
+      if (start & (p < 3)) begin
+        front_tol[p] <= head_tol[p % 3];
+        front_exp[p] <= head_exp[p % 3];
+        front_iv[p] <= 1'b0;
+      end else if (f_token & (f_slot[2:0] == 3'(p))) begin
         front_tol[p] <= f_data[17:16];
         front_exp[p] <= f_boff + f_data[15:0];
         front_iv[p] <= f_iv;
@@ -476,7 +553,11 @@ module lsr_sched_checker
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < POS; p++) begin
-      if (rst | stop) begin
+      if (rst) begin
+        back_valid[p] <= 1'b0;
+      end else if (start) begin
+        back_valid[p] <= (p < 3) ? head_valid[p % 3] : 1'b0;
+      end else if (stop) begin
         back_valid[p] <= 1'b0;
       end else if (b_token & (b_pos == 3'(p))) begin
         back_valid[p] <= front_valid[p];
@@ -486,7 +567,11 @@ module lsr_sched_checker
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < POS; p++) begin
-      if (b_token & (b_pos == 3'(p))) begin
+      if (start & (p < 3)) begin
+        back_tol[p] <= head_tol[p % 3];
+        back_exp[p] <= head_exp[p % 3];
+        back_iv[p] <= 1'b0;
+      end else if (b_token & (b_pos == 3'(p))) begin
         back_tol[p] <= front_tol[p];
         back_exp[p] <= front_exp[p];
         back_iv[p] <= front_iv[p];
@@ -496,7 +581,11 @@ module lsr_sched_checker
 
   // first valid entry of the session's first interval
   always_ff @(posedge clk) begin
-    if (rst | stop) begin
+    if (rst) begin
+      first_known <= 1'b0;
+    end else if (start) begin
+      first_known <= head_first_known;
+    end else if (stop) begin
       first_known <= 1'b0;
     end else if (f_token & f_data[31] & ~f_iv) begin
       first_known <= 1'b1;
@@ -504,7 +593,9 @@ module lsr_sched_checker
   end
 
   always_ff @(posedge clk) begin
-    if (f_token & f_data[31] & ~f_iv & ~first_known) begin
+    if (start) begin
+      first_slot <= head_first_slot;
+    end else if (f_token & f_data[31] & ~f_iv & ~first_known) begin
       first_slot <= f_slot;
     end
   end
@@ -575,10 +666,12 @@ module lsr_sched_checker
   end
 
   always_ff @(posedge clk) begin
-    if (rst | stop) begin
+    if (rst) begin
       align_window <= 1'b0;
     end else if (start) begin
       align_window <= 1'b1;
+    end else if (stop) begin
+      align_window <= 1'b0;
     end else if (first_known & (sigma_late == first_slot + 8'd3)) begin
       align_window <= 1'b0;
     end
@@ -756,7 +849,7 @@ module lsr_sched_checker
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < POS; p++) begin
-      if (rst | stop) begin
+      if (rst | stop | start) begin
         matched[p] <= 1'b0;
       end else if (b_token & (b_pos == 3'(p))) begin
         matched[p] <= 1'b0;

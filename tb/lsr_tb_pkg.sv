@@ -22,7 +22,7 @@ package lsr_tb_pkg;
   localparam logic [15:0] REG_ERRORS = 16'h000C;
   localparam logic [15:0] REG_EPOCH = 16'h0010;
   localparam logic [15:0] REG_CYCLE = 16'h0014;
-  localparam logic [31:0] ID_VALUE = 32'h4F4C_5302;
+  localparam logic [31:0] ID_VALUE = 32'h4F4C_5303;
 
   // link registers, by offset
   localparam logic [15:0] LINK_CTRL = 16'h00;

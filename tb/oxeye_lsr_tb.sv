@@ -2903,8 +2903,8 @@ module oxeye_lsr_tb;
     rx_phase = '{0.2, 0.4, 0.65, 0.85};
     power_on(0);
 
-    $display("CASE H1 ID reads 0x4F4C_5302, layout revision 2");
-    reg_expect(REG_ID, 32'h4F4C_5302, '1, " (ID of release 1.4)");
+    $display("CASE H1 ID reads 0x4F4C_5303, layout revision 3");
+    reg_expect(REG_ID, 32'h4F4C_5303, '1, " (ID of release 1.5)");
 
     $display("CASE H2 ARM and LOG_HOLD written together and read back in every combination on every link");
     ctrl_combinations();

@@ -219,7 +219,7 @@ module oxeye_lsr_xcheck_tb;
       repeat (60) begin
         @(negedge hclk);
       end
-      if (ahb_hrdata !== 32'h4F4C_5302) $display("XCHECK note: ID reads %h", ahb_hrdata);
+      if (ahb_hrdata !== 32'h4F4C_5303) $display("XCHECK note: ID reads %h", ahb_hrdata);
     end
   endtask
 

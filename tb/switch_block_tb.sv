@@ -1036,7 +1036,7 @@ module switch_block_tb;
     wait_cycles(4);
     settle_on = 1'b1;
     pt_check_from = core_edges + 3;
-    reg_expect(REG_ID, 32'h4F4C_5302, '1, "ID");
+    reg_expect(REG_ID, 32'h4F4C_5303, '1, "ID");
   endtask
 
   task automatic configure_links();
