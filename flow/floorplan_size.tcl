@@ -34,13 +34,21 @@ set aspect $::env(CORE_ASPECT)
 set step 1.08
 set needed [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
 set width [expr {ceil(sqrt($needed * $aspect) / $step) * $step}]
-set height [expr {$width / $aspect}]
 set margin $::env(CORE_MARGIN_UM)
+
+# The outline is held from RTL freeze: a netlist that has grown since then keeps the widest core whose die fits
+# the frozen area, and its utilization rises above the start value (the floorplan check bounds it).
+proc die_of {width aspect margin} {
+  return [expr {(2 * $margin + $width) * (2 * $margin + $width / $aspect)}]
+}
+while {[die_of $width $aspect $margin] > $::env(DIE_AREA_LIMIT_UM2) && $width > $step} {
+  set width [expr {$width - $step}]
+}
+set height [expr {$width / $aspect}]
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {2 * $margin + $width}] [expr {2 * $margin + $height}]]
 
-# The outline is held from RTL freeze, so a grown netlist stops here instead of growing the die.
 set die_area [expr {(2 * $margin + $width) * (2 * $margin + $height)}]
 if {$die_area > $::env(DIE_AREA_LIMIT_UM2)} {
   error [format "floorplan_size.tcl: die of %.0f um2 exceeds the frozen outline's %s um2" $die_area $::env(DIE_AREA_LIMIT_UM2)]
