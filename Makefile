@@ -213,11 +213,26 @@ CLOCK_REPORT_WORK ?= build/reports
 .PHONY: clock-report
 clock-report:
 	@mkdir -p $(CLOCK_REPORT_WORK)
-	status=0; for mode in full half; do for corner in slow fast; do \
+	status=0; for mode in full half shift; do for corner in slow fast; do \
 	  CLOCK_REPORT_ODB=$(CLOCK_ODB) CLOCK_REPORT_SPEF=$(CLOCK_SPEF) CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=$$corner \
 	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT_WORK)/clock_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep -E "^(clk_core|rx_clk|hclk|CLOCK REPORT)" $(CLOCK_REPORT_WORK)/clock_$${mode}_$${corner}.log; \
+	  grep -E "^(clk_core|rx_clk|hclk|scan_clk|CLOCK REPORT)" $(CLOCK_REPORT_WORK)/clock_$${mode}_$${corner}.log; \
 	done; done; exit $$status
+
+# The report must reject a copy of the database with one scan flop's clock pin delayed in shift (about 300 ps at
+# SS through four buffers, tests/cases/clock_report).
+CLOCK_BAD_ODB = $(CLOCK_REPORT_WORK)/clock_report_bad.odb
+.PHONY: clock-report-bad
+clock-report-bad:
+	@mkdir -p $(CLOCK_REPORT_WORK)
+	DELAY_INPUT=$(CLOCK_ODB) DELAY_OUTPUT=$(CLOCK_BAD_ODB) \
+	  openroad -exit -no_splash -no_init -threads 4 tests/cases/clock_report/delay_clock_pin.tcl \
+	  > $(CLOCK_REPORT_WORK)/clock_report_bad_copy.log 2>&1 || { tail -n 5 $(CLOCK_REPORT_WORK)/clock_report_bad_copy.log; exit 1; }
+	if CLOCK_REPORT_ODB=$(CLOCK_BAD_ODB) CLOCK_REPORT_MODE=shift CLOCK_REPORT_CORNER=slow \
+	  openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT_WORK)/clock_report_bad.log 2>&1; then \
+	  echo "CLOCK REPORT BAD INPUT PASSED: the report accepted a delayed scan clock pin"; exit 1; fi
+	grep -E "^(scan_clk|CLOCK REPORT)" $(CLOCK_REPORT_WORK)/clock_report_bad.log
+	grep -q "CLOCK REPORT OVER scan_clk skew" $(CLOCK_REPORT_WORK)/clock_report_bad.log
 
 # Hold buffers and delay cells of the final database by what they delay, first by their worst hold path in FULL,
 # then those without one there (test paths only) in SHIFT
@@ -247,7 +262,7 @@ signoff: final
 	cat build/reports/signoff.log build/reports/own_checks.log build/reports/mode_power.log; \
 	exit $$status
 
-own-checks: check-switch-wires clock-report check-floorplan check-slvt gray-skew-all scan-shift switch-sim switch-offset switch-sim-block
+own-checks: check-switch-wires clock-report clock-report-bad check-floorplan check-slvt gray-skew-all scan-shift switch-sim switch-offset switch-sim-block
 
 .PHONY: gray-skew-all
 GRAY_SKEW_WORK ?= build/reports

@@ -1,4 +1,4 @@
-# Clock insertion delay and skew of a built tree, one corner a session
+# Clock insertion delay and skew of a built tree, one mode and corner a session
 #
 # Usage, with one corner a session (slow or fast):
 #   CLOCK_REPORT_ODB=build/flow_full/results/asap7/oxeye_lsr/base/4_1_cts.odb CLOCK_REPORT_MODE=full \
@@ -20,8 +20,8 @@ set corner $::env(CLOCK_REPORT_CORNER)
 set mode $::env(CLOCK_REPORT_MODE)
 set root [file normalize [file join [file dirname [info script]] ..]]
 set sdc $root/constraints/oxeye_lsr_$mode.sdc
-if {$mode ni {full half} || ![file exists $sdc]} {
-  fail "mode '$mode' has no functional constraints"
+if {$mode ni {full half shift} || ![file exists $sdc]} {
+  fail "mode '$mode' has no constraints"
 }
 if {![file exists $::env(CLOCK_REPORT_ODB)]} {
   fail "no database $::env(CLOCK_REPORT_ODB)"
@@ -35,10 +35,15 @@ if {![info exists ::env(PLATFORM_DIR)]} {
 source [file join [file dirname [info script]] corner_libraries.tcl]
 set libraries [corner_libraries $corner]
 
-# Limits in ps
+# Limits in ps. In shift every register is on scan_clk, one domain through the core, rx and hclk trees, which
+# has no insertion limit of its own.
 set insertion_limit {clk_core 380 rx_clk0 350 rx_clk1 350 rx_clk2 350 rx_clk3 350}
 set skew_limit 80
-set domains {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
+if {$mode eq "shift"} {
+  set domains {scan_clk}
+} else {
+  set domains {clk_core rx_clk0 rx_clk1 rx_clk2 rx_clk3 hclk}
+}
 
 # Design, constraints and parasitics
 foreach library $libraries {
