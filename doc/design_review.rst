@@ -113,7 +113,8 @@ runs of ``oxeye_lsr_tb``. Later changes found by the Murphi models got the same 
      - An AHB read of the log waited for a cycle without a log write and could hold the bus for ever on a
        dead link, which writes a missing entry in every cycle.
      - medium
-     - The read ends with an ERROR response after 32 core cycles without a free cycle.
+     - The read ends with an ERROR response when none of the first 29 core cycles of its wait is free of a log
+       write, 32 core cycles after it reached the core.
      - ``+test=slips`` (log read on a dead link)
    * - R15
      - A context indexed by flit number could not describe idle slots.

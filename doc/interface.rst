@@ -94,6 +94,26 @@ Offset    Name            Access  Fields
 START_TAG, FLITS and FLIGHT can be written only while the link is disarmed. A write while armed ends with ERROR.
 All registers reset to 0 with ``rst_core_n``.
 
+The bits of ``LINKn_STATUS`` are set and cleared as below. Edge m is the core edge that samples ``ckpt_mark`` and
+edge r the one that samples ``ckpt_rewind_valid``, as in the specification.
+
+====  ===========  ==========================================================================================
+Bit   Field        Meaning
+====  ===========  ==========================================================================================
+0     CHECKING     Set at edge m + 7 after the mark that starts checking, when slot 0 of its interval
+                   reaches the compare stage. Cleared when checking stops (a disarm, a rewind at edge r + 8,
+                   a clock switch or an rx reset).
+1     SUSPENDED    Set at edge r + 8 after a rewind while the link is armed, unless a mark starts the link at
+                   that same edge, and when a clock switch or an rx reset stops the link. Cleared by the mark
+                   that starts it again (at edge m + 2) and by a disarm.
+2     ALIGNED      Cleared by each centring of the buffer and by a disarm. Set when the first flit after the
+                   centring has aligned the path (specification, Elastic buffer and alignment).
+3     RX_IN_RESET  The link's rx reset as the core sees it, through a two-flop synchronizer.
+====  ===========  ==========================================================================================
+
+Between the mark that starts checking and slot 0 of its interval (edges m + 2 to m + 6) both CHECKING and
+SUSPENDED are 0.
+
 SRAM windows
 ------------
 
@@ -119,9 +139,11 @@ Requests that meet                                Outcome
 AHB access to a context while its link is armed   ERROR response, nothing written. The checker reads the context
                                                   in every cycle while armed.
 AHB read of a log while violations are written    The read waits (``hreadyout`` low) for a core cycle with no log
-                                                  write on that link. After 32 core cycles without one it ends
-                                                  with ERROR, so that software can disarm a dead link and read
-                                                  again.
+                                                  write on that link (``ckpt_viol_valid[N]`` low) and is
+                                                  answered three core cycles after it. A read that finds no such
+                                                  cycle among the first 29 core cycles after it reaches the core
+                                                  ends with ERROR, 32 core cycles after it reached the core, so
+                                                  that software can disarm a dead link and read again.
 Rewind during a replay                            The replay starts again from the newly named epoch. The skid
                                                   keeps its flits, which still go last.
 Mark during a rewind or replay                    Refused: no epoch step, no pointers recorded, no resumption.
@@ -142,17 +164,22 @@ Clock switch during traffic                       Transmit and pass-through cont
                                                   suspended and resumes at the first mark after the buffers
                                                   re-centre. No violation is raised by the switch.
 rst_core_n during an AHB access                   The access ends with ERROR. A new access during core reset
-                                                  waits up to 8 hclk cycles for the reset to end and is then
-                                                  served, or ends with ERROR. An answer that the core gives in the
-                                                  few ns before a reset reaches the hclk side may arrive as OKAY or
-                                                  as ERROR (the order is free); the access did complete.
+                                                  is served if ``rst_core_n`` rises within 5 hclk cycles of the
+                                                  edge that samples its address phase. If it rises 7 or more
+                                                  cycles after that edge, the access ends with ERROR, completing
+                                                  at the 12th hclk edge after it (10 wait states and the
+                                                  two-cycle response). In between, either outcome can occur.
+                                                  An answer that the core gives in the few ns before a reset
+                                                  reaches the hclk side may arrive as OKAY or as ERROR (the
+                                                  order is free); the access did complete.
 EPOCH write and an accepted mark, same edge       The written value stands.
 W1C clear and a new error, same cycle             The error stays set.
-hresetn during an AHB access                      The core completes the access, and its answer is dropped. A
-                                                  transfer sampled in the last hclk cycle of reset is served once
-                                                  reset ends. One sampled earlier in reset, or at the first edge
-                                                  after it, ends with ERROR. From the second edge on, transfers are
-                                                  served normally.
+hresetn during an AHB access                      The core completes the access, and its answer is dropped.
+                                                  Counting from the first ``hclk`` edge that samples ``hresetn``
+                                                  high, a transfer sampled while ``hresetn`` is low or at the
+                                                  first or second edge ends with ERROR. From the third edge on
+                                                  (the last cycle of the internal reset) transfers are served
+                                                  normally.
 rst_rxN_n during traffic                          Link N stops checking and forwards nothing new to the fabric
                                                   until its rx side is out of reset and re-centred. Flits still in
                                                   its elastic buffer are dropped, so the reset belongs to

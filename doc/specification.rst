@@ -102,9 +102,9 @@ The transmit path and the pass-through carry on through the switch in step with 
 select three core edges after it changes (two synchronizer stages and the switching register). Flits that are
 still in an elastic buffer then are dropped, and the checker expects a tag that the peer has already sent, so
 traffic that goes on for one to five slots past the select change raises false early and missing violations
-after the switch. Traffic that stops at the select change itself loses no flit. In an RTL run of the whole-block
-switch bench, traffic that went on for six slots reached the re-centred buffers and the rebase on the newest tag
-hid the dropped flits, so a break of step 1 is not always flagged.
+after the switch. Flits sent in the three slots before the select change may be dropped as well. In an RTL run of
+the whole-block switch bench, traffic that went on for six slots reached the re-centred buffers and the rebase on
+the newest tag hid the dropped flits, so a break of step 1 is not always flagged.
 
 Test muxes put ``scan_clk`` on the switch's own flops and on the root, on every rx root and on ``hclk`` when
 ``test_mode`` is 1. In test mode the reset synchronizers are bypassed from the reset ports.
@@ -125,13 +125,19 @@ they are sampled at core edge m + 1 + k.
 
 Every interval has an epoch number. ``EPOCH`` holds the epoch of the current interval and counts up by one
 (modulo 256) at every accepted mark. It is 0 after reset and can be written while every link is disarmed and no
-replay runs.
+replay runs. A write numbers only the intervals of later marks. The retention pairs already recorded keep their
+numbers, so a rewind to the written value before the next accepted mark is not held, and that mark numbers its
+interval one more than the written value. A write that takes effect at the edge at which an accepted mark steps
+``EPOCH`` wins over the step, and that mark's interval and its retention pair take the written value.
 
 A mark that arrives while ``ckpt_replay_busy`` is high, or that is sampled at the same edge as a rewind or at
 the edge after it (before busy can rise), is not accepted. It does not advance the epoch, does not
 record retention pointers and does not resume checking, and it sets ``ERRORS.MARK_IN_REPLAY``. Marks are also
 expected exactly 256 cycles apart once a link is checking. A mark at any other time is still accepted for epochs
-and retention, but a checking link keeps its own slot count and sets ``LINKn_ERRORS.MARK_MISPLACED``.
+and retention, but a checking link keeps its own slot count and sets ``LINKn_ERRORS.MARK_MISPLACED``. It numbers
+each of its own intervals with ``EPOCH`` as it stands six core edges after the edge at which the interval's mark
+was due, and its events carry that number. A missing mark therefore leaves the number unchanged, and a misplaced
+mark sampled up to five edges after the due edge renumbers that whole own interval.
 
 The schedule context
 --------------------
@@ -198,12 +204,15 @@ which it was seen. For a missing entry this is the entry's own interval. For a l
 of the oldest outstanding missing entry. For an early arrival or a tag error it is the interval of slot s.
 Rewinding to that epoch is always enough, because every flit before its mark was checked and found in order. When
 the reported epoch is not the current one the controller must rewind to the older checkpoint, which is why
-retention keeps two intervals.
+retention keeps two intervals. A link with two events in one cycle reports the older of their epochs: that of the
+late arrival (the epoch of M) when it comes with a missing entry, and that of the missing entry when it comes with
+an early arrival or a tag error. The EPOCH field of the link's log word holds the same value.
 
-The oldest of several epochs is found by distance back from the current epoch, taken modulo 4. Every epoch of a
-missing, early or tag-error event is the current one or one of the two before it. A late event carries the epoch
-of M, which is older only if the controller let a missing flit pass without a rewind for three intervals, and its
-age is then read modulo 4. While ``ckpt_viol_valid`` is zero, ``ckpt_viol_class`` and ``ckpt_viol_epoch`` are zero.
+The oldest of several epochs is found by distance back from ``EPOCH`` as it stands in the cycle before the edge
+that loads ``ckpt_viol_*``, taken modulo 4. Every epoch of a missing, early or tag-error event is the current one
+or one of the two before it. A late event carries the epoch of M, which is older only if the controller let a
+missing flit pass without a rewind for three intervals, and its age is then read modulo 4. While
+``ckpt_viol_valid`` is zero, ``ckpt_viol_class`` and ``ckpt_viol_epoch`` are zero.
 
 Latency
 -------
@@ -226,14 +235,16 @@ is read, and three entries are enough.
 
 Where the rx phase lies close to the core edge, centring can leave the path one cycle shorter or longer than
 planned. The first valid flit after centring corrects this. Its slot is fixed by the schedule (the first valid
-entry of the interval in which checking starts). If it reaches the compare stage one slot early or one slot late,
-a tap in a short tag delay line ahead of the checker is moved by one stage, and the flit is taken as on time. No
-flit is lost or repeated, and the fabric's latency does not change. A first flit two or more slots away is not
-corrected. It is classified by the normal rules, and ``LINKn_ERRORS.ALIGN`` is set. After arming, traffic may already run, so the flit that aligns is the one that carries ``START_TAG``, and the
-flits before it are ignored for alignment. After a clock switch or an rx reset the links retrain, and the peer
-sends nothing from the start of the switch or reset until the first valid slot of the interval in which checking
-resumes. The first valid flit after centring then aligns the path. If no aligning flit arrives within three
-slots after the first valid slot, ALIGN is set and the path keeps its nominal tap.
+entry of the interval in which checking starts), and the peer must send it exactly in that entry's slot, whatever
+the entry's tolerance, because a flit one slot off is taken as a path one cycle longer or shorter and moves the
+tap. If it reaches the compare stage one slot early or one slot late, a tap in a short tag delay line ahead of the
+checker is moved by one stage, and the flit is taken as on time. No flit is lost or repeated, and the fabric's
+latency does not change. A first flit two or more slots away is not corrected. It is classified by the normal
+rules, and ``LINKn_ERRORS.ALIGN`` is set. After arming, traffic may already run, so the flit that aligns is the one
+that carries ``START_TAG``, and the flits before it are ignored for alignment. After a clock switch or an rx reset
+the links retrain, and the peer sends nothing from the start of the switch or reset until the first valid slot of
+the interval in which checking resumes. The first valid flit after centring then aligns the path. If no aligning
+flit arrives within three slots after the first valid slot, ALIGN is set and the path keeps its nominal tap.
 
 With the path aligned, a flit reaches the compare stage 6 edges after the edge that ends its slot and its
 event is in the output register 8 edges after it. Received flits go to the fabric on ``fab_rxN_valid`` and
@@ -252,6 +263,10 @@ context entries, and a mark that comes earlier is not taken. The first checked i
 0. Centring restarts the buffer's read pointer, so when it happens with traffic running one flit on ``fab_rxN``
 may be dropped or repeated. Windows that open before slot 0 count as open from slot 0, and flits before it are not checked. Clearing ARM stops checking at once. Open windows are then dropped without a
 report, and no further events are raised or logged.
+
+A rewind between ``ARM`` and the first mark that starts the link leaves the arming as it stands. The next mark
+that starts the link does so with ``START_TAG``, and its flit aligns the path. Once a mark has started the link,
+a rewind is followed by a resumption (see Suspension and resumption).
 
 Suspension and resumption
 -------------------------
@@ -290,9 +305,10 @@ Bits        Field         Meaning
 63:44       STAMP         low 20 bits of the core cycle counter when the event was flagged
 ==========  ============  =========================================================
 
-The stamp is the cycle counter in the cycle in which ``ckpt_viol_valid`` is high. The word reaches the macro
-two edges later, and ``LINKn_LOG_COUNT`` steps then. ``LINKn_LOG_COUNT`` counts the words written (modulo 2^16), so the newest word is at ring position
-``(LOG_COUNT - 1) mod 128``. The log overwrites its oldest word when full.
+The stamp is the cycle counter in the cycle in which ``ckpt_viol_valid`` is high. ``LINKn_LOG_COUNT`` steps at the
+edge that ends this cycle, and the macro takes the word one edge after that. ``LINKn_LOG_COUNT`` counts the words
+written (modulo 2^16), so the newest word is at ring position ``(LOG_COUNT - 1) mod 128``. The log overwrites its
+oldest word when full.
 
 Release 1.4 adds a hold on each link's log (see Release 1.4: log hold).
 
@@ -302,10 +318,12 @@ Transmit path, retention and replay
 Normal transmission
 -------------------
 
-A fabric flit sampled on ``fab_txN`` at edge e leaves on ``pcs_txN`` from the output register loaded at edge
-e + 2. The flit is passed unchanged, tag included. Every valid flit is also written into retention at the write
-pointer W, which then advances by one modulo 512. The link keeps S, the tag of the next valid flit, which is one
-more than the tag of the last one written (0 after reset).
+A fabric flit sampled on ``fab_txN`` at edge e leaves on ``pcs_txN`` from the output register loaded at edge e + 2.
+The flit is passed unchanged, tag included. Every valid flit is also written into retention at the write pointer W,
+which then advances by one modulo 512. The link keeps S, the tag of the next valid flit, which is one more than the
+tag of the last one written (0 after reset). A mark that comes before the fabric's first flit after ``rst_core_n``
+therefore records S = 0, from which a replay rebuilds the tags, so the first valid flit on ``fab_txN`` after
+``rst_core_n`` must carry tag 0.
 
 Checkpoint pointers and flight time
 -----------------------------------
@@ -352,13 +370,17 @@ the rule is dropped and sets ``LINKn_ERRORS.SKID`` while that link's own replay 
 link judges the rule from its own replay, so once a link has sent its last replayed and skid flit it sends a
 fabric flit normally, even while ``ckpt_replay_busy`` is still high for another link.
 
-A rewind sampled while a replay runs starts the replay again from the newly named epoch. Reads already in
-flight are dropped, the output is idle for three cycles, and the new replay runs up to the current write pointer,
-which includes any skid flits already sent, since they were retained as they left. Skid flits not yet sent stay in
-the skid and still go last. A mark must not
-come while ``ckpt_replay_busy`` is high, and across the link it must not come until the replay has ended at both
-ends of every link. A mark that breaks this rule on our side is refused (see Slots and intervals), so
-``ERRORS.MARK_IN_REPLAY`` means that the two ends of a link are out of step. The controller must also:
+A rewind sampled at edge r while a replay runs starts the replay again from the newly named epoch. As at a first
+rewind, the output register loaded at edge r + 1 still takes the next flit of the running replay or skid. Reads
+already in flight are dropped, the output is idle at edges r + 2 to r + 4, and the new replay starts at edge r + 5.
+It runs up to the current write pointer, which includes any skid flits already sent, since they were retained as
+they left. Skid flits not yet sent stay in the skid and still go last. A mark must not come while
+``ckpt_replay_busy`` is high, and across the link it must not come until the replay has ended at both ends of every
+link and the far end's last replayed or skid flit has arrived, that is at least F + 1 core cycles after
+``ckpt_replay_busy`` has fallen at the far end, with F the link's flight time. An earlier mark lets the tail of the
+far end's replay be checked in the resumed interval, where it raises false violations. A mark that breaks this rule
+on our side is refused (see Slots and intervals), so ``ERRORS.MARK_IN_REPLAY`` means that the two ends of a link
+are out of step. The controller must also:
 
 - name in a rewind during a replay the same epoch or an older one, since the violations of two epochs can reach it
   newest first;
@@ -404,7 +426,11 @@ Reset          What it alone does                                               
 rst_core_n     Clears every core-side register: links disarmed, configuration to   40 ns
                defaults, epoch 0, retention pointers, skid, replay, log counts,
                the core side of the AHB bridge. The clock switch returns to
-               clk_full, so the core clock runs during reset. Macro contents are
+               clk_full, so the core clock runs during reset. The switch's own
+               flops have no reset, so during the first core reset after
+               power-up clk_half must also run, for at least one of its cycles
+               that begins after the ninth rising edge of clk_full. After that
+               clk_half may stop while clk_sel_half stays 0. Macro contents are
                kept but no epoch is held. An AHB access to the core ends with an
                error response while the core is in reset.
 rst_rxN_n      Clears link N's capture and buffer write side. The core side        40 ns
@@ -413,8 +439,9 @@ rst_rxN_n      Clears link N's capture and buffer write side. The core side     
                while the link retrains, with its traffic stopped at least three
                slots before, as for a clock switch.
 hresetn        Clears the AHB slave and the hclk side of the bridge. An access in  40 ns
-               flight to the core completes there, and its answer is dropped. The
-               first access after hresetn is served normally.
+               flight to the core completes there, and its answer is dropped.
+               Transfers around the release end as the interface description
+               gives (Oxeye-LSR interface, Collisions).
 =============  ==================================================================  ==========
 
 The minimum of 40 ns covers the longest chain that a reset must clear: the synchronizer of the slowest clock it

@@ -94,8 +94,9 @@ that involves them is an estimate.
 Known weaknesses of the checks: the whole-block switch simulation's late-stop input was chosen at four slots
 past the select change because an RTL run showed that traffic going on for six slots is hidden by the rebase on
 the newest tag (the specification, Core clock switch, states this), so such a break of the switch procedure is not flagged;
-the main testbench's `+switch_exact_start` option stops the peers at the select change, which loses no flit and
-so does not break the procedure either, and no check uses it; the hand-off models' output tables come from the
+the main testbench's `+switch_exact_start` option stops the peers at the select change itself, which breaks step 1
+of the procedure (a flit sent in the last slots before the change may be dropped), and no check uses it; the
+hand-off models' output tables come from the
 same timer and netlist as their read-back check, which therefore tests the clock arcs and the interpolation but
 not the delay calculation. The internal guards of the models' table rewrite (the pi-model sum, missing or
 extra clock tree paths, an earliest arrival after the latest) have not been seen failing on a bad input. The
