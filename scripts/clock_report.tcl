@@ -52,6 +52,20 @@ foreach library $libraries {
 read_db $::env(CLOCK_REPORT_ODB)
 set ::clock_tree_built 1
 read_sdc $sdc
+
+# In shift, test_mode holds the clock gates' SE pins at 1, and OpenSTA then carries only the falling edge through
+# a gate. The constant is lifted on those pins alone, so that the rising edge reaches the registers behind them;
+# the CLK to GCLK arc is the same whatever SE is.
+if {$mode eq "shift"} {
+  set gate_enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gate_enables [get_pins [$inst getName]/SE]
+    }
+  }
+  set_case_analysis 0 $gate_enables
+  puts "Clock gates with SE released for the report: [llength $gate_enables]"
+}
 source $root/flow/set_rc.tcl
 if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   if {![file exists $::env(CLOCK_REPORT_SPEF)]} {
@@ -64,6 +78,7 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) ne ""} {
   set parasitics "placement estimate"
 }
 set_propagated_clock [all_clocks]
+report_worst_slack -max
 
 # Sinks of each clock: register clock pins and SRAM clock pins
 set block [ord::get_db_block]
@@ -96,6 +111,7 @@ foreach domain $domains {
 
   set latencies {}
   set latest ""
+  set earliest ""
   foreach pin $sinks {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL" || $path eq ""} {
@@ -107,6 +123,9 @@ foreach domain $domains {
     }
     if {$latest eq "" || $arrival > [lindex $latest 0]} {
       set latest [list $arrival [get_full_name $pin]]
+    }
+    if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+      set earliest [list $arrival [get_full_name $pin]]
     }
     lappend latencies $arrival
   }
@@ -128,6 +147,7 @@ foreach domain $domains {
     puts "CLOCK REPORT OVER $domain skew [format %.1f $skew] ps against $skew_limit ps"
   }
   puts [format "%-10s %7d %9.1f %9.1f %9.1f %7.1f %9s %9s  %s" $domain [llength $sinks] $low $mean $high $skew $limit $skew_limit [lindex $latest 1]]
+  puts [format "%-10s earliest sink %s" $domain [lindex $earliest 1]]
 }
 
 if {$failures} {
