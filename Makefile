@@ -280,3 +280,4 @@ include flow/switch_sim.mk
 include flow/handoff.mk
 include flow/switch_block.mk
 include flow/power.mk
+include flow/repairs.mk

@@ -125,6 +125,15 @@ module oxeye_lsr_xcheck_tb;
     .scan_out(scan_out)
   );
 
+  // The clock switch's select hold counter has no reset, since the switch runs through the core reset. Any start
+  // value reaches the hold value within eight clk_full cycles, but a saturating counter never leaves X in a
+  // four-state run, so this run starts it at the hold value. Every other register starts unknown.
+  initial begin
+    force dut.u_clock_switch.select_age = 3'd7;
+    #0.001;
+    release dut.u_clock_switch.select_age;
+  end
+
   // clocks: clk_half edge-aligned with clk_full, rx clocks at their own phases, hclk asynchronous
   initial begin
     clk_full = 0;
