@@ -165,16 +165,13 @@ runs of ``oxeye_lsr_tb``. Later changes found by the Murphi models got the same 
        keep their present depths.
      - crossings check; ``+test=ahb``, ``+test=reset_steps``, ``+test=resets``
 
-Release 1.4: log hold
-=====================
+Log hold
+========
 
-The release 1.4 change (``LINKn_CTRL.LOG_HOLD`` and the layout revision in ``ID``) and its mapping onto release
-1.3's spare cells (``flow/eco_map.tcl``) were reviewed by reading before the patch was routed, against the
-specification and the interface description (both in section Release 1.4: log hold), release 1.3's final
-netlist of run r19 and the patch as planned. The findings' figures came from the trial mapping of
-``flow/eco_map.tcl`` on r19's final database, with pre-route parasitics estimated from placement, and a few of
-them were recomputed with OpenSTA on that database. The answers name run r20, the first trial of the change, and
-what that trial did not make is marked as to be run.
+The log hold (``LINKn_CTRL.LOG_HOLD`` and the layout revision in ``ID``) was reviewed by reading before it was
+built, against the specification and the interface description, release 1.3's final netlist of run r19 and the
+planned change to the register file, the event log and the bench. The cases keep the numbers under which they
+were found.
 
 .. list-table::
    :header-rows: 1
@@ -185,128 +182,20 @@ what that trial did not make is marked as to be run.
      - Severity
      - Fix
      - Covered by
-   * - R22
-     - The tie nets of the spare islands are dont_touch, so OpenROAD refuses to disconnect a spare's input from
-       one, and a tie net that kept its old wire to a moved pin would short it to the new net.
-     - high
-     - ``flow/eco_map.tcl`` clears dont_touch on a net only while it moves one pin and sets it again, lists
-       every tie net it touches as a changed net to be routed again, and leaves the used cells dont_touch.
-     - floorplan check of the ECO's final database (``make eco-check-floorplan``: 58 spares used, the tie nets
-       dont_touch, r20), the held-wire check of the routing stage and the sign-off's routing and LVS checks
-       (pass in r20)
-   * - R23
-     - ``ID`` is read by the main bench and the whole-block switch bench, which expect ``0x4F4C_5301``. Built
-       from the checkout, both fail on the new ``0x4F4C_5302``.
-     - medium
-     - The eco/ patch moves those expectations, and every bench of the ECO is compiled from the patched copy
-       in build/eco/src.
-     - ``+test=log_hold`` (case H1), the sign-off's bench and gatesim of ``signoff/oxeye_lsr_eco.toml`` and
-       ``make eco-xcheck`` (pass in r20), ``make eco-switch-sim-block`` (r20)
-   * - R24
-     - Run r19 recorded no checksum of its final DEF or GDS, so a rebuilt base that differs from the database
-       taped out would still compare as unchanged with the ECO.
-     - high
-     - ``eco/tapeout_reference.json`` holds the checksums and per-layer digests of r19's final files. A rebuilt
-       release 1.3 is compared with it before the ECO starts from it, and a missing reference stops the ECO.
-     - ``make check-tapeout-reference`` and its bad inputs (``make check-tapeout-reference-bad``)
-   * - R25
-     - The sign-off's DRC judges a sample of windows (100 of 496 in r19), so most of the new metal can go
-       unjudged.
-     - high
-     - The windows that the change touches are listed from the per-layer GDS comparison of both releases
-       (``scripts/gds_layers.py``), and every one of them is judged.
-     - per-layer comparison (r20: 63 windows touched) and ``make eco-drc-windows``, the flow's deck on each of
-       them in both releases (r20)
-   * - R26
-     - The new paths are short, and the four spare flops hang on leaves from 214.7 to 243.2 ps at FF, against
-       238 ps for the register file that feeds them, so a new path can miss hold at FF.
-     - high
-     - ``flow/eco_timing.tcl`` times every used cell in every mode at SS and FF before routing, and the
-       sign-off judges the routed ECO.
-     - ``flow/eco_timing.tcl`` before routing (r20: hold at least +25.1 ps at FF, setup at least +138.7 ps at
-       SS), the sign-off's slack of the routed ECO (r20: hold at least +1.0 ps, on release 1.3's worst path)
-   * - R27
-     - The write enable that the four ``LOG_HOLD`` flops share (``eco_ctrl_write``) is driven by a NOR2x1 of
-       the shared island to four islands about 78 um apart (24.3 fF). Estimated from placement, its slew is
-       293.5 ps at SS against the limit of 320 ps, the worst pin of the design. On r19's register-file nets
-       extraction finds 8 to 27% more wire capacitance than the estimate (``arm[1]`` 21%, ``rst_core`` 16%).
-       With wires 10% longer the slew is 318.5 ps, and with 16 to 27% longer 334 to 361 ps, so the routed ECO
-       would fail the slew check with no cell left in place to fix it.
-     - high
-     - The NOR2 drives two spare BUFx2, one in link1_5 for the western islands and one in link2_4 for the
-       eastern ones. ``flow/eco_timing.tcl`` fails a changed net whose estimated slew is over 240 ps, three
-       quarters of the limit (worst after the fix 169.1 ps at SS, on ``u_regfile/_2312_``, r20).
-     - ``flow/eco_timing.tcl`` and equivalence on the remapped database (both pass), the sign-off's electrical
-       check of the routed ECO (r20: worst slew 303.4 ps, the same pin as release 1.3's)
-   * - R28
-     - The floorplan check fails on the trial mapping. ``flow/eco_map.tcl`` writes each used spare with its
-       name after the change on one line, which ``scripts/check_floorplan.py`` reads as one name (52 unknown
-       cells). The four used flops, renamed to ``u_regfile/log_hold[n]``, also drop out of their islands
-       (band_3, band_4, link1_5 and link2_4 miss their SDFHx1). The CI case of the check has neither.
-     - medium
-     - One format for the list of used spares, read by both scripts: the spare's name and, where the change
-       renamed it, its new name. The check counts a renamed flop in its island by its spare name.
-     - ``make eco-check-floorplan`` on the ECO's final database (pass in r20); in CI, a case with renamed
-       flops that passes with its list and fails with a list that lacks the new names
-   * - R29
-     - Renaming the four used flops makes the sign-off's frozen check see four clock sinks removed and four
-       added. A trial sign-off of the mapped database failed its ``clock_tree`` item with those 8 changes.
-     - medium
-     - The ECO's sign-off configuration names the four spare flops and the four ``log_hold`` registers under
-       ``frozen.except`` with a written reason, so that everything else is still compared.
-     - ``signoff run signoff/oxeye_lsr_eco.toml``, frozen (pass in r20: every kept item and layer the same)
-   * - R30
-     - ``flow/eco_timing.tcl`` reports only paths through the used cells. Paths through existing nets that
-       gain a load are not in its table. The worst setup through ``rst_core`` in full at SS falls from +178.6
-       to +169.9 ps, and the select of ``LINKn_CTRL`` (``u_regfile/_0278_``) and the class OR of each log
-       change as well.
-     - low
-     - The script also reports the worst setup and hold and the slew of every net of ``changed_nets.txt``.
-     - ``flow/eco_timing.tcl`` (through changed nets, r20: setup at least +138.7 ps at SS and hold at least
-       +25.1 ps at FF before routing), the sign-off's slack of the routed ECO (pass in r20)
-   * - R31
-     - The eco/ patch also changes the main bench's model of a rewind. Release 1.3's bench dropped the events
-       of slots that ended in the five edges before the rewind and let the two before those go either way.
-       The patched bench expects all of them. The rewinding runs of release 1.4 are therefore not release
-       1.3's bench apart from ``ID``, and a change of behaviour at a rewind could pass as a bench change.
-     - medium
-     - The bench change is recorded as a stricter check of R17, and the release 1.3 runs are also made with
-       the patched bench on release 1.3's RTL, where only the ``ID`` case may differ.
-     - every ``+test`` run of the patched bench on both RTLs (to be run)
    * - R32
-     - No release 1.3 run writes bit 1 of ``LINKn_CTRL``, and its reset check reads ``LINKn_CTRL`` with a mask
-       of 0x1. A ``LOG_HOLD`` that left reset at 1, or a gate of ``word_valid`` left out of the mapping, would
-       pass every release 1.3 run.
+     - No run of release 1.3's bench writes bit 1 of ``LINKn_CTRL``, and its reset check reads ``LINKn_CTRL``
+       with a mask of 0x1. A ``LOG_HOLD`` that left reset at 1, or a log whose ``word_valid`` ignored the hold,
+       would pass every one of those runs.
      - medium
-     - The patch reads ``LINKn_CTRL`` after reset with a full mask and adds ``+test=log_hold``: every value of
+     - The bench reads ``LINKn_CTRL`` after reset with a full mask, and ``+test=log_hold`` covers every value of
        ``ARM`` and ``LOG_HOLD``, set and cleared against an event in every cycle, held reads, a wrap of the
        ring, a rewind, live switches, ``hresetn`` and ``rst_core_n``.
-     - ``+test=log_hold`` on the RTL and on the ECO's netlist (bench and gatesim, pass in r20), the
-       sign-off's mutants of the patched RTL (29 of 30 and 19 of 20 caught)
-   * - R33
-     - The four ``LOG_HOLD`` flops keep their scan enable and scan input tied, so they are outside the 16
-       chains and a stuck-at test can neither load nor unload them. The ``word_valid`` gates of the four logs
-       and bit 1 of the read are reached only through them, while the specification's Test section still
-       describes full scan.
-     - low
-     - Accepted for a metal-only change, whose chains stay release 1.3's. The specification (Release 1.4: log
-       hold) names the four flops as not scanned.
-     - ``make eco-scan-shift`` (r20: 16 chains, 15,979 flops, the same as release 1.3)
+     - ``+test=log_hold`` (cases H1 to H7) in the sign-off's bench, and the sign-off's mutants
    * - R34
      - ``hresetn`` is asserted while a write of 0x3 to ``LINK2_CTRL`` is in the core. The core completes the
        write and its answer is dropped, so ``LOG_HOLD`` is 1 although software saw no OKAY, and link 2's log
-       stays still after the reset. The release 1.4 collisions give no outcome for it.
+       stays still after the reset. The collisions of the log hold gave no outcome for it.
      - low
-     - A row of the interface description (Release 1.4: log hold, Collisions in release 1.4) gives the
-       outcome and tells software to read ``LINKn_CTRL`` back after ``hresetn``.
+     - A row of the interface description (Collisions) gives the outcome and tells software to read
+       ``LINKn_CTRL`` back after ``hresetn``.
      - not covered by a bench case. ``+test=reset_steps`` cuts only a context write.
-   * - R35
-     - The mapping's equivalence rests on a trial sign-off configuration that is not committed, with a copy of
-       the patched sources made by hand, compared with ``scan_en`` and ``test_mode`` at 0. ``make handoff``
-       still reads release 1.3's database unless it is told otherwise.
-     - medium
-     - ``signoff/oxeye_lsr_eco.toml``, with the locked limits and a frozen table, synthesizes build/eco/src
-       from the patch and runs every check on the routed ECO. The hand-off views are built from the ECO's
-       database (``HANDOFF_ODB``, ``HANDOFF_GDS``), and the README and a run record name that run.
-     - ``signoff run signoff/oxeye_lsr_eco.toml`` (r20), its ``--release`` run and ``make check-handoff-bad``
-       on the ECO (to be run in the closing run), ``make eco-handoff`` (r20)

@@ -63,8 +63,7 @@ Global registers
 ========  ==========  ======  ======================================================================
 Address   Name        Access  Fields
 ========  ==========  ======  ======================================================================
-0x0000    ID          RO      0x4F4C_5301 in release 1.3 (for release 1.4 see section Release
-                              1.4: log hold)
+0x0000    ID          RO      0x4F4C_5303, with the layout revision (3) in bits 7:0
 0x0004    CONFIG      RO      7:0 EB_DEPTH, 15:8 links (4), 23:16 largest tolerance (3)
 0x0008    STATUS      RO      0 CLOCK_HALF, 1 SWITCHING, 2 REPLAY_BUSY, 7:4 link N checking
 0x000C    ERRORS      W1C     0 MARK_IN_REPLAY
@@ -81,8 +80,7 @@ Link N's registers start at 0x0100 + 0x40 x N.
 ========  ==============  ======  ===============================================================
 Offset    Name            Access  Fields
 ========  ==============  ======  ===============================================================
-0x00      LINKn_CTRL      RW      0 ARM (release 1.4 adds bit 1, see section Release 1.4: log
-                                  hold)
+0x00      LINKn_CTRL      RW      0 ARM, 1 LOG_HOLD
 0x04      LINKn_STATUS    RO      0 CHECKING, 1 SUSPENDED, 2 ALIGNED, 3 RX_IN_RESET
 0x08      LINKn_ERRORS    W1C     0 ALIGN, 1 REWIND_NOT_HELD, 2 SKID, 3 MARK_MISPLACED
 0x0C      START_TAG       RW      15:0 tag of the first flit of the first checked interval
@@ -93,6 +91,23 @@ Offset    Name            Access  Fields
 
 START_TAG, FLITS and FLIGHT can be written only while the link is disarmed. A write while armed ends with ERROR.
 All registers reset to 0 with ``rst_core_n``.
+
+The bits of ``LINKn_CTRL`` are these:
+
+======  ==========  ======  ======  ===============================================================
+Bits    Field       Access  Reset   Meaning
+======  ==========  ======  ======  ===============================================================
+0       ARM         RW      0       link N is armed
+1       LOG_HOLD    RW      0       link N's events are reported but not logged, and LOG_COUNT
+                                    holds its value (specification, Log hold)
+31:2    --          --      0       read as 0, writes ignored
+======  ==========  ======  ======  ===============================================================
+
+A write of ``LINKn_CTRL`` sets ``ARM`` and ``LOG_HOLD`` together, and a read returns both. Software that holds
+or releases the log of an armed link therefore writes ``ARM`` as 1 with it (0x3 holds, 0x1 releases), and a
+write of 0x2 or 0x0 disarms the link as well. A write with ``ARM`` at 1 to a link that is already armed leaves
+checking as it is and does not re-centre the buffer. ``LINKn_CTRL`` can be written whether the link is armed
+or not. ``rst_core_n`` clears ``LOG_HOLD`` with ``ARM``, and ``hresetn`` and ``rst_rxN_n`` leave it as written.
 
 The bits of ``LINKn_STATUS`` are set and cleared as below. Edge m is the core edge that samples ``ckpt_mark`` and
 edge r the one that samples ``ckpt_rewind_valid``, as in the specification.
@@ -133,14 +148,16 @@ of either half read the macro.
 Collisions
 ==========
 
+Edge w is the core edge at which the register file executes a write of ``LINKn_CTRL``.
+
 ================================================  ==============================================================
 Requests that meet                                Outcome
 ================================================  ==============================================================
 AHB access to a context while its link is armed   ERROR response, nothing written. The checker reads the context
                                                   in every cycle while armed.
 AHB read of a log while violations are written    The read waits (``hreadyout`` low) for a core cycle with no log
-                                                  write on that link (``ckpt_viol_valid[N]`` low) and is
-                                                  answered three core cycles after it. A read that finds no such
+                                                  write on that link (``ckpt_viol_valid[N]`` low while
+                                                  ``LOG_HOLD`` is 0) and is answered three core cycles after it. A read that finds no such
                                                   cycle among the first 29 core cycles after it reaches the core
                                                   ends with ERROR, 32 core cycles after it reached the core, so
                                                   that software can disarm a dead link and read again.
@@ -163,15 +180,20 @@ Clock switch during traffic                       Transmit and pass-through cont
                                                   which checking resumes (specification, Core clock switch). Checking is
                                                   suspended and resumes at the first mark after the buffers
                                                   re-centre. No violation is raised by the switch.
-rst_core_n during an AHB access                   The access ends with ERROR. A new access during core reset
-                                                  is served if ``rst_core_n`` rises within 5 hclk cycles of the
-                                                  edge that samples its address phase. If it rises 7 or more
-                                                  cycles after that edge, the access ends with ERROR, completing
-                                                  at the 12th hclk edge after it (10 wait states and the
-                                                  two-cycle response). In between, either outcome can occur.
-                                                  An answer that the core gives in the few ns before a reset
-                                                  reaches the hclk side may arrive as OKAY or as ERROR (the
-                                                  order is free); the access did complete.
+rst_core_n during an AHB access                   An access in flight that the core has not answered when the
+                                                  reset reaches the hclk side ends with ERROR. A new access during
+                                                  core reset is served if ``rst_core_n`` rises within 5 hclk
+                                                  cycles of the edge that samples its address phase. If it rises
+                                                  7 or more cycles after that edge, the access ends with ERROR,
+                                                  completing at the 12th hclk edge after it (10 wait states and
+                                                  the two-cycle response). In between, either outcome can occur.
+                                                  The core's answer is held while its acknowledge crosses, and a
+                                                  core reset does not clear it. An access whose acknowledge
+                                                  reaches the hclk side before the reset does therefore ends
+                                                  with the core's own answer, a clean OKAY or a clean two-cycle
+                                                  ERROR. Only a reset seen on the hclk side first, or at the
+                                                  same edge, turns an answer into ERROR, and the access may then
+                                                  have completed in the core.
 EPOCH write and an accepted mark, same edge       The written value stands.
 W1C clear and a new error, same cycle             The error stays set.
 hresetn during an AHB access                      The core completes the access, and its answer is dropped.
@@ -188,52 +210,6 @@ rst_rxN_n during traffic                          Link N stops checking and forw
                                                   events after the resume.
 rst_core_n during a replay                        The replay stops. ``pcs_txN_valid`` and ``ckpt_replay_busy``
                                                   are low from the first edge of reset.
-================================================  ==============================================================
-
-Release 1.4: log hold
-=====================
-
-Release 1.4 is a metal-only change of release 1.3, made on the spare cells that release 1.3 carries. It adds
-``LOG_HOLD`` to ``LINKn_CTRL`` and sets a new layout revision in ``ID``. The ports and every other register and
-outcome are as described above for release 1.3. The behaviour is described in the specification (Oxeye-LSR
-link schedule and replay, section Release 1.4: log hold).
-
-Changed registers
------------------
-
-=================  ==========  ======  ======  ===========================================================
-Address            Name        Access  Reset   Fields
-=================  ==========  ======  ======  ===========================================================
-0x0000             ID          RO      --      0x4F4C_5302. Bits 7:0 are the layout revision (1 in release
-                                               1.3, 2 in release 1.4), and bits 31:8 are as in release 1.3.
-0x0100 + 0x40 x N  LINKn_CTRL  RW      0       0 ARM, 1 LOG_HOLD
-=================  ==========  ======  ======  ===========================================================
-
-======  ==========  ======  ======  ===============================================================
-Bits    Field       Access  Reset   Meaning
-======  ==========  ======  ======  ===============================================================
-0       ARM         RW      0       link N is armed, as in release 1.3
-1       LOG_HOLD    RW      0       link N's events are reported but not logged, and LOG_COUNT
-                                    holds its value
-31:2    --          --      0       read as 0, writes ignored
-======  ==========  ======  ======  ===============================================================
-
-A write of ``LINKn_CTRL`` sets ``ARM`` and ``LOG_HOLD`` together, and a read returns both. Software that holds
-or releases the log of an armed link therefore writes ``ARM`` as 1 with it (0x3 holds, 0x1 releases), and a
-write of 0x2 or 0x0 disarms the link as well. A write with ``ARM`` at 1 to a link that is already armed leaves
-checking as it is and does not re-centre the buffer. ``LINKn_CTRL`` can be written whether the link is armed
-or not. ``rst_core_n`` clears ``LOG_HOLD`` with ``ARM``, and ``hresetn`` and ``rst_rxN_n`` leave it as written.
-
-Collisions in release 1.4
--------------------------
-
-The outcomes of the Collisions table stand, and the log read that waits for a cycle without a log write
-applies while ``LOG_HOLD`` is 0. Edge w below is the core edge at which the register file executes a write of
-``LINKn_CTRL``.
-
-================================================  ==============================================================
-Requests that meet                                Outcome
-================================================  ==============================================================
 LINKn_CTRL write and events on link N             Edge w lies between the start of the transfer and its OKAY
                                                   response. An event whose ``ckpt_viol_valid[N]`` rises at edge
                                                   w or earlier follows the old LOG_HOLD, and one that rises at
@@ -256,7 +232,7 @@ Log window read while LOG_HOLD is 1               Served without waiting, becaus
                                                   cannot end with ERROR for want of a cycle without a log write.
 LOG_COUNT read while LOG_HOLD is 1                The same value on every read until the hold is cleared.
 Rewind, clock switch or rst_rxN_n while held      LOG_HOLD stays set. Any event is reported on ``ckpt_viol_*``
-                                                  as in release 1.3 and is not logged.
+                                                  as usual and is not logged.
 rst_core_n while held                             LOG_HOLD, ARM and LOG_COUNT return to 0. The log macro keeps
                                                   its words.
 hresetn during a LINKn_CTRL write                 The core may complete the write although its response is

@@ -73,20 +73,27 @@ as asynchronous and bounded to one core period.
 Core clock switch
 -----------------
 
-The core root is ``clk_full`` or ``clk_half``, chosen by ``clk_sel_half`` (1 selects HALF), which is
-asynchronous and may change at any time. The switch is the usual glitch-free pair: each source has an ICG whose
-enable comes through two flops on that source (the second on the falling edge), and each enable is released only
-after the other source's enable has been seen low. The select itself is first taken through a two-flop
-synchronizer on the ``clk_full`` side, and both sides decide on that copy, because two edge-aligned sources could otherwise sample a
-changing select differently and enable both gates for a cycle. A third ICG, always enabled, sits between the two
-inverting combine stages, so that every cell on the FULL path has an identical partner in the opposite phase and
-the ICG's own rise and fall difference (2 to 6 ps at SS) cancels. The two gated clocks are combined in inverting stages built in
-matched pairs, so rise and fall delays cancel. The root therefore never carries a high or low pulse shorter than
-half a FULL period (470.59 ps, budgeted at 470 ps at the root pin). During a switch the root stops low for at most
-two cycles of the old source plus two of the new one.
+The core root is ``clk_full`` or ``clk_half``, chosen by ``clk_sel_half`` (1 selects HALF), which is asynchronous
+and may change at any time. The switch is the usual glitch-free pair: each source has an ICG whose enable comes
+through two flops on that source (the second on the falling edge), and each enable is released only after the other
+source's enable has been seen low. The select itself is first taken through a two-flop synchronizer on the
+``clk_full`` side, and both sides decide on that copy (``select_full``), because two edge-aligned sources could
+otherwise sample a changing select differently and enable both gates for a cycle. ``select_full`` takes a change of
+``clk_sel_half`` at the second rising edge of ``clk_full`` after it, or later when its own previous change is less
+than 8 ``clk_full`` cycles old, since it holds every new value for 8 cycles. That is longer than the root can pause
+in a switch. A pulse of ``clk_sel_half`` that the synchronizer samples therefore gives a switch and, 8 ``clk_full``
+cycles later, a switch back. A third ICG, always enabled, sits between the two inverting combine stages, so that
+every cell on the FULL path has an identical partner in the opposite phase and the ICG's own rise and fall
+difference (2 to 6 ps at SS) cancels. The two gated clocks are combined in inverting stages built in matched pairs,
+so rise and fall delays cancel. The root therefore never carries a high or low pulse shorter than half a FULL
+period (470.59 ps, budgeted at 470 ps at the root pin). During a switch the root stops low for at most two cycles
+of the old source plus two of the new one.
 
-The switch reports its source in ``STATUS.CLOCK_HALF`` and a switch in progress in ``STATUS.SWITCHING``. A switch
-suspends checking on every link, as described under Suspension and resumption.
+The switch reports its source in ``STATUS.CLOCK_HALF`` and a switch in progress in ``STATUS.SWITCHING``. Both are
+taken from the switch's own decision. ``select_full`` and the two gate enables pass a two-flop synchronizer on the
+core clock, and the register behind it sets SWITCHING for every change of ``select_full`` and while the enables do
+not yet match it. The same register suspends checking on every link, as described under Suspension and resumption,
+so every select change that the switch acts on is seen by the links as a switch.
 
 A live switch follows this procedure, so that no flit is lost and no false violation is raised:
 
@@ -98,13 +105,24 @@ A live switch follows this procedure, so that no flit is lost and no false viola
 4. Traffic resumes at the first valid slot of an interval that starts after the re-centring, with the tag that
    follows the last one sent. Checking resumes with that interval, and its first flit aligns the path.
 
-The transmit path and the pass-through carry on through the switch in step with the root. The links see the new
-select three core edges after it changes (two synchronizer stages and the switching register). Flits that are
-still in an elastic buffer then are dropped, and the checker expects a tag that the peer has already sent, so
-traffic that goes on for one to five slots past the select change raises false early and missing violations
-after the switch. Flits sent in the three slots before the select change may be dropped as well. In an RTL run of
-the whole-block switch bench, traffic that went on for six slots reached the re-centred buffers and the rebase on
-the newest tag hid the dropped flits, so a break of step 1 is not always flagged.
+The transmit path and the pass-through carry on through the switch in step with the root. Counted in root edges
+that reach the core registers after ``select_full`` changes, the synchronizer takes the new value at the first,
+SWITCHING rises at the third, and the links' registers act on it at the fourth. SWITCHING falls again, and
+``STATUS.CLOCK_HALF`` changes, at the third root edge from the new source. The first of the counted edges always
+comes from the old source, and the third and fourth always come from the new one. The second comes from the old
+source when a root edge of the very ``clk_full`` edge that changes ``select_full`` reaches the synchronizer after
+the change, which happens in every switch from FULL to HALF and in a switch from HALF to FULL whose ``clk_full``
+edge is also a ``clk_half`` edge. We expect that in the layout, where the root reaches the core registers 200 to
+370 ps after the ``clk_full`` pin and the path into the synchronizer has no hold check, and the switch's unit
+bench models it with a 300 ps lag of the root. In a zero-delay simulation that root edge takes the old value, and
+the second counted edge is then always on the new source.
+
+Flits that are still in an elastic buffer when the links act on the switch are dropped, and the checker expects a
+tag that the peer has already sent, so traffic that goes on for one to five slots past the select change raises
+false early and missing violations after the switch. Flits sent in the three slots before the select change may
+be dropped as well. In an RTL run of the whole-block switch bench, traffic that went on for six slots reached the
+re-centred buffers and the rebase on the newest tag hid the dropped flits, so a break of step 1 is not always
+flagged.
 
 Test muxes put ``scan_clk`` on the switch's own flops and on the root, on every rx root and on ``hclk`` when
 ``test_mode`` is 1. In test mode the reset synchronizers are bypassed from the reset ports.
@@ -225,13 +243,16 @@ the output register, so 8.
 Elastic buffer and alignment
 ----------------------------
 
-The elastic buffer of link n is written on ``rx_clkN`` in every rx cycle, valid or not, and read on the core
-clock in every cycle, so that the core sees the link's cycle timing unchanged. Its storage is on ``rx_clkN`` and
-its read multiplexer on the core side. The rx side's Gray write pointer reaches the core through a two-flop
+The elastic buffer of link n is written on ``rx_clkN`` in every rx cycle, valid or not, and read on the core clock
+in every cycle, so that the core sees the link's cycle timing unchanged. Its storage is on ``rx_clkN`` and its read
+multiplexer on the core side. Each entry carries a write toggle that flips at every write, and the core side keeps,
+for every entry, the toggle of the word that it last took from it. A word is forwarded only if it is valid and the
+rx side has written its entry since the core side last read it, so no flit is forwarded twice whatever ``rx_clkN``
+does, whether it slows, stops or restarts. The rx side's Gray write pointer reaches the core through a two-flop
 synchronizer. Whenever the buffer is centred (after ``rst_core_n``, after the link's rx reset, after a clock
 switch, and when the link is armed) the read pointer is started at the synchronized write pointer itself, so it
-trails the rx side's pointer by the two synchronizer stages. A word is then at least one core period old when it
-is read, and three entries are enough.
+trails the rx side's pointer by the two synchronizer stages. A word is then at least one core period old when it is
+read, and three entries are enough.
 
 Where the rx phase lies close to the core edge, centring can leave the path one cycle shorter or longer than
 planned. The first valid flit after centring corrects this. Its slot is fixed by the schedule (the first valid
@@ -257,12 +278,13 @@ Arming
 ------
 
 A link is configured while disarmed: software writes the context, ``START_TAG`` (the tag of the first flit of the
-first checked interval), ``FLITS`` and ``FLIGHT``, then sets ``LINKn_CTRL.ARM``. Checking starts with the
-interval of the next accepted mark. The link needs about six cycles after ARM to centre its buffer and fetch the first
-context entries, and a mark that comes earlier is not taken. The first checked interval is checked from its slot
-0. Centring restarts the buffer's read pointer, so when it happens with traffic running one flit on ``fab_rxN``
-may be dropped or repeated. Windows that open before slot 0 count as open from slot 0, and flits before it are not checked. Clearing ARM stops checking at once. Open windows are then dropped without a
-report, and no further events are raised or logged.
+first checked interval), ``FLITS`` and ``FLIGHT``, then sets ``LINKn_CTRL.ARM``. Checking starts with the interval
+of the next accepted mark. The link needs about six cycles after ARM to centre its buffer and fetch the first
+context entries, and a mark that comes earlier is not taken. The first checked interval is checked from its slot 0.
+Centring restarts the buffer's read pointer, so when it happens with traffic running up to two flits on ``fab_rxN``
+may be dropped, and none is repeated. Windows that open before slot 0 count as open from slot 0, and flits before
+it are not checked. Clearing ARM stops checking at once. Open windows are then dropped without a report, and no
+further events are raised or logged.
 
 A rewind between ``ARM`` and the first mark that starts the link leaves the arming as it stands. The next mark
 that starts the link does so with ``START_TAG``, and its flit aligns the path. Once a mark has started the link,
@@ -274,7 +296,7 @@ Suspension and resumption
 Checking stops on every armed link, with open windows dropped and nothing reported, when:
 
 - a rewind is sampled (the flits that follow are the peer's replay),
-- ``clk_sel_half`` changes (as seen through its synchronizer), or
+- the clock switch acts on a change of ``clk_sel_half`` (see Core clock switch), or
 - the link's own rx reset is asserted.
 
 A rewind suspends checking only after every slot that ended by the edge that sampled it has been classified,
@@ -284,11 +306,13 @@ repaired. A clock switch, an rx reset or a disarm acts in the cycle in which the
 slots ended in the six edges before it, still in the pipeline, are not checked, and neither are windows that close
 then. An event already in the classify register is still reported and logged.
 
-It starts again at the first accepted mark after the cause has ended: after the rewind, once
-``ckpt_replay_busy`` has fallen; after a clock switch, once the switch reports the new source and the buffers have
-re-centred; after an rx reset, once the rx side is out of reset and the buffer has re-centred. The interval of that
-mark is then checked from its slot 0. Its base tag is one more than the tag of the last valid flit that reached the
-compare stage before slot 0, and M is cleared. After a clock switch or an rx reset the first flit also aligns the buffer, as after arming.
+It starts again at the first accepted mark after the cause has ended: after the rewind, once ``ckpt_replay_busy``
+has fallen; after a clock switch, once the switch reports the new source and the buffers have re-centred; after an
+rx reset, once the rx side is out of reset and the buffer has re-centred. The interval of that mark is then checked
+from its slot 0. Its base tag is one more than the tag of the last valid flit that reached the compare stage before
+slot 0, and M is cleared. After a clock switch or an rx reset the first flit also aligns the buffer, as after
+arming. After a rewind sampled at edge r, with ``ckpt_replay_busy`` falling at edge r + 5, the first accepted mark
+can come as early as edge r + 6, and it too starts checking of its interval from slot 0.
 
 The event log
 -------------
@@ -310,7 +334,60 @@ edge that ends this cycle, and the macro takes the word one edge after that. ``L
 written (modulo 2^16), so the newest word is at ring position ``(LOG_COUNT - 1) mod 128``. The log overwrites its
 oldest word when full.
 
-Release 1.4 adds a hold on each link's log (see Release 1.4: log hold).
+Log hold
+~~~~~~~~
+
+Software can stop a link's log while it reads it. Each link has a hold bit, ``LINKn_CTRL.LOG_HOLD`` (bit 1,
+beside ``ARM``). It is cleared by ``rst_core_n``, like ``ARM``, and it can be written whether the link is armed or
+not. Only a write of ``LINKn_CTRL`` or ``rst_core_n`` changes it, and rewinds, clock switches and rx resets leave
+it as written. The register and the outcome where requests meet are in the interface description (Oxeye-LSR
+interface, sections Link registers and Collisions).
+
+While link n's ``LOG_HOLD`` is 1, its events are reported on ``ckpt_viol_valid``, ``ckpt_viol_class`` and
+``ckpt_viol_epoch`` as usual, and a rewind that the controller asks for runs as usual. No word is written into the
+link's log, however, and its ``LOG_COUNT`` does not step, so software reads a ring that does not move under it.
+The held events are not logged later. They appear on the checkpoint outputs only. The hold of one link has no
+effect on the logs of the other links.
+
+When ``LOG_HOLD`` is cleared, logging goes on at ring position ``LOG_COUNT mod 128``, which follows the newest
+word. The ring therefore has no gap, and the held events are simply missing from it. For example, if link 2's
+``LOG_COUNT`` is 300 when its hold is set, its newest word is at position 43. Five events during the hold are
+reported and leave ``LOG_COUNT`` at 300. The first event after the clear is written at position 44 and takes
+``LOG_COUNT`` to 301.
+
+To read a still log, software sets ``LOG_HOLD`` with ``ARM`` kept as it is, reads ``LOG_COUNT`` and the words it
+needs, and clears ``LOG_HOLD`` again.
+
+Which edge decides the hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We apply the hold where the log word is formed, in a register that is loaded at the same edge as the output
+register of ``ckpt_viol_*``. The value of ``LOG_HOLD`` at the core edge that raises ``ckpt_viol_valid[n]`` for an
+event decides whether that event is logged. Let edge w be the edge at which a write changes link n's ``LOG_HOLD``.
+An event whose flag rises at edge w or earlier follows the old value, and an event whose flag rises at edge w + 1
+or later follows the new one.
+
+An event that was flagged at or before edge w while the log was running is already on its way to the macro. Its
+word is still written, although ``LOG_HOLD`` is 1 by then. For an event flagged at edge w itself, the write is
+issued at edge w + 1, where ``LOG_COUNT`` steps for it, and the macro takes the word at edge w + 2. Clearing the
+hold works the same way. Events flagged up to edge w are not logged, and those flagged from edge w + 1 on are.
+
+Edge w is the edge at which the register file executes the write. It lies after the start of the AHB transfer and
+before its OKAY response. The response goes back to ``hclk`` through the bridge's synchronizers, which takes at
+least two ``hclk`` periods (5 ns) after edge w + 1. The last logged word reaches the macro one core period after
+edge w + 1, at most 1.88 ns later in HALF. Once the OKAY response of a write that sets ``LOG_HOLD`` has arrived,
+the ring and ``LOG_COUNT`` no longer move, and once the response of a write that clears it has arrived, every later
+event is logged. Events flagged during the transfer may fall on either side, but the cut lies at the one edge w, so
+the log holds a run of the flagged events without a gap.
+
+Reading the log while held
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read of the log window returns the word as it stands in the macro, and while the link is held no word
+changes. ``LOG_COUNT`` reads the same value until the hold is cleared. A log read waits for a core cycle without
+a log write on its link. A held event writes no word, so its cycle is free for the read, and a read is not
+delayed by held events. A read of a held log takes as many core cycles as a read of a quiet link, and it cannot
+reach the 32-cycle limit that ends a waiting read with an error response.
 
 Transmit path, retention and replay
 ===================================
@@ -406,10 +483,11 @@ The AHB-Lite port on ``hclk`` reaches the core-side register file through a four
 acknowledge handshake. The core shows two levels to the hclk side, engaged and acknowledge, and the hclk side
 raises a new request only when both are low. A toggle handshake could not be reset from one side alone, since
 after ``hresetn`` the core side would see a false new request. The address and data are held stable while they
-cross.
-Every access that reaches the core holds ``ahb_hreadyout`` low for a few hclk cycles. The register map, the SRAM
-windows, and the outcome of every collision are in the interface description (Oxeye-LSR interface, sections
-Register map and Collisions).
+cross, and so is the core's answer, which a core reset does not clear. Every access that reaches the core holds
+``ahb_hreadyout`` low for a few hclk cycles. The register map, the SRAM windows, and the outcome of every
+collision are in the interface description (Oxeye-LSR interface, sections Register map and Collisions).
+
+``ID`` reads 0x4F4C_5303. Its bits 7:0 hold the layout revision (3).
 
 Resets
 ======
@@ -425,7 +503,8 @@ Reset          What it alone does                                               
 =============  ==================================================================  ==========
 rst_core_n     Clears every core-side register: links disarmed, configuration to   40 ns
                defaults, epoch 0, retention pointers, skid, replay, log counts,
-               the core side of the AHB bridge. The clock switch returns to
+               the core side of the AHB bridge apart from its held answer.
+               The clock switch returns to
                clk_full, so the core clock runs during reset. The switch's own
                flops have no reset, so during the first core reset after
                power-up clk_half must also run, for at least one of its cycles
@@ -936,83 +1015,3 @@ wide straps need, the grid blocks about 8% of the M5 tracks, 8% of M6 and 13% of
 stacks' pads 5% of M3 (4.5% of M5 and 2.6% of M3 at the 10.8 um pitch). Global routing of the trial placement
 had no overflow, with M5 at 20% and M3 at 33% usage. Over the macros it takes about 13% of M5 and 30% of M6,
 where the pass-through wires and the mid-north pins cross.
-
-Release 1.4: log hold
-=====================
-
-Release 1.4 is a metal-only change of release 1.3, made on the spare cells that release 1.3 carries (see Spare
-cells). It lets software stop a link's event log while it reads it, and it raises the layout revision in ``ID``
-from 1 to 2. Release 1.3's RTL stays as it is, so that its database can still be rebuilt, and the RTL of
-release 1.4 is release 1.3's with a small patch in the register file, the event log and their wiring. Addresses,
-fields and the outcome where requests meet are in the interface description (Oxeye-LSR interface, section
-Release 1.4: log hold).
-
-Holding the log
----------------
-
-Each link has a hold bit, ``LINKn_CTRL.LOG_HOLD`` (bit 1, beside ``ARM``). It is cleared by ``rst_core_n``, like
-``ARM``, and it can be written whether the link is armed or not. Only a write of ``LINKn_CTRL`` or ``rst_core_n``
-changes it, and rewinds, clock switches and rx resets leave it as written.
-
-While link n's ``LOG_HOLD`` is 1, its events are reported on ``ckpt_viol_valid``, ``ckpt_viol_class`` and
-``ckpt_viol_epoch`` as in release 1.3, and a rewind that the controller asks for runs as before. No word is
-written into the link's log, however, and its ``LOG_COUNT`` does not step, so software reads a ring that does
-not move under it. The held events are not logged later. They appear on the checkpoint outputs only. The hold
-of one link has no effect on the logs of the other links.
-
-When ``LOG_HOLD`` is cleared, logging goes on at ring position ``LOG_COUNT mod 128``, which follows the newest
-word. The ring therefore has no gap, and the held events are simply missing from it. For example, if link 2's
-``LOG_COUNT`` is 300 when its hold is set, its newest word is at position 43. Five events during the hold are
-reported and leave ``LOG_COUNT`` at 300. The first event after the clear is written at position 44 and takes
-``LOG_COUNT`` to 301.
-
-To read a still log, software sets ``LOG_HOLD`` with ``ARM`` kept as it is, reads ``LOG_COUNT`` and the words it
-needs, and clears ``LOG_HOLD`` again.
-
-Which edge decides
-------------------
-
-We apply the hold where the log word is formed, in a register that is loaded at the same edge as the output
-register of ``ckpt_viol_*``. The value of ``LOG_HOLD`` at the core edge that raises ``ckpt_viol_valid[n]`` for an
-event decides whether that event is logged. Let edge w be the edge at which a write changes link n's ``LOG_HOLD``.
-An event whose flag rises at edge w or earlier follows the old value, and an event whose flag rises at edge w + 1
-or later follows the new one.
-
-An event that was flagged at or before edge w while the log was running is already on its way to the macro. Its
-word is written as in release 1.3, although ``LOG_HOLD`` is 1 by then. For an event flagged at edge w itself,
-the write is issued at edge w + 1, where ``LOG_COUNT`` steps for it, and the macro takes the word at edge w + 2.
-Clearing the hold works the same way. Events flagged up to edge w are not logged, and those flagged from edge
-w + 1 on are.
-
-Edge w is the edge at which the register file executes the write. It lies after the start of the AHB transfer and
-before its OKAY response. The response goes back to ``hclk`` through the bridge's synchronizers, which takes at
-least two ``hclk`` periods (5 ns) after edge w + 1. The last logged word reaches the macro one core period after
-edge w + 1, at most 1.88 ns later in HALF. Once the OKAY response of a write that sets ``LOG_HOLD`` has arrived,
-the ring and ``LOG_COUNT`` no longer move, and once the response of a write that clears it has arrived, every later
-event is logged. Events flagged during the transfer may fall on either side, but the cut lies at the one edge w, so
-the log holds a run of the flagged events without a gap.
-
-Reading the log while held
---------------------------
-
-A read of the log window returns the word as it stands in the macro, and while the link is held no word
-changes. ``LOG_COUNT`` reads the same value until the hold is cleared. In release 1.3 a log read waits for a core
-cycle without a log write on its link. A held event writes no word, so its cycle is free for the read, and a
-read is not delayed by held events. A read of a held log takes as many core cycles as a read of a quiet link,
-and it cannot reach the 32-cycle limit that ends a waiting read with an error response.
-
-Test
-----
-
-The four ``LOG_HOLD`` registers are spare flops whose scan enable and scan input stay tied, so they are not in
-the scan chains, which stay those of release 1.3. A stuck-at test reaches them, the hold gates of the four logs
-and bit 1 of the register read only functionally.
-
-What stays as in release 1.3
-----------------------------
-
-All other registers, the ports, and the latency and timing figures of release 1.3 stand. With every
-``LOG_HOLD`` bit at 0, release 1.4 behaves as release 1.3 does, apart from the layout revision in ``ID``. The
-one other difference at the registers is a write of ``LINKn_CTRL`` with bit 1 set, which release 1.3 ignored
-and which now holds the log. The tests of release 1.3 must therefore give the same results on release 1.4,
-except where they read ``ID``.

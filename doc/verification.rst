@@ -11,10 +11,86 @@ a short script of the project checks it. Each such script is shown failing once 
 Testbench
 =========
 
-``tb/oxeye_lsr_tb.sv`` runs ten tests, one per ``+test=`` value (workload, faults, slips, align, rewind, half,
-switch, ahb, resets, reset_steps). It compares every port against the Python reference model's vectors and the
-specification's rules, and prints ``CASE`` lines naming the review item that each case covers. The workload run
+``tb/oxeye_lsr_tb.sv`` runs twelve tests, one per ``+test=`` value (workload, faults, slips, align, rewind, half,
+switch, ahb, resets, reset_steps, log_hold, repairs). It compares every port against the Python reference model's
+vectors and the specification's rules, and prints a ``CASE`` line for each case, which names the review item
+that the case covers where there is one. The workload run
 gives the throughput and latency figures and the activity for power.
+
+Log hold
+--------
+
+``+test=log_hold`` covers the specification's section Log hold on every link.
+
+====  ===========================================================================================================
+Case  What ``+test=log_hold`` checks
+====  ===========================================================================================================
+H1    ``ID`` reads 0x4F4C_5303
+H2    ``ARM`` and ``LOG_HOLD`` written together and read back in every combination on every link
+H3    the hold set and cleared against an event in every cycle, the log cut at one edge inside the write, reads
+      of the held log, resumption at ``LOG_COUNT mod 128`` and a wrap of the ring after it
+H4    the hold kept across a rewind
+H5    the hold kept across a live switch from FULL to HALF, and cleared in HALF
+H6    the hold set in HALF and kept across a live switch back to FULL
+H7    ``hresetn`` alone keeps ``LOG_HOLD``, and ``rst_core_n`` clears it
+====  ===========================================================================================================
+
+The bench places the edge at which a write takes effect only inside the write's span, so a design whose hold
+acted one edge later than specified would still pass. That edge is fixed in the RTL, and the sign-off's
+equivalence check ties the layout to the RTL.
+
+Repairs
+-------
+
+Release 1.5 changes four units of release 1.3. The clock switch holds its decided select for 8 ``clk_full``
+cycles and reports switches from it, the elastic buffer forwards a word only once, the schedule checker starts
+from head registers as soon as the cause of a stop has ended, and the AHB bridge holds the core's answer through
+a core reset. Each change has a test that must fail on the unit of release 1.3.
+
+``+test=repairs`` runs two halves, which ``+test=resume_repairs`` and ``+test=forward_repairs`` also run alone:
+
+====  ===========================================================================================================
+Case  What it checks
+====  ===========================================================================================================
+S1    the first accepted mark after a short replay resumes checking from slot 0, for marks at edges r + 6 to
+      r + 14 after a rewind with nothing to send, and at the edge after busy falls for a replay of three flits
+S2    the first marks after an rx reset resume checking, in FULL, at rx phases 0.1, 0.5 and 0.97
+S3    the first marks after a live switch from FULL to HALF and from HALF to FULL resume checking
+S4    the first marks after an rx reset resume checking, in HALF, at rx phases 0.1, 0.5 and 0.97
+F1    a live switch from FULL to HALF, with the select 117 ps after the last flit leaves and the rx clocks kept at
+      phase 0.9 for 696 ps, forwards no flit twice
+F2    live switches both ways, with the select 60 to 240 ps after the last flit and the rx clocks kept for 0.1 to
+      3 ns, forward no flit twice
+F3    rx resets 60 to 400 ps after the last flit, with the rx clock stopped 150 to 350 ps after the reset, forward
+      no flit twice
+F4    the rx clocks of links 1 to 3, stopped for 20 to 22 ns under traffic with no reset or switch, forward no
+      flit twice
+====  ===========================================================================================================
+
+In the F cases the bench counts the flits forwarded on each link and fails on a flit forwarded twice or while
+forwarding is stopped.
+
+Two unit benches, run in Verilator by ``make unit-benches`` (``scripts/run_unit_bench.sh``), cover the other
+two units:
+
+``tb/clock_switch_tb.sv``
+   Pulses of ``clk_sel_half`` away from its level, 100 to 3000 ps wide, centred at nine offsets from -200 to
+   +200 ps around shared and unshared rising edges of ``clk_full``, in FULL and in HALF. Every high phase of the
+   root must be half a period of one source, no low phase may be shorter than half a FULL period, and every
+   root cycle that a pulse stretches must be shown by ``switching`` within four edges. Each NOR2 of the root is
+   given 150 ps, so that the root lags ``clk_full`` by 300 ps, as the layout's core tree does.
+
+``tb/ahb_bridge_tb.sv``
+   A core reset at every core edge from 10 before to 4 after the acknowledge of an access, at 50 phases of the
+   core clock against ``hclk``, with OKAY and ERROR answers and core latencies of one to three cycles. Every
+   response must be the core's own answer, or ERROR once the reset can have reached the hclk side, and the
+   access after the reset must be served exactly once.
+
+``make repairs-delivered`` runs each of these four tests on the unit as it stood in release 1.3
+(``tests/cases/repairs/delivered/``): the switch bench on the old clock switch, the bridge bench on the old
+bridge, ``+test=resume_repairs`` with the old schedule checker and ``+test=forward_repairs`` with the old
+elastic buffer. It passes only when every one of them ends in BENCH FAIL, and a build error, a crash, a
+time-out or a run without a verdict counts against it.
 
 Mutants
 -------
@@ -61,46 +137,6 @@ Core clocks' pin offset    ``make switch-offset``, -10 and +10 ps           ``sw
 
 ``make signoff`` builds the design from a clean checkout to GDS, runs the sign-off command in every mode and
 corner, and then runs every check above on the final database.
-
-Release 1.4
-===========
-
-Release 1.4 is verified from a patched copy of the sources (``make eco-src``), so that release 1.3's bench keeps
-checking release 1.3. The patched bench runs eleven tests: the ten above, with ``ID`` expected as 0x4F4C_5302,
-and ``+test=log_hold``, which covers the specification's section Release 1.4: log hold on every link.
-
-====  ===========================================================================================================
-Case  What ``+test=log_hold`` checks
-====  ===========================================================================================================
-H1    ``ID`` reads 0x4F4C_5302
-H2    ``ARM`` and ``LOG_HOLD`` written together and read back in every combination on every link
-H3    the hold set and cleared against an event in every cycle, the log cut at one edge inside the write, reads
-      of the held log, resumption at ``LOG_COUNT mod 128`` and a wrap of the ring after it
-H4    the hold kept across a rewind
-H5    the hold kept across a live switch from FULL to HALF, and cleared in HALF
-H6    the hold set in HALF and kept across a live switch back to FULL
-H7    ``hresetn`` alone keeps ``LOG_HOLD``, and ``rst_core_n`` clears it
-====  ===========================================================================================================
-
-The bench places the edge at which a write takes effect only inside the write's span, so a design whose hold
-acted one edge later than specified would still pass. The sign-off's equivalence and RTL checks tie the layout to
-the patched RTL, where that edge is fixed.
-
-``signoff/oxeye_lsr_eco.toml`` signs off the ECO's database with the same limits, its bench from the patched copy,
-and the frozen check against release 1.3's final database. The own checks of the table above run on the ECO's
-database with ``make eco-own-checks`` (benches from the patched copy, switch wires against release 1.3's trim
-database), and the floorplan check then counts the spare cells that ``flow/eco_map.tcl`` lists as used.
-
-================================  ============================================  =============================
-Check of release 1.4              Command                                       Bad input
-================================  ============================================  =============================
-Patch applies exactly             ``make eco-src`` (CI)                         ``tests/cases/eco/``
-Tape-out reference of 1.3         ``make check-tapeout-reference``              ``check-tapeout-reference-bad``
-Layers of the two GDS             ``scripts/gds_layers.py compare``             ``check-gds-layers-bad``
-Timing of the mapped netlist      ``flow/eco_timing.tcl``, every mode at SS/FF  ``eco-timing-bad`` target
-Held wires after routing          ``scripts/check_held_wires.py``               ``tests/cases/eco_route/``
-Used spares                       ``make eco-check-floorplan`` (CI on facts)    ``tests/cases/floorplan/``
-================================  ============================================  =============================
 
 Timing exceptions within one clock
 ==================================
