@@ -160,7 +160,25 @@ module lsr_elastic_buffer
   end
 
   // Toggle of the word last taken from each entry. The word at the read address is new when its toggle differs,
-  // and only a new valid word is forwarded.
+  // and only a new valid word is forwarded. The rx side's toggles and write index start together after its reset,
+  // so the word of index i carries the inverse of that index's lap. A centring after a hold or a core reset sets
+  // each entry's toggle to the lap of the next index read from it, so that word is new; a centring at arming keeps
+  // the toggles, so a word already forwarded is not taken again.
+  function automatic logic next_lap(input logic [3:0] first, input int entry);
+    logic [3:0] index;
+    index = first;
+    for (int step = 0; step < EB_DEPTH; step++) begin
+      if ((index >= 4'(EB_DEPTH) ? index - 4'(EB_DEPTH) : index) != 4'(entry)) begin
+        index = (index == 4'(2 * EB_DEPTH - 1)) ? '0 : index + 1'b1;
+      end
+    end
+    return index >= 4'(EB_DEPTH);
+  endfunction
+
+  logic [3:0]          centre_index;
+
+  assign centre_index = (sync_index == 4'(2 * EB_DEPTH - 1)) ? '0 : sync_index + 1'b1;
+
   logic [EB_DEPTH-1:0] rd_toggle;
   logic                word_valid;
   logic                word_toggle;
@@ -174,6 +192,8 @@ module lsr_elastic_buffer
     for (int e = 0; e < EB_DEPTH; e++) begin
       if (rst_core) begin
         rd_toggle[e] <= 1'b0;
+      end else if (do_centre & masked) begin
+        rd_toggle[e] <= next_lap(centre_index, e);
       end else if (word_new & (rd_addr == PTR_W'(e))) begin
         rd_toggle[e] <= word_toggle;
       end
