@@ -121,7 +121,8 @@
       "+test=ahb",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_steps",
-      "+test=log_hold"
+      "+test=log_hold",
+      "+test=repairs"
     ]
   },
   "spec": "doc/specification.rst",

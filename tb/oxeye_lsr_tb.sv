@@ -19,6 +19,9 @@
 //   +test=reset_steps  rst_core_n and hresetn asserted in each cycle of an AHB transfer to the core
 //   +test=log_hold     ID, ARM and LOG_HOLD together, LOG_HOLD set and cleared against an event in every cycle,
 //                      held log reads, resumption and a wrap of the ring, across a rewind and a live switch, resets
+//   +test=repairs      resumption by the first mark after a short replay, an rx reset and a clock switch, and no
+//                      flit forwarded twice when an rx clock slows or stops (+test=resume_repairs and
+//                      +test=forward_repairs run the two halves alone)
 module oxeye_lsr_tb;
   import lsr_pkg::FLIT_W;
   import lsr_pkg::PT_W;
@@ -233,6 +236,58 @@ module oxeye_lsr_tb;
 
   slot_flit_t peer_plan [LINKS][16];
 
+  // A PHY can also be told to keep its own period and phase from rx_keep_from to rx_keep_to whatever the core
+  // edges do, as when it retrains some time after the select changes, or to give no rising edge from
+  // rx_stop_from to rx_stop_to. The first rise that follows the core edges again after a kept stretch comes no
+  // sooner than one new core period after the last one, so the change of rate makes no short cycle.
+  realtime rx_keep_from [LINKS];
+  realtime rx_keep_to [LINKS];
+  real rx_keep_period [LINKS];
+  realtime rx_stop_from [LINKS];
+  realtime rx_stop_to [LINKS];
+  realtime rx_last_rise [LINKS];
+
+  // a rise timed from a core edge before the kept stretch is left to the PHY's own timing
+  function automatic bit rx_core_rise(int n, realtime timed_at);
+    realtime now;
+    now = $realtime;
+    if (now >= rx_keep_from[n] && (now < rx_keep_to[n] || timed_at < rx_keep_from[n])) return 0;
+    if (now >= rx_stop_from[n] && now < rx_stop_to[n]) return 0;
+    if (now >= rx_keep_to[n] && rx_last_rise[n] < rx_keep_to[n]
+        && (rx_clk[n] || now - rx_last_rise[n] < core_period() - 0.002))
+      return 0;
+    return 1;
+  endfunction
+
+  // link n keeps its present period and phase for length_ns from now
+  task automatic rx_keep(int n, real length_ns);
+    rx_keep_period[n] = core_period();
+    rx_keep_from[n] = $realtime;
+    rx_keep_to[n] = $realtime + length_ns;
+    fork
+      automatic int link = n;
+      begin
+        automatic realtime rise_at = rx_last_rise[link] + rx_keep_period[link];
+        if (rise_at < $realtime) rise_at = $realtime;
+        while (rise_at < rx_keep_to[link]) begin
+          #(rise_at - $realtime);
+          rx_clk[link] = 1;
+          rx_last_rise[link] = $realtime;
+          #(rx_keep_period[link] / 2.0);
+          rx_clk[link] = 0;
+          rise_at = rx_last_rise[link] + rx_keep_period[link];
+        end
+      end
+    join_none
+  endtask
+
+  // link n gives no rising edge from after_ns to after_ns + length_ns from now, then follows the core edges
+  // again at its old phase
+  function automatic void rx_stop(int n, real after_ns, real length_ns);
+    rx_stop_from[n] = $realtime + after_ns;
+    rx_stop_to[n] = rx_stop_from[n] + length_ns;
+  endfunction
+
   for (genvar n = 0; n < LINKS; n++) begin : rx
     initial begin
       rx_clk[n] = 0;
@@ -244,10 +299,16 @@ module oxeye_lsr_tb;
           begin
             automatic int edge_now = core_edges;
             automatic real phase = rx_phase[n] * core_period();
+            automatic realtime timed_at = $realtime;
+            automatic bit rise;
             #(phase);
-            rx_clk[n] = 1;
+            rise = rx_core_rise(n, timed_at);
+            if (rise) begin
+              rx_clk[n] = 1;
+              rx_last_rise[n] = $realtime;
+            end
             #(core_period() / 2.0);
-            rx_clk[n] = 0;
+            if (rise) rx_clk[n] = 0;
             pcs_rx_valid[n] = peer_plan[n][(edge_now + 2) % 16].valid;
             pcs_rx_flit[n] = peer_plan[n][(edge_now + 2) % 16].flit;
           end
@@ -351,6 +412,7 @@ module oxeye_lsr_tb;
   int forward_drop_from [LINKS];
   int forward_drop_to [LINKS];
   logic [FLIT_W-1:0] forward_last [LINKS];
+  bit forward_unchecked [LINKS];
 
   // fabric and transmit scoreboard
   typedef enum int {TX_NORMAL, TX_REPLAY, TX_SKID, TX_MAYBE} tx_kind_t;
@@ -829,6 +891,14 @@ module oxeye_lsr_tb;
     int latency;
     int nominal;
     bit slack;
+
+    // An rx clock that stops with no reset or switch leaves the buffer's pointers wherever they are, so the
+    // link has no fixed latency until it is re-centred. Its flits are then only checked for repeats, by the
+    // run that stops the clock.
+    if (forward_unchecked[n]) begin
+      forward[n].delete();
+      return;
+    end
     nominal = (rx_phase[n] >= 1.0) ? 4 : 3;
     slack = forward_slack[n] > 0 && e <= forward_slack_until[n];
     if (fab_rx_valid[n] === 1'b1) begin
@@ -3037,6 +3107,13 @@ module oxeye_lsr_tb;
       wander_step[n] = 0.0;
       wander_low[n] = 0.0;
       wander_high[n] = 1.0;
+      rx_keep_from[n] = -1.0;
+      rx_keep_to[n] = -1.0;
+      rx_keep_period[n] = 0.0;
+      rx_stop_from[n] = -1.0;
+      rx_stop_to[n] = -1.0;
+      rx_last_rise[n] = 0.0;
+      forward_unchecked[n] = 0;
       fabric_on[n] = 0;
       fabric_tag[n] = '0;
       armed[n] = 0;
@@ -3148,12 +3225,21 @@ module oxeye_lsr_tb;
           "resets": run_resets();
           "reset_steps": run_reset_steps();
           "log_hold": run_log_hold();
+          "repairs": begin
+            run_resume_repairs();
+            run_forward_repairs();
+          end
+          "resume_repairs": run_resume_repairs();
+          "forward_repairs": run_forward_repairs();
           default: fail($sformatf("unknown test %s", test_name));
         endcase
       end
     end
     finish_run();
   end
+
+  `include "oxeye_lsr_resume.svh"
+  `include "oxeye_lsr_forward.svh"
 
   initial begin : watchdog
     #(120000.0);
