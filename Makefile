@@ -219,20 +219,27 @@ clock-report:
 	  grep -E "^(clk_core|rx_clk|hclk|scan_clk|CLOCK REPORT)" $(CLOCK_REPORT_WORK)/clock_$${mode}_$${corner}.log; \
 	done; done; exit $$status
 
-# The report must reject a copy of the database with one scan flop's clock pin delayed in shift (about 300 ps at
-# SS through four buffers, tests/cases/clock_report).
+# The report must reject a copy of the database with one register's clock pin delayed through four buffers
+# (tests/cases/clock_report): in full the core domain's skew goes over its limit, and in shift the delayed pin
+# must be the latest scan_clk sink.
 CLOCK_BAD_ODB = $(CLOCK_REPORT_WORK)/clock_report_bad.odb
+CLOCK_BAD_SINK = u_link2/u_eb/u_wr_gray_sync/stage1\[1\]
 .PHONY: clock-report-bad
 clock-report-bad:
 	@mkdir -p $(CLOCK_REPORT_WORK)
 	DELAY_INPUT=$(CLOCK_ODB) DELAY_OUTPUT=$(CLOCK_BAD_ODB) \
 	  openroad -exit -no_splash -no_init -threads 4 tests/cases/clock_report/delay_clock_pin.tcl \
 	  > $(CLOCK_REPORT_WORK)/clock_report_bad_copy.log 2>&1 || { tail -n 5 $(CLOCK_REPORT_WORK)/clock_report_bad_copy.log; exit 1; }
-	if CLOCK_REPORT_ODB=$(CLOCK_BAD_ODB) CLOCK_REPORT_MODE=shift CLOCK_REPORT_CORNER=slow \
-	  openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT_WORK)/clock_report_bad.log 2>&1; then \
-	  echo "CLOCK REPORT BAD INPUT PASSED: the report accepted a delayed scan clock pin"; exit 1; fi
-	grep -E "^(scan_clk|CLOCK REPORT)" $(CLOCK_REPORT_WORK)/clock_report_bad.log
-	grep -q "CLOCK REPORT OVER scan_clk skew" $(CLOCK_REPORT_WORK)/clock_report_bad.log
+	status=0; for mode in full shift; do \
+	  if CLOCK_REPORT_ODB=$(CLOCK_BAD_ODB) CLOCK_REPORT_MODE=$$mode CLOCK_REPORT_CORNER=slow \
+	    openroad -exit -no_splash -threads 4 scripts/clock_report.tcl > $(CLOCK_REPORT_WORK)/clock_report_bad_$$mode.log 2>&1; then \
+	    echo "CLOCK REPORT BAD INPUT PASSED in $$mode"; status=1; fi; \
+	  grep -E "^(clk_core|scan_clk|CLOCK REPORT)" $(CLOCK_REPORT_WORK)/clock_report_bad_$$mode.log; \
+	done; \
+	grep -q "CLOCK REPORT OVER clk_core skew" $(CLOCK_REPORT_WORK)/clock_report_bad_full.log || status=1; \
+	grep -E "^scan_clk +[0-9]" $(CLOCK_REPORT_WORK)/clock_report_bad_shift.log | grep -q "$(CLOCK_BAD_SINK)" || \
+	  { echo "CLOCK REPORT BAD INPUT: the delayed pin is not the latest scan_clk sink"; status=1; }; \
+	exit $$status
 
 # Hold buffers and delay cells of the final database by what they delay, first by their worst hold path in FULL,
 # then those without one there (test paths only) in SHIFT

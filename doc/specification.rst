@@ -314,6 +314,13 @@ slot 0, and M is cleared. After a clock switch or an rx reset the first flit als
 arming. After a rewind sampled at edge r, with ``ckpt_replay_busy`` falling at edge r + 5, the first accepted mark
 can come as early as edge r + 6, and it too starts checking of its interval from slot 0.
 
+The re-centring takes some cycles. Counting core edges from the first one after ``rst_rxN_n`` rises as edge 1, a
+mark sampled at edge 4 or later resumes checking after an rx reset, or at edge 5 or later when the link's first
+``rx_clkN`` rising edge after the release comes after edge 1. After a clock switch, a mark sampled at the second
+core edge after the root's first edge on the new source, or later, resumes checking (the root's edges show on
+``pt_out`` while ``pt_in`` changes in every cycle). An earlier mark is accepted for epochs and retention, and sets no error,
+but the interval it starts is not checked, and checking resumes at the next accepted mark.
+
 The event log
 -------------
 

@@ -124,7 +124,7 @@ SLVT share, 32%            ``make check-slvt`` (CI on the netlist)          ``te
 Gray pointer skew          ``make check-gray-skew``, each mode and corner   ``tests/cases/gray_skew/``
 Scan shift, 16 chains      ``make scan-shift``                              ``tests/cases/scan_shift/``
 Clock switch, SDF          ``make switch-sim``                              ``tests/cases/switch_sim/``
-Insertion delay and skew   ``make clock-report``                            the design itself (core, SS)
+Insertion delay and skew   ``make clock-report``, each mode, SS and FF      ``make clock-report-bad``
 Four-state reset run       ``make xcheck`` (CI)                             ``--undriven-reset``
 Hand-off views             ``make check-handoff``                           ``make check-handoff-bad``
 Hold buffers by class      ``scripts/hold_buffer_classes.tcl`` (a report)   ``tests/cases/hold_classes/``

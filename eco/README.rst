@@ -2,10 +2,13 @@
 Release 1.4 change
 =====================
 
-Release 1.4 is a metal-only change of release 1.3 (run r19, commit 85e76d8) on the spare cells that release 1.3
-already holds. It adds the log hold of the specification, section "Release 1.4: log hold", and of the interface
-description, section "Release 1.4: log hold". The RTL, testbench and scripts of release 1.3 stay as they are, so
-that ``make`` still rebuilds its database, and the source changes of release 1.4 are kept here as a patch.
+Release 1.4 was a metal-only change of release 1.3 (run r19, commit 85e76d8) on the spare cells that release 1.3
+already holds. It was tried (run r20) and not released: release 1.5 carries the log hold in its RTL and is laid out
+anew. The files here and the ECO's make targets (``flow/eco*.mk``, included by the Makefile of commit 2c81eae) are
+outside the build and CI, and run as described below at commit 2c81eae on release 1.3's build folder, whose
+specification and interface description give the log hold in their sections "Release 1.4: log hold". At that
+commit the RTL, testbench and scripts of release 1.3 stay as they are, so that ``make`` rebuilds its database, and
+the source changes of release 1.4 are kept here as a patch.
 
 Files
 =====

@@ -15,26 +15,39 @@ the 33 islands of spare cells in red.*
 
 ## Status
 
-**Release 1.4 is in progress and not signed off.** It is a metal-only change of release 1.3 on the spare cells
-that release 1.3 carries: `LINKn_CTRL.LOG_HOLD`, which stops a link's log while software reads it, and `ID`
-0x4F4C_5302 (the specification and the interface description, section Release 1.4: log hold). Its RTL, benches
-and model are a patch (`eco/`) that `make eco-src` applies to a copy, so that release 1.3 still builds from its
-own sources. `make eco` holds release 1.3's final database to its tape-out reference, maps the change onto 58
-spare cells (`flow/eco_map.tcl`), times it before routing, routes only its 92 nets on M2 to M5 and compares the
-layers of both GDS; `make signoff` runs release 1.4's sign-off (`signoff/oxeye_lsr_eco.toml`) and own checks
-after release 1.3's. In trial run r20 (`runs/r20_eco_trial.rst`), on a copy of r19's build folder, only M1 to M5
-and V1 to V4 changed, the sign-off passed 29 checks, `equiv`, `rtl` and `frozen` among them, and failed only
-`record`, for want of a recorded row, which a recording run on the same database then wrote; `signoff run
---release` on that database then ended in SIGNOFF PASS with 30 checks, `record` among them; every
-own check passed, and the flow's DRC deck found no new marker of a rule that release 1.3 does not break in the 63
-windows that the change touches. The closing run from one clean
-checkout, which makes and signs off both releases, has not been made, and release 1.3 stays the signed-off
-release.
+**Release 1.5 is in progress and not laid out.** Its RTL on main is release 1.3's with the log hold
+(`LINKn_CTRL.LOG_HOLD`, which stops a link's log while software reads it; `ID` 0x4F4C_5303, layout revision 3)
+and four repairs:
+
+- the schedule checker keeps the first three context entries from arming, so a mark that comes once a rewind,
+  an rx reset or a clock switch has ended starts checking of its interval from slot 0 (before, a mark up to seven
+  cycles after the stop was accepted and its interval went unchecked);
+- the elastic buffer forwards a word only if the rx side has written its entry since the core side last read it,
+  so no flit is forwarded twice when an rx clock slows, stops or restarts;
+- the clock switch holds its decided select for 8 `clk_full` cycles and takes the switch status from that
+  decision, so every lost or stretched root cycle is seen by the links as a switch;
+- the AHB bridge keeps the answer that the core acknowledged while it crosses, so a core reset gives a clean
+  OKAY or a clean two-cycle ERROR.
+
+Each repair has a test that fails on the unit as it was before (`make repairs-delivered`, `tests/cases/repairs/`):
+the whole-block run `+test=repairs` and the unit benches of the switch and the bridge (`make unit-benches`). The
+documents describe release 1.5. Its layout is one new run from a clean checkout: r21 (commit 89d6888) was stopped
+in detailed routing when the first-word fix of the elastic buffer (e6e7dd4) changed the RTL, and the closing run
+r22 (commit 8c0860a) had reached global placement when this was written (`runs/r21_release15.rst`). Release 1.3
+stays the signed-off release until r22 signs off.
+
+In `shift` the clock skew of the one `scan_clk` domain is a miss: 280.0 ps at SS and 174.6 ps at FF against
+80 ps on r21's clock tree database (placement estimate), because in test mode `scan_clk` reaches the switch's
+own flops and the lockup latches directly and the trees are not balanced against each other. It is listed in
+`signoff/pending`, and the figure of the final database comes with r22.
+
+The metal-only change of release 1.4 on release 1.3's spare cells (trial run r20) was not released; its scripts
+stay in the tree outside the build and CI and run at commit 2c81eae.
 
 **Release 1.3 is signed off.** It is the closing run r19 (record `runs/r19_closing.rst`): one `make signoff` in a
 clean clone of main at commit 85e76d8 with an empty build folder, at the Makefile's 12 threads, which took
 328 minutes. The sign-off command ended in **SIGNOFF PASS** with 29 checks passed (frozen, antenna, rebuilt,
-levels and faults not applicable), every own check passed, and `signoff/pending` is empty; `signoff run
+levels and faults not applicable), every own check passed, and `signoff/pending` was empty; `signoff run
 --release` on the same database passed as well, and `make handoff` built every view and read it back. The GDS
 and views of release 1.3 come from r19's `6_final` database.
 
@@ -50,7 +63,8 @@ inputs, and a trim that takes the loads that delay `clk_full` least.
 
 Release 1.2 is run r16 (`runs/r16_closing.rst`, commit b974c1c), and a whole `make signoff` of d3d9fca, with the
 same flow files, from an empty build folder ended in SIGNOFF PASS with r16's figures in 300 minutes. Releases
-1.0 and 1.1 (runs r10 and r12) were not signed off. The figures below are r19's unless a row says otherwise.
+1.0 and 1.1 (runs r10 and r12) were not signed off. The figures below are r19's, of release 1.3's layout, unless a
+row says otherwise; release 1.5's come from r22.
 
 In r19 routing, DRC and LVS are clean, setup and hold are met in every mode at SS, TT and FF (`full` setup
 +35.8 ps at SS, hold at least +1.8 ps at FF), no pin is over its slew or capacitance limit (worst slew 303.4 ps
@@ -72,7 +86,7 @@ a report, a review or a failing test, named in its commit.
 | Clock-pin slew | 60 ps | at most 29.2 ps at TT (16,043 pins) | r19 sign-off |
 | Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r19 sign-off |
 | Insertion delay, core / rx | 380 / 350 ps | core 311.8 to 371.4 ps at SS in `full` (305.4 to 365.0 in `half`), 196.5 to 247.3 ps at FF; rx at most 238.7 ps at SS | r19, `make clock-report` |
-| Skew per domain and mode | 80 ps | core 59.6 ps at SS, 50.8 ps at FF; rx at most 17.0 ps; hclk 20.1 ps | r19, `make clock-report` |
+| Skew per domain and mode | 80 ps | `full` and `half`: core 59.6 ps at SS, 50.8 ps at FF; rx at most 17.0 ps; hclk 20.1 ps (r19). `shift`: `scan_clk` 280.0 ps at SS and 174.6 ps at FF, a miss listed in `signoff/pending` (r21's clock tree database, placement estimate; not measured on r19) | r19 and r21, `make clock-report` |
 | Clock switch: no root pulse under 470 ps, distortion 0.5 ps | 470 ps, 0.5 ps | shortest high pulse 470.705 ps at SS and 470.377 ps at FF; distortion 0.117 ps and -0.211 ps | r19, `make switch-sim` |
 | Live switch FULL to HALF to FULL, whole block with SDF | no false violation, no pulse under 470 ps | 0 violations, all traffic checked; shortest pulse 470.469 ps at SS (low), 470.378 ps at FF (high); the late-stop bad input fails with 116 violations (r10) | r19, `make switch-sim-block` |
 | Gray pointer skew into the core | one core period | 79.3 ps at SS, 39.9 ps at FF | r19, `make check-gray-skew` |
@@ -126,7 +140,7 @@ rejects each of its four bad inputs. The chip team's notes are in
 | `scripts/` | the project's own checks (floorplan and scan plan, SLVT share, Gray pointer skew, clock insertion and skew, scan shift and clock switch simulations, flow health, four-state run) and pictures |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review, verification, integration notes, hand-off views |
-| `eco/` | release 1.4's patch of the RTL, benches and model, and release 1.3's tape-out reference |
+| `eco/` | release 1.4's metal-only change of release 1.3 (not released; its scripts run at commit 2c81eae) |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | inputs of the project's own checks |
 
@@ -143,12 +157,13 @@ The test command, which CI runs, is:
 
     bash .ci/run
 
-It runs `signoff run signoff/oxeye_lsr.toml --only lock,design,bench,coverage,mutants` and the same for release
-1.4's patched copy (`signoff/oxeye_lsr_eco.toml`, after `make eco-src` and two patches that it must refuse), the flow through
+It runs `signoff run signoff/oxeye_lsr.toml --only lock,design,bench,coverage,mutants`, the flow through
 detailed placement with its own health checks (constraints that match nothing, unconstrained endpoints, illegal
 macros, unconnected supplies), `signoff run --early` on the placed database, the floorplan and scan-plan check and
-the SLVT share of the synthesized netlist (each also shown failing on its bad input), and the four-state Icarus
-run (shown failing with a reset left undriven).
+the SLVT share of the synthesized netlist (each also shown failing on its bad input), the four-state Icarus
+run (shown failing with a reset left undriven), the unit benches of the clock switch and the AHB bridge
+(`make unit-benches`), and `make repairs-delivered`, which must see each of release 1.5's four repair tests fail
+on its unit as it was before the repair (`tests/cases/repairs/`).
 
 `make signoff` rebuilds everything from a clean checkout to GDS (`make final`, whose last stages on the routed
 database are the post-route ECO of hold, setup and slew in every mode, `flow/route_eco.tcl`, the slew swap,
@@ -156,7 +171,9 @@ database are the post-route ECO of hold, setup and slew in every mode, `flow/rou
 same footprint and a cell on a path still short of hold a slower one, and last the clock switch trim, `flow/switch_trim.tcl`, so that the switch pairs keep the wires
 it measured), runs `signoff run signoff/oxeye_lsr.toml` in every mode and corner, and beside it the project's
 own checks on the final database (`make own-checks`): the switch nets and cells of the final DEF against the
-trim's database (`make check-switch-wires`), insertion delay and skew of every tree in each mode at SS and FF,
+trim's database (`make check-switch-wires`), insertion delay and skew of every tree in each mode at SS and FF
+(in `shift` the one `scan_clk` domain, with a copy whose scan flop has a delayed clock pin rejected,
+`make clock-report-bad`),
 the floorplan and scan plan with the spare cells' spread, the SLVT share, the Gray pointer skew in each mode at
 SS and FF, the scan shift simulation through all 16 chains, the clock switch simulation with SDF at SS and FF,
 FULL and HALF timing with `clk_half` 10 ps early and late at its pin (`make switch-offset`), and the whole
@@ -167,11 +184,11 @@ workload activity it reads. With 12 threads, `make signoff` took 328 minutes fro
 1 h 58 min routing, and 46 minutes of sign-off, own checks and mode power). Each own
 check has a target of its own and a bad input in `tests/cases/` (`doc/verification.rst`).
 
-Release 1.4: `make eco` (the ECO's database, from release 1.3's final database), `make eco-signoff` (its
-sign-off, own checks and mode power), `make eco-handoff` (its views, read back, and its LEF against release 1.3's),
-`make check-tapeout-reference`, `make eco-drc-windows` (the flow's DRC deck on every window that the change
-touches, in both releases) and `make base-reuse` (keeps the stages of an earlier build folder where every stage
-input has the content recorded with it, before `make signoff`).
+The metal-only change of release 1.4 on release 1.3's spare cells was tried (run r20) and not released. Its
+patch, scripts and make targets (`eco/`, `flow/eco*.mk`, `flow/eco_*.tcl`, `signoff/oxeye_lsr_eco.toml`) stay in
+the tree outside the build and CI, and run at commit 2c81eae (`eco/README.rst`). `make base-reuse` keeps the
+stages of an earlier build folder where every stage input has the content recorded with it, before
+`make signoff`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final`,
 `make model` (the Murphi models, outside CI, about 3 minutes), `make vectors` (regenerates `tb/vectors/`),
