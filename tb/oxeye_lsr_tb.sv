@@ -3214,28 +3214,111 @@ module oxeye_lsr_tb;
     begin
       begin
         case (test_name)
-          "workload": run_workload();
-          "faults": run_vector_test("faults");
-          "slips": run_vector_test("slips");
-          "align": run_align();
-          "rewind": run_rewind();
-          "half": run_half();
-          "switch": run_switch();
-          "ahb": run_ahb();
-          "resets": run_resets();
-          "reset_steps": run_reset_steps();
-          "log_hold": run_log_hold();
-          "repairs": begin
-            run_resume_repairs();
-            run_forward_repairs();
-          end
-          "resume_repairs": run_resume_repairs();
-          "forward_repairs": run_forward_repairs();
+          "workload": run_request = RUN_WORKLOAD;
+          "faults": run_request = RUN_FAULTS;
+          "slips": run_request = RUN_SLIPS;
+          "align": run_request = RUN_ALIGN;
+          "rewind": run_request = RUN_REWIND;
+          "half": run_request = RUN_HALF;
+          "switch": run_request = RUN_SWITCH;
+          "ahb": run_request = RUN_AHB;
+          "resets": run_request = RUN_RESETS;
+          "reset_steps": run_request = RUN_RESET_STEPS;
+          "log_hold": run_request = RUN_LOG_HOLD;
+          "repairs": run_request = RUN_REPAIRS;
+          "resume_repairs": run_request = RUN_RESUME_REPAIRS;
+          "forward_repairs": run_request = RUN_FORWARD_REPAIRS;
           default: fail($sformatf("unknown test %s", test_name));
         endcase
+        if (run_request != RUN_NONE) wait (run_done);
       end
     end
     finish_run();
+  end
+
+  // Each run is a process of its own, so that Verilator builds one coroutine a run instead of a single one for
+  // all of them, which the C++ compiler takes most of an hour for.
+  typedef enum int {
+    RUN_NONE, RUN_WORKLOAD, RUN_FAULTS, RUN_SLIPS, RUN_ALIGN, RUN_REWIND, RUN_HALF, RUN_SWITCH, RUN_AHB,
+    RUN_RESETS, RUN_RESET_STEPS, RUN_LOG_HOLD, RUN_REPAIRS, RUN_RESUME_REPAIRS, RUN_FORWARD_REPAIRS
+  } run_t;
+
+  run_t run_request = RUN_NONE;
+  bit run_done = 0;
+
+  initial begin : workload_run
+    wait (run_request == RUN_WORKLOAD);
+    run_workload();
+    run_done = 1;
+  end
+
+  initial begin : vector_runs
+    wait (run_request == RUN_FAULTS || run_request == RUN_SLIPS);
+    run_vector_test(run_request == RUN_FAULTS ? "faults" : "slips");
+    run_done = 1;
+  end
+
+  initial begin : align_run
+    wait (run_request == RUN_ALIGN);
+    run_align();
+    run_done = 1;
+  end
+
+  initial begin : rewind_run
+    wait (run_request == RUN_REWIND);
+    run_rewind();
+    run_done = 1;
+  end
+
+  initial begin : half_run
+    wait (run_request == RUN_HALF);
+    run_half();
+    run_done = 1;
+  end
+
+  initial begin : switch_run
+    wait (run_request == RUN_SWITCH);
+    run_switch();
+    run_done = 1;
+  end
+
+  initial begin : ahb_run
+    wait (run_request == RUN_AHB);
+    run_ahb();
+    run_done = 1;
+  end
+
+  initial begin : resets_run
+    wait (run_request == RUN_RESETS);
+    run_resets();
+    run_done = 1;
+  end
+
+  initial begin : reset_steps_run
+    wait (run_request == RUN_RESET_STEPS);
+    run_reset_steps();
+    run_done = 1;
+  end
+
+  initial begin : log_hold_run
+    wait (run_request == RUN_LOG_HOLD);
+    run_log_hold();
+    run_done = 1;
+  end
+
+  initial begin : resume_run
+    wait (run_request == RUN_REPAIRS || run_request == RUN_RESUME_REPAIRS);
+    run_resume_repairs();
+    if (run_request == RUN_RESUME_REPAIRS) run_done = 1;
+    else forward_after_resume = 1;
+  end
+
+  bit forward_after_resume = 0;
+
+  initial begin : forward_run
+    wait (run_request == RUN_FORWARD_REPAIRS || forward_after_resume);
+    run_forward_repairs();
+    run_done = 1;
   end
 
   `include "oxeye_lsr_resume.svh"
