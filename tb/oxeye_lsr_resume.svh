@@ -14,7 +14,7 @@
   localparam int IDLE_FIRST = 240;
   localparam int IDLE_SLOTS = 12;
 
-  int withheld_slot [LINKS] = '{9, 14, 19, 24};
+  int withheld_slot [LINKS] = '{2, 14, 19, 24};
   int last_rx_mark;
   int switches_made;
 
@@ -266,7 +266,7 @@
 
   // A live switch in the idle slots at the end of the interval, with the select changed five slots after the last
   // flit and the mark d edges after the first root edge on the new source. The grid's mark that would fall in the
-  // switch is held back. The PHYs take new phases in the idle slots, in turn 0.1, 0.5 and 0.97 of a period.
+  // switch is held back. The PHYs retrain to new phases, in turn 0.1, 0.5 and 0.97 of a period.
   task automatic resume_after_switch(bit half, int d);
     int idle;
     int start;
@@ -277,8 +277,6 @@
     wait_edge(idle);
     marks_hold = 1;
     peers_stop();
-    for (int n = 0; n < LINKS; n++) rx_phase[n] = (switches_made + n) % 3 == 0 ? 0.1 : (switches_made + n) % 3 == 1 ? 0.5 : 0.97;
-    switches_made++;
     wait_cycles(4);
     #(0.2 * core_period());
     pt_check_from = 32'h7FFF_FFFF;
@@ -287,6 +285,8 @@
     for (int n = 0; n < LINKS; n++) forward_switching[n] = 1;
     clk_sel_half = half;
     bench_half = half;
+    for (int n = 0; n < LINKS; n++) rx_phase[n] = (switches_made + n) % 3 == 0 ? 0.1 : (switches_made + n) % 3 == 1 ? 0.5 : 0.97;
+    switches_made++;
     segment++;
     watch_root(first);
     pt_check_from = core_edges + 4;
@@ -326,9 +326,13 @@
     arm_links(4'hF);
   endtask
 
-  task automatic end_resume_case();
+  int case_errors;
+
+  task automatic end_resume_case(string name);
     for (int n = 0; n < LINKS; n++) check_log(n, 12);
     check_errors();
+    $display("%s: %0d errors", name, errors - case_errors);
+    case_errors = errors;
   endtask
 
   // Every link has a flit due in every slot and FLIGHT 0. Each round suspends all four links, so that a mark
@@ -347,15 +351,16 @@
     start_traffic(0);
     arm_links(4'hF);
     check_status_checking(4'hF);
+    case_errors = errors;
 
     $display("CASE S1 the first accepted mark after a short replay resumes checking from slot 0, r + 6 to r + 14");
     for (int k = 6; k <= 14; k++) resume_after_rewind(k);
     resume_after_held_rewind();
-    end_resume_case();
+    end_resume_case("S1");
 
     $display("CASE S2 the first marks after an rx reset resume checking, FULL, rx phases 0.1, 0.5 and 0.97");
     rx_reset_sweep();
-    end_resume_case();
+    end_resume_case("S2");
 
     $display("CASE S3 the first marks after a live switch FULL to HALF and HALF to FULL resume checking");
     idle_before_switch();
@@ -363,12 +368,12 @@
       resume_after_switch(1, d);
       resume_after_switch(0, d);
     end
-    end_resume_case();
+    end_resume_case("S3");
 
     $display("CASE S4 the first marks after an rx reset resume checking, HALF, rx phases 0.1, 0.5 and 0.97");
     resume_after_switch(1, RESUME_SWITCH_FIRST);
     rx_reset_sweep();
     resume_after_switch(0, RESUME_SWITCH_FIRST);
-    end_resume_case();
+    end_resume_case("S4");
     force_mark_edge = -1;
   endtask
