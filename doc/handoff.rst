@@ -372,14 +372,8 @@ session took about 4.5 minutes and the read-back of each netlist 1.5 minutes. ``
 sessions peaked at 2.2 GB (constraints), 1.4 GB (models), 1.1 GB (read-back), 0.8 GB (transitions) and 0.4 GB
 (parasitics). Neither the times nor the memory were measured again on r19.
 
-Release 1.4
-===========
+Releases
+========
 
-Release 1.4's views come from the ECO's database by the same recipes: ``make eco-handoff`` runs ``make handoff``
-with ``FLOW_WORK=build/eco/flow`` into ``build/eco/handoff`` and then compares the LEF abstract with release 1.3's,
-which the metal-only change must leave as it is. On r20, the first trial of the change, every view was built and
-read back within the tolerances above (at most 0.3 ps optimistic, 19.9 ps pessimistic behind ``BUFx4``), the four
-bad inputs were rejected, and the LEF was byte for byte release 1.3's. The models have release 1.3's arcs, and
-their tables differ by at most 4.4 ps at SS (an output transition of ``fab_rx1_flit[0]``, by
-``scripts/compare_libs.py``). The flat SDC files differ only in the reference registers of port delays, which
-follow the tree's mean arrival. These views are a trial's; release 1.4's hand-off is to come from its closing run.
+The figures in this document are release 1.3's, from r19's final database. Release 1.5's views are built by the
+same recipes from the final database of its own closing run, and none has been built yet.

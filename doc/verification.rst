@@ -95,8 +95,8 @@ time-out or a run without a verdict counts against it.
 Mutants
 -------
 
-Each surviving mutant gets a test that kills it. Two survive, and both are equivalent in any zero-delay
-simulation of the ports and registers:
+Each surviving mutant gets a test that kills it. Three survive the draw of release 1.5's RTL. Two are
+equivalent in any zero-delay simulation of the ports and registers, and one is a missing test:
 
 ``lsr_elastic_buffer``, reset value of ``wr_gray`` 0111 changed to 0110
    The reset value is seen only through the core-side synchronizer. Both codes decode to synchronized address 0,
@@ -108,10 +108,16 @@ simulation of the ports and registers:
 
 ``lsr_sched_checker``, ``~stop`` term of ``rebase`` held at 1
    The extra rebase happens only when ``stop`` rises in the slot-253 cycle of a resumed session that is not yet
-   active, and that same edge clears ``session`` and ``active``. Its effects reach the outputs only through
-   logic gated by ``active``, which returns only after a new start S, at S + 5. A fresh start reloads the base;
-   otherwise ``stop`` is low in the slot-253 cycle and the unchanged rebase loads the same base at S + 4, while
-   ``active`` is still 0.
+   active. Without a start in that cycle, the same edge clears ``session`` and ``active``, and the extra rebase
+   reaches the outputs only through logic gated by ``active``, which returns only after a new start S, at S + 5,
+   after the new session's own rebase at S + 4 has loaded the base again. With a start in that cycle, the start
+   sets the slot to 251, and the new session's rebase two edges later loads the same base from the newest tag.
+
+``lsr_sched_checker``, ``f_token & f_data[31]`` term of ``first_known`` held at 0
+   Not killed. The term marks the first valid entry of a session when none of the three head entries is valid,
+   which no run of the bench has: every context has a valid entry among entries 0 to 2. A context whose first
+   valid entry lies beyond entry 2 would align on the wrong slot with this mutant; that test is still to be
+   written.
 
 Own checks
 ==========

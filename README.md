@@ -101,8 +101,10 @@ a report, a review or a failing test, named in its commit.
 | Spare cells | about 1% of the placed cells, a group within 30 um of every register | 660 spares and 33 tie cells in 33 islands; farthest register 26.2 um from an island | r19, `make check-floorplan` |
 | Power by mode | reported | FULL 134.5 / 128.4 / 150.5 mW at TT / SS / FF, HALF 86.9 / 84.7 / 94.9, SHIFT 52.1 / 52.1 / 54.9 (estimates) | r19, `make mode-power` |
 
-Coverage is 98.6% of lines and 98.2% of branches, and the mutant check passes with two survivors, both shown
-equivalent in `doc/verification.rst`. The macros have only typical timing views, so every timing and power figure
+On release 1.5's RTL, coverage is 99.1% of lines and 98.6% of branches, and the mutant check passes (28 of 30
+and 18 of 20 caught before the last resumption case was tightened; CI's run of the current bench gives the
+figures of record). Of its survivors, two are shown equivalent in `doc/verification.rst`, and one, the first
+valid entry of a session beyond the three head entries, has no test yet. The macros have only typical timing views, so every timing and power figure
 that involves them is an estimate.
 
 Known weaknesses of the checks: the whole-block switch simulation's late-stop input was chosen at four slots
@@ -124,7 +126,7 @@ failure, not a false pass).
 `make handoff` builds, into `build/handoff/`, the GDS, a LEF abstract, the netlist with and without physical
 cells, SPEF at SS and FF, flat SDC for `full`, `half` and `shift`, and Liberty models of the block for FULL and
 HALF at SS and FF, each model as a late library for setup and an early one for hold, and reads them all back
-(`doc/handoff.rst`). Built from r19's final database, every view reads back within its tolerance, and the check
+(`doc/handoff.rst`). Built from r19's final database (release 1.3), every view reads back within its tolerance, and the check
 rejects each of its four bad inputs. The chip team's notes are in
 `doc/integration.rst`.
 
