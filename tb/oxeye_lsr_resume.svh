@@ -161,7 +161,8 @@
 
   // Every link's rst_rxN_n is asserted four slots after its peer stops, for at least 40 ns, and released so
   // that the mark is the count[n]-th core edge after link n's release. The rx phase moves while in reset. With
-  // spacing 0 to 5 the mark is placed that many edges, modulo 2 x EB_DEPTH, after the last round's.
+  // spacing 0 to 5 the mark is placed that many edges, modulo 2 x EB_DEPTH, after the last round's, and with -1
+  // wherever the round begins.
   task automatic resume_after_rx_reset(int count [LINKS], real phase [LINKS], int spacing);
     int start;
     int longest;
