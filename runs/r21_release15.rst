@@ -11,8 +11,8 @@ r21 (commit 89d6888, then 272b684 for the scripts of the own checks) was stopped
 ran, the bench's new resumption cases found that the first word written to an elastic buffer entry after an rx
 reset could be dropped (``+test=resume_repairs``, cases S2 and S4, 495 errors: with the mark at the earliest edge
 after the reset, the interval's first flit was lost and every later one came a slot late). The fix (e6e7dd4)
-changes the RTL, so the layout was started again. r22 (commit 8c0860a) is that run; it had reached global
-placement when this record was written and is not complete.
+changes the RTL, so the layout was started again. r22 (commit 8c0860a) is that run; it was in detailed routing
+when this record was written, stops there, and has to be made again from a clean checkout.
 
 r21 up to detailed routing
 ==========================

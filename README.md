@@ -33,7 +33,7 @@ Each repair has a test that fails on the unit as it was before (`make repairs-de
 the whole-block run `+test=repairs` and the unit benches of the switch and the bridge (`make unit-benches`). The
 documents describe release 1.5. Its layout is one new run from a clean checkout: r21 (commit 89d6888) was stopped
 in detailed routing when the first-word fix of the elastic buffer (e6e7dd4) changed the RTL, and the closing run
-r22 (commit 8c0860a) had reached global placement when this was written (`runs/r21_release15.rst`). Release 1.3
+r22 (commit 8c0860a) was in detailed routing when this was written and does not go on past it (`runs/r21_release15.rst`). Release 1.3
 stays the signed-off release until r22 signs off.
 
 In `shift` the clock skew of the one `scan_clk` domain is a miss: 280.0 ps at SS and 174.6 ps at FF against
