@@ -267,14 +267,16 @@ global_route -start_incremental
 
 # The tree stage balances the test legs on estimated wires, which put the long scan_clk wires to the rx muxes at
 # about 1.5 times their extracted capacitance (r10: rx trees 60 to 107 ps early against the core tree after
-# routing). Shift balances them again on the extraction, and new or merged nets go unannotated.
+# routing). Shift balances them again on the extraction, together with the clock switch's source legs, whose
+# own flops and lockups the tree stage leaves on scan_clk's early arrival, and new or merged nets go unannotated.
 # The first session (shift) also moves clock leaf buffers that sit away from all their registers beside them
 # (flow/clock_leaf_move.tcl).
 if {$mode eq "shift"} {
   source $::env(PROJECT_ROOT)/flow/clock_leaf_move.tcl
   puts "Route ECO shift: [clock_leaf_move $block 40.0] clock leaf buffers moved beside their registers"
   source $::env(PROJECT_ROOT)/flow/tree_balance.tcl
-  balance_test_legs $block [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0] {} 1 18.0
+  balance_test_legs $block [lindex [get_lib_cells */BUFx2_ASAP7_75t_SL] 0] {} 1 18.0 \
+    [concat $::test_muxes $::switch_source_muxes] [lindex [get_lib_cells */HB4xp67_ASAP7_75t_SL] 0] 60.0 0.6
   eco_report "after the test-leg balance"
 }
 

@@ -15,6 +15,10 @@ proc tree_sinks {driver_pin} {
         lappend sinks "[$inst getName]/[[$term getMTerm] getName]"
       } elseif {[regexp {^(SDF|DFF|DHL|DLL)} $master]} {
         lappend sinks "[$inst getName]/[[$term getMTerm] getName]"
+      } elseif {[$inst getName] eq "u_clock_switch/u_combine"} {
+        # The switch's gated sources meet here on their way to the core mux's functional input, which
+        # test_mode shuts in shift: no scan_clk sink lies beyond.
+        continue
       } elseif {[regexp {^(BUF|INV|CKINV|ICG|NAND2)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -53,7 +57,19 @@ proc mean_arrival {sinks} {
 # tree's. With removal allowed, the latest tree first loses delay cells while it leads the next by more than
 # half a delay cell (about 18 ps at SS). A leg takes cells while it is more than half the last cell's delay
 # (first_step before the first) short of the target. Parasitics of changed nets come from the update command.
+# With a coarse cell given, a leg first takes coarse cells while it is more than one of them short (coarse_first,
+# then the last one's delay), and delay cells after them. Each cell is placed spread um beyond the last, so that
+# the chain keeps its order when it is legalised. The balance reads new nets without wire, and legalisation
+# moves each cell up to about 5 um; on r22's global route database, with placement estimates, the switch's
+# half leg came out 76 ps later after legalisation with 29 BUFx2 cells from one spot, 38 ps with 6 HB4 and 8
+# BUFx2 from one spot, and 31 ps with 8 HB4 cells 0.6 um apart.
 set test_muxes {u_clock_switch/u_core_mux u_rx_clock_mux0 u_rx_clock_mux1 u_rx_clock_mux2 u_rx_clock_mux3 u_hclk_mux}
+
+# The clock switch's source muxes clock its own flops, and the scan lockups that follow them in their chains,
+# straight from scan_clk in shift: a few hundred ps ahead of every tree. Their legs are idle in both functional
+# modes as well. They are balanced after routing (flow/route_eco.tcl), whose shift session repairs shift hold
+# again after the balance; the tree stage leaves them (a caller adds them to the list it passes).
+set switch_source_muxes {u_clock_switch/u_full_mux u_clock_switch/u_half_mux}
 
 proc leg_delay_cells {block mux} {
   set cells {}
@@ -69,11 +85,14 @@ proc leg_delay_cells {block mux} {
   return $cells
 }
 
-proc balance_test_legs {block delay_cell update allow_removal first_step} {
+proc balance_test_legs {block delay_cell update allow_removal first_step {muxes ""} {coarse_cell ""} {coarse_first 0.0} {spread 0.0}} {
+  if {![llength $muxes]} {
+    set muxes $::test_muxes
+  }
   report_worst_slack -max
   set dbu [$block getDbUnitsPerMicron]
   set means {}
-  foreach mux $::test_muxes {
+  foreach mux $muxes {
     set sinks [tree_sinks [[$block findInst $mux/u_root] findITerm Y]]
     if {![llength $sinks]} {
       error "tree_balance: $mux drives no sink"
@@ -117,13 +136,28 @@ proc balance_test_legs {block delay_cell update allow_removal first_step} {
     set sinks [dict get $::tree_sinks $mux]
     set leg [get_pins $mux/u_test/B]
     lassign [[[$block findInst $mux/u_test] findITerm B] getAvgXY] found x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     set start $mean
     set step $first_step
     set added 0
     set first [llength [leg_delay_cells $block $mux]]
+    set coarse_step $coarse_first
+    set coarse 0
+    while {$coarse_cell ne "" && $target - $mean > $coarse_step && $added < 40} {
+      set index [expr {$first + $added}]
+      set location [list [expr {double($x) / $dbu + $spread * $added}] [expr {double($y) / $dbu}]]
+      insert_buffer -buffer_cell $coarse_cell -load_pins $leg -location $location \
+        -buffer_name [string map {/ _} $mux]_test_delay$index -net_name [string map {/ _} $mux]_test_leg$index
+      eval $update
+      report_worst_slack -max
+      set next [mean_arrival $sinks]
+      set coarse_step [expr {$next - $mean}]
+      set mean $next
+      incr added
+      incr coarse
+    }
     while {$target - $mean > $step / 2 && $added < 40} {
       set index [expr {$first + $added}]
+      set location [list [expr {double($x) / $dbu + $spread * $added}] [expr {double($y) / $dbu}]]
       insert_buffer -buffer_cell $delay_cell -load_pins $leg -location $location \
         -buffer_name [string map {/ _} $mux]_test_delay$index -net_name [string map {/ _} $mux]_test_leg$index
       eval $update
@@ -137,7 +171,8 @@ proc balance_test_legs {block delay_cell update allow_removal first_step} {
       error [format "tree_balance: %s still %.1f ps short after %d cells" $mux [expr {$target - $mean}] $added]
     }
     incr balance_cells $added
-    puts [format "Shift: %s %d sinks, mean arrival %.1f -> %.1f ps with %d delay cells" $mux [llength $sinks] $start $mean $added]
+    puts [format "Shift: %s %d sinks, mean arrival %.1f -> %.1f ps with %d delay cells (%d coarse)" $mux [llength $sinks] \
+      $start $mean $added $coarse]
   }
   puts "Shift: $balance_cells delay cells added to the test legs, $removed removed"
   return [expr {$balance_cells + $removed}]
