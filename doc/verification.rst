@@ -95,8 +95,9 @@ time-out or a run without a verdict counts against it.
 Mutants
 -------
 
-Each surviving mutant gets a test that kills it. Three survive the draw of release 1.5's RTL. Two are
-equivalent in any zero-delay simulation of the ports and registers, and one is a missing test:
+Each surviving mutant gets a test that kills it. Three survived the draw of release 1.5's RTL. Two are
+equivalent in any zero-delay simulation of the ports and registers, and the third lacked a test, which
+``+test=align`` now has:
 
 ``lsr_elastic_buffer``, reset value of ``wr_gray`` 0111 changed to 0110
    The reset value is seen only through the core-side synchronizer. Both codes decode to synchronized address 0,
@@ -114,10 +115,16 @@ equivalent in any zero-delay simulation of the ports and registers, and one is a
    sets the slot to 251, and the new session's rebase two edges later loads the same base from the newest tag.
 
 ``lsr_sched_checker``, ``f_token & f_data[31]`` term of ``first_known`` held at 0
-   Not killed. The term marks the first valid entry of a session when none of the three head entries is valid,
-   which no run of the bench has: every context has a valid entry among entries 0 to 2. A context whose first
-   valid entry lies beyond entry 2 would align on the wrong slot with this mutant; that test is still to be
-   written.
+   The term marks the first valid entry of a session when none of the three head entries is valid. The draw
+   puts the mutant in link 0's checker, and every context that the bench gave link 0 had a valid entry among
+   entries 0 to 2 (the one-slot alignment case starts only links 1 to 3 later, at entries 8, 17 and 33).
+   Without the term such a link never learns its first valid slot and never aligns the path, so ``ALIGNED``
+   stays 0 and a first flit one slot off is not corrected. The case "first valid entry beyond entry 2" of
+   ``+test=align`` starts link 0 at entry 3, the first entry read after the start, and arms every link with
+   the peer on time, one slot late and one slot early. With the mutant, ``LINK0_STATUS`` reads 001 instead of
+   101 in the first round, and the late round raises missing and late events throughout. This was run on the
+   bench built from the mutated design that the sign-off's check writes, with this mutant selected, and the
+   same run with none selected passes. The sign-off's mutant check has not been run again with the case.
 
 Own checks
 ==========

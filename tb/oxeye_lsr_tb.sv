@@ -6,7 +6,7 @@
 //                      a late epoch four intervals old against a missing entry of the interval before
 //   +test=align        rx phases at both ends of the slot, phase wander, re-centring by re-arming and by rx reset,
 //                      an aligning flit two slots late, one slot late and early on every link, an rx reset of
-//                      each link alone in mid-interval and across a mark
+//                      each link alone in mid-interval and across a mark, a first valid entry beyond entry 2
 //   +test=rewind       gaps, flits in flight, flight times, previous and unheld epochs, rewind and mark in replay,
 //                      marks at the rewind's edge and the edge after it, skid, replay or skid on one link only,
 //                      a lone skid flit at r + 2, repeated tags at tolerances 1 to 3
@@ -2040,6 +2040,7 @@ module oxeye_lsr_tb;
     check_errors();
     peer_shift[0] = 0;
     align_by_one_slot();
+    align_beyond_head();
     quiet_end();
     check_logs();
     check_errors();
@@ -2154,6 +2155,42 @@ module oxeye_lsr_tb;
       check_status_checking(4'hF);
       inject_drops(0);
       expect_drops_flagged();
+      for (int n = 0; n < LINKS; n++) disarm_link(n);
+      check_logs();
+      check_errors();
+    end
+    for (int n = 0; n < LINKS; n++) begin
+      peer_shift[n] = 0;
+      align_skew[n] = 0;
+    end
+  endtask
+
+  // A link reads entries 0 to 2 when it is armed and meets a later first valid entry only when the context read
+  // reaches it. Link 0 now starts at entry 3, the first one read after the start, and links 1 to 3 keep 8, 17
+  // and 33. With the peer on time, one slot late and one slot early, each link must align on that entry's slot,
+  // read ALIGNED, raise nothing and still find a lost flit.
+  task automatic align_beyond_head();
+    logic [31:0] data;
+    $display("CASE R3 first valid entry beyond entry 2 on every link, aligning flit on time, one slot late and early");
+    for (int n = 0; n < LINKS; n++) if (armed[n]) disarm_link(n);
+    one_slot_context(0, 3);
+    write_contexts(4'h1);
+    write_link_config(0);
+    for (int k = 0; k < 3; k++) begin
+      for (int n = 0; n < LINKS; n++) begin
+        peer_shift[n] = (k == 0) ? 0 : (k == 1) ? 1 : -1;
+        align_skew[n] = peer_shift[n];
+      end
+      arm_links(4'hF);
+      check_status_checking(4'hF);
+      inject_drops(0);
+      expect_drops_flagged();
+      for (int n = 0; n < LINKS; n++) begin
+        reg_read(link_reg(n, LINK_STATUS), data);
+        if (data[2:0] !== 3'b101)
+          fail($sformatf("LINK%0d_STATUS reads %b from bit 2 with the peer %0d slots off, expected 101 (aligned, checking)",
+                         n, data[2:0], peer_shift[n]));
+      end
       for (int n = 0; n < LINKS; n++) disarm_link(n);
       check_logs();
       check_errors();
