@@ -81,7 +81,11 @@ if {[catch {
 set block [ord::get_db_block]
 
 # Cell kinds
+# The test legs' delay cells (flow/tree_balance.tcl) delay scan_clk, not data, and are left out.
 proc hold_cell {inst} {
+  if {[string match *_test_delay* [$inst getName]]} {
+    return 0
+  }
   return [expr {[regexp {^hold\d+$} [lindex [split [$inst getName] /] end]] ||
                 [string match HB* [[$inst getMaster] getName]]}]
 }
