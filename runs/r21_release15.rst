@@ -42,18 +42,20 @@ Clock skew in ``shift``
 =======================
 
 ``make clock-report`` now measures the ``scan_clk`` domain of ``shift``, in which every register is clocked
-through the test muxes. On r21's clock tree database (``4_cts.odb``, placement estimate) it reports::
+through the test muxes. On r21's clock tree before the test-leg balance (``4_1_cts.odb``, placement estimate) it
+reports::
 
     scan_clk     16368     169.5     367.4     449.5   280.0         -        80  u_link0/u_eb/mem[1][96]$_DFFE_PP_/CLK
     scan_clk   earliest sink scan_lockup_34/CLK
     CLOCK REPORT OVER scan_clk skew 280.0 ps against 80 ps
 
-at SS, and 174.6 ps at FF (91.9 to 266.4 ps). The earliest sinks are the scan lockup latches and the clock switch's
-own flops, which ``scan_clk`` reaches through the source test muxes (about 170 ps at SS), then the ``hclk`` tree
-(about 250 ps), the core tree (345 to 365 ps) and the rx trees (up to 450 ps); no step of the flow balances these
-trees against each other in test mode. The miss is listed in ``signoff/pending``. Before the report lifted the test
-enable's constant from the clock gates' SE pins, 7,213 of the 16,352 register clock pins behind the 204 gates had
-no rising arrival in OpenSTA and the report stopped.
+at SS, and 174.6 ps at FF (91.9 to 266.4 ps). That database is the tree stage's first one: the test-leg balance
+of the shift session (``4_cts.odb``) then brings the core, rx and ``hclk`` trees to the same mean arrival, 442 to
+454 ps by its own log, and the report there gives 167.1, 447.7 and 484.1 ps, a skew of 316.9 ps at SS. The
+earliest sinks are the clock switch's own flops and the three scan lockups behind them, which ``scan_clk``
+reaches through the switch's source test muxes, and which no step balanced. The miss is listed in
+``signoff/pending``. Before the report lifted the test enable's constant from the clock gates' SE pins, 7,213 of
+the 16,352 register clock pins behind the 204 gates had no rising arrival in OpenSTA and the report stopped.
 
 Not run
 =======
