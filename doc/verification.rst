@@ -95,9 +95,9 @@ time-out or a run without a verdict counts against it.
 Mutants
 -------
 
-Each surviving mutant gets a test that kills it. Three survived the draw of release 1.5's RTL. Two are
-equivalent in any zero-delay simulation of the ports and registers, and the third lacked a test, which
-``+test=align`` now has:
+Each surviving mutant gets a test that kills it. Two mutants of release 1.5's draw survive, and both are
+equivalent in any zero-delay simulation of the ports and registers. A third survived until ``+test=align`` had a
+case for it:
 
 ``lsr_elastic_buffer``, reset value of ``wr_gray`` 0111 changed to 0110
    The reset value is seen only through the core-side synchronizer. Both codes decode to synchronized address 0,
@@ -124,7 +124,8 @@ equivalent in any zero-delay simulation of the ports and registers, and the thir
    the peer on time, one slot late and one slot early. With the mutant, ``LINK0_STATUS`` reads 001 instead of
    101 in the first round, and the late round raises missing and late events throughout. This was run on the
    bench built from the mutated design that the sign-off's check writes, with this mutant selected, and the
-   same run with none selected passes. The sign-off's mutant check has not been run again with the case.
+   same run with none selected passes. In the sign-off's mutant check of ``.ci/run`` at commit 469c336 the
+   mutant is caught, and 29 of 30 mutants and 19 of 20 control mutants are caught.
 
 Own checks
 ==========

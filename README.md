@@ -101,10 +101,9 @@ a report, a review or a failing test, named in its commit.
 | Spare cells | about 1% of the placed cells, a group within 30 um of every register | 660 spares and 33 tie cells in 33 islands; farthest register 26.2 um from an island | r19, `make check-floorplan` |
 | Power by mode | reported | FULL 134.5 / 128.4 / 150.5 mW at TT / SS / FF, HALF 86.9 / 84.7 / 94.9, SHIFT 52.1 / 52.1 / 54.9 (estimates) | r19, `make mode-power` |
 
-On release 1.5's RTL, coverage is 99.1% of lines and 98.6% of branches, and the mutant check passes with 28 of
-30 and 19 of 20 caught (CI's sign-off run at f2c8bad). Of the three survivors, two are shown equivalent in
-`doc/verification.rst`, and one, the first valid entry of a session beyond the three head entries, has no test
-yet. The macros have only typical timing views, so every timing and power figure
+On release 1.5's RTL, coverage is 99.1% of lines and 98.6% of branches, and the mutant check passes with 29 of
+30 and 19 of 20 caught (CI's sign-off run at 469c336). The two survivors are shown equivalent in
+`doc/verification.rst`. The macros have only typical timing views, so every timing and power figure
 that involves them is an estimate.
 
 Known weaknesses of the checks: the whole-block switch simulation's late-stop input was chosen at four slots
