@@ -81,7 +81,9 @@ route_eco = ROUTE_ECO_STEP=$(1) ROUTE_ECO_HOLD_MARGIN=5 $(2) \
 # writes a database without that net's wires for the next of at most three attempts.
 ROUTE_ECO_ROUTE_CORES = 12
 
-$(FLOW_RESULTS)/5_4_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/mode_timing.tcl flow/shift_case.tcl \
+# The repair sessions write a database of their own, so that a stop in the long routing step restarts there.
+ROUTE_ECO_REPAIRED = $(ROUTE_ECO_WORK)/repaired.odb
+$(ROUTE_ECO_REPAIRED): $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_eco.tcl flow/mode_timing.tcl flow/shift_case.tcl \
   flow/clock_leaf_move.tcl flow/tree_balance.tcl \
   constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
 	rm -rf $(ROUTE_ECO_WORK) && mkdir -p $(ROUTE_ECO_WORK)
@@ -95,6 +97,13 @@ $(FLOW_RESULTS)/5_4_route_eco.odb: $(FLOW_RESULTS)/5_3_fillcell.odb flow/route_e
 	    || exit 1; \
 	  in=$$out; \
 	done; \
+	cp $$in $@.tmp
+	mv $@.tmp $@
+
+$(FLOW_RESULTS)/5_4_route_eco.odb: $(ROUTE_ECO_REPAIRED)
+	rm -f $(FLOW_LOGS)/5_4_2_*.log $(FLOW_LOGS)/5_4_3_*.log $(FLOW_LOGS)/5_4_4_*.log $(ROUTE_ECO_WORK)/route_retry*.odb
+	in=$(abspath $<); \
+	spef=$(abspath $(ROUTE_ECO_WORK))/routed.spef; \
 	for attempt in 1 2 3; do \
 	  retry=$(abspath $(ROUTE_ECO_WORK))/route_retry$$attempt.odb; \
 	  $(call route_eco,route,ROUTE_ECO_IN=$$in ROUTE_ECO_OUT=$(abspath $@).tmp ROUTE_ECO_RETRY=$$retry \
