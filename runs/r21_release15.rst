@@ -1,18 +1,17 @@
-======================================
-r21 and r22: release 1.5 laid out anew
-======================================
+=================================
+r21: release 1.5's first layout
+=================================
 
 Release 1.5 is release 1.3's RTL with the log hold and four repairs (the specification and the interface
 description describe it), laid out in one new run, since the repairs add registers to every link and cannot be
-made on release 1.3's spare cells. Both runs are one ``make signoff`` in a clean clone of main with an empty build
+made on release 1.3's spare cells. r21 and r22 are each one ``make signoff`` in a clean clone of main with an empty build
 folder, at the Makefile's 12 threads.
 
 r21 (commit 89d6888, then 272b684 for the scripts of the own checks) was stopped in detailed routing. While it
 ran, the bench's new resumption cases found that the first word written to an elastic buffer entry after an rx
 reset could be dropped (``+test=resume_repairs``, cases S2 and S4, 495 errors: with the mark at the earliest edge
 after the reset, the interval's first flit was lost and every later one came a slot late). The fix (e6e7dd4)
-changes the RTL, so the layout was started again. r22 (commit 8c0860a) is that run; it was in detailed routing
-when this record was written, stops there, and has to be made again from a clean checkout.
+changes the RTL, so the layout was started again as r22 (commit 8c0860a, record ``r22_closing.rst``).
 
 r21 up to detailed routing
 ==========================
@@ -60,5 +59,5 @@ the 16,352 register clock pins behind the 204 gates had no rising arrival in Ope
 Not run
 =======
 
-No stage after detailed routing ran on release 1.5: no post-route ECO, final database, sign-off, own checks on a
-routed database, mode power or hand-off views. The figures of release 1.5's layout come from r22.
+No stage after detailed routing ran in r21: no post-route ECO, final database, sign-off, own checks on a
+routed database, mode power or hand-off views.

@@ -15,7 +15,7 @@ the 33 islands of spare cells in red.*
 
 ## Status
 
-**Release 1.5 is in progress and not laid out.** Its RTL on main is release 1.3's with the log hold
+**Release 1.5 is in progress and not yet signed off.** Its RTL on main is release 1.3's with the log hold
 (`LINKn_CTRL.LOG_HOLD`, which stops a link's log while software reads it; `ID` 0x4F4C_5303, layout revision 3)
 and four repairs:
 
@@ -31,15 +31,23 @@ and four repairs:
 
 Each repair has a test that fails on the unit as it was before (`make repairs-delivered`, `tests/cases/repairs/`):
 the whole-block run `+test=repairs` and the unit benches of the switch and the bridge (`make unit-benches`). The
-documents describe release 1.5. Its layout is one new run from a clean checkout: r21 (commit 89d6888) was stopped
-in detailed routing when the first-word fix of the elastic buffer (e6e7dd4) changed the RTL, and the closing run
-r22 (commit 8c0860a) was in detailed routing when this was written and does not go on past it (`runs/r21_release15.rst`). Release 1.3
-stays the signed-off release until r22 signs off.
+documents describe release 1.5. Its layout is the closing run r22 (`runs/r22_closing.rst`), one `make signoff` in
+a clean clone of main: started at commit 8c0860a, it was stopped in detailed routing by the end of a working
+session and taken on in the same build folder from its global route database, with the post-route stages at
+0e941eb. Detailed routing ended with 0 markers, and the post-route ECO's repair sessions passed (in the flow's
+extraction `full` had +36.3 ps of setup at SS before them); the ECO's routing of the whole design was running when
+this was written and stops with the end of the working session, so r22 has no final database and no sign-off yet.
+Release 1.3 stays the signed-off release until r22 signs off. The first layout of release 1.5, r21
+(`runs/r21_release15.rst`), was stopped in detailed routing when the first-word fix of the elastic buffer
+(e6e7dd4) changed the RTL.
 
-In `shift` the clock skew of the one `scan_clk` domain is a miss: 280.0 ps at SS and 174.6 ps at FF against
-80 ps on r21's clock tree database (placement estimate), because in test mode `scan_clk` reaches the switch's
-own flops and the lockup latches directly and the trees are not balanced against each other. It is listed in
-`signoff/pending`, and the figure of the final database comes with r22.
+In `shift` the clock skew of the one `scan_clk` domain is a miss on r22's clock tree database: 453.7 ps at SS
+and 285.2 ps at FF against 80 ps (placement estimate). The clock switch's nine own flops and the three scan
+lockups behind them take `scan_clk` through the switch's source test muxes, about 430 ps at SS ahead of the
+core, rx and `hclk` trees, which the tree stage's test legs balance against each other. The route ECO's shift
+session now balances the two source legs too: on the ECO's repaired database, with placement estimates, the skew
+is 111.6 ps at SS and 44.9 ps at FF, and the latest sink is an rx register. The miss stays listed in
+`signoff/pending` until the final database is measured with its extraction.
 
 The metal-only change of release 1.4 on release 1.3's spare cells (trial run r20) was not released; its scripts
 stay in the tree outside the build and CI and run at commit 2c81eae.
@@ -86,7 +94,7 @@ a report, a review or a failing test, named in its commit.
 | Clock-pin slew | 60 ps | at most 29.2 ps at TT (16,043 pins) | r19 sign-off |
 | Clock-domain crossings | every crossing synchronized | pass on the routed netlist | r19 sign-off |
 | Insertion delay, core / rx | 380 / 350 ps | core 311.8 to 371.4 ps at SS in `full` (305.4 to 365.0 in `half`), 196.5 to 247.3 ps at FF; rx at most 238.7 ps at SS | r19, `make clock-report` |
-| Skew per domain and mode | 80 ps | `full` and `half`: core 59.6 ps at SS, 50.8 ps at FF; rx at most 17.0 ps; hclk 20.1 ps (r19). `shift`: `scan_clk` 280.0 ps at SS and 174.6 ps at FF, a miss listed in `signoff/pending` (r21's clock tree database, placement estimate; not measured on r19) | r19 and r21, `make clock-report` |
+| Skew per domain and mode | 80 ps | `full` and `half`: core 59.6 ps at SS, 50.8 ps at FF; rx at most 17.0 ps; hclk 20.1 ps (r19). `shift`: `scan_clk` 453.7 ps at SS and 285.2 ps at FF, a miss listed in `signoff/pending` (r22's clock tree database, placement estimate; not measured on r19) | r19 and r22, `make clock-report` |
 | Clock switch: no root pulse under 470 ps, distortion 0.5 ps | 470 ps, 0.5 ps | shortest high pulse 470.705 ps at SS and 470.377 ps at FF; distortion 0.117 ps and -0.211 ps | r19, `make switch-sim` |
 | Live switch FULL to HALF to FULL, whole block with SDF | no false violation, no pulse under 470 ps | 0 violations, all traffic checked; shortest pulse 470.469 ps at SS (low), 470.378 ps at FF (high); the late-stop bad input fails with 116 violations (r10) | r19, `make switch-sim-block` |
 | Gray pointer skew into the core | one core period | 79.3 ps at SS, 39.9 ps at FF | r19, `make check-gray-skew` |
