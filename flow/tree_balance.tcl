@@ -85,6 +85,15 @@ proc leg_delay_cells {block mux} {
   return $cells
 }
 
+# One delay cell more at the test mux's leg; returns the tree's new mean sink arrival
+proc add_leg_cell {cell mux leg location index update sinks} {
+  insert_buffer -buffer_cell $cell -load_pins $leg -location $location \
+    -buffer_name [string map {/ _} $mux]_test_delay$index -net_name [string map {/ _} $mux]_test_leg$index
+  eval $update
+  report_worst_slack -max
+  return [mean_arrival $sinks]
+}
+
 proc balance_test_legs {block delay_cell update allow_removal first_step {muxes ""} {coarse_cell ""} {coarse_first 0.0} {spread 0.0}} {
   if {![llength $muxes]} {
     set muxes $::test_muxes
@@ -143,26 +152,16 @@ proc balance_test_legs {block delay_cell update allow_removal first_step {muxes 
     set coarse_step $coarse_first
     set coarse 0
     while {$coarse_cell ne "" && $target - $mean > $coarse_step && $added < 40} {
-      set index [expr {$first + $added}]
       set location [list [expr {double($x) / $dbu + $spread * $added}] [expr {double($y) / $dbu}]]
-      insert_buffer -buffer_cell $coarse_cell -load_pins $leg -location $location \
-        -buffer_name [string map {/ _} $mux]_test_delay$index -net_name [string map {/ _} $mux]_test_leg$index
-      eval $update
-      report_worst_slack -max
-      set next [mean_arrival $sinks]
+      set next [add_leg_cell $coarse_cell $mux $leg $location [expr {$first + $added}] $update $sinks]
       set coarse_step [expr {$next - $mean}]
       set mean $next
       incr added
       incr coarse
     }
     while {$target - $mean > $step / 2 && $added < 40} {
-      set index [expr {$first + $added}]
       set location [list [expr {double($x) / $dbu + $spread * $added}] [expr {double($y) / $dbu}]]
-      insert_buffer -buffer_cell $delay_cell -load_pins $leg -location $location \
-        -buffer_name [string map {/ _} $mux]_test_delay$index -net_name [string map {/ _} $mux]_test_leg$index
-      eval $update
-      report_worst_slack -max
-      set next [mean_arrival $sinks]
+      set next [add_leg_cell $delay_cell $mux $leg $location [expr {$first + $added}] $update $sinks]
       set step [expr {$next - $mean}]
       set mean $next
       incr added

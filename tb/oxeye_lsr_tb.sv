@@ -2146,19 +2146,37 @@ module oxeye_lsr_tb;
       rx_phase[n] = 0.5;
       wander_step[n] = 0.0;
     end
-    for (int k = 0; k < 2; k++) begin
-      for (int n = 0; n < LINKS; n++) begin
-        peer_shift[n] = (k == 0) ? 1 : -1;
-        align_skew[n] = peer_shift[n];
-      end
-      arm_links(4'hF);
-      check_status_checking(4'hF);
-      inject_drops(0);
-      expect_drops_flagged();
-      for (int n = 0; n < LINKS; n++) disarm_link(n);
-      check_logs();
-      check_errors();
+    align_round(1, 0);
+    align_round(-1, 0);
+    align_round_end();
+  endtask
+
+  // One arming with every peer the same number of slots off: a lost flit must still be flagged, and with
+  // check_aligned every link must read ALIGNED and CHECKING.
+  task automatic align_round(int shift, bit check_aligned);
+    logic [31:0] data;
+    for (int n = 0; n < LINKS; n++) begin
+      peer_shift[n] = shift;
+      align_skew[n] = shift;
     end
+    arm_links(4'hF);
+    check_status_checking(4'hF);
+    inject_drops(0);
+    expect_drops_flagged();
+    if (check_aligned) begin
+      for (int n = 0; n < LINKS; n++) begin
+        reg_read(link_reg(n, LINK_STATUS), data);
+        if (data[2:0] !== 3'b101)
+          fail($sformatf("LINK%0d_STATUS reads %b from bit 2 with the peer %0d slots off, expected 101 (aligned, checking)",
+                         n, data[2:0], shift));
+      end
+    end
+    for (int n = 0; n < LINKS; n++) disarm_link(n);
+    check_logs();
+    check_errors();
+  endtask
+
+  task automatic align_round_end();
     for (int n = 0; n < LINKS; n++) begin
       peer_shift[n] = 0;
       align_skew[n] = 0;
@@ -2170,35 +2188,15 @@ module oxeye_lsr_tb;
   // and 33. With the peer on time, one slot late and one slot early, each link must align on that entry's slot,
   // read ALIGNED, raise nothing and still find a lost flit.
   task automatic align_beyond_head();
-    logic [31:0] data;
     $display("CASE R3 first valid entry beyond entry 2 on every link, aligning flit on time, one slot late and early");
     for (int n = 0; n < LINKS; n++) if (armed[n]) disarm_link(n);
     one_slot_context(0, 3);
     write_contexts(4'h1);
     write_link_config(0);
-    for (int k = 0; k < 3; k++) begin
-      for (int n = 0; n < LINKS; n++) begin
-        peer_shift[n] = (k == 0) ? 0 : (k == 1) ? 1 : -1;
-        align_skew[n] = peer_shift[n];
-      end
-      arm_links(4'hF);
-      check_status_checking(4'hF);
-      inject_drops(0);
-      expect_drops_flagged();
-      for (int n = 0; n < LINKS; n++) begin
-        reg_read(link_reg(n, LINK_STATUS), data);
-        if (data[2:0] !== 3'b101)
-          fail($sformatf("LINK%0d_STATUS reads %b from bit 2 with the peer %0d slots off, expected 101 (aligned, checking)",
-                         n, data[2:0], peer_shift[n]));
-      end
-      for (int n = 0; n < LINKS; n++) disarm_link(n);
-      check_logs();
-      check_errors();
-    end
-    for (int n = 0; n < LINKS; n++) begin
-      peer_shift[n] = 0;
-      align_skew[n] = 0;
-    end
+    align_round(0, 1);
+    align_round(1, 1);
+    align_round(-1, 1);
+    align_round_end();
   endtask
 
   bit rx_status_check;
