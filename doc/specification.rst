@@ -556,7 +556,11 @@ and leaves ``scan_en`` free, a tester input with the same budget as the others (
 the clock, at the earliest with it), so that every shift hop, every functional path between the four trees
 (all on ``scan_clk`` in test mode), the reset bypasses and ``scan_en`` itself are checked for setup and hold at
 every corner. The flow's shift hold repair after the clock tree and the shift session of the post-route ECO
-use the same constraints, so capture hold is repaired there too. The tester's times refer to the register nearest
+use the same constraints, so capture hold is repaired there too. Before that repair, the scan leg of each test
+mux gets delay cells until the mean ``scan_clk`` arrival of its registers meets the latest tree's. The tree
+stage does this for the root muxes, and the post-route ECO does it again on the extraction, for the switch's two
+source muxes as well, whose own flops and lockups would otherwise take ``scan_clk`` over 400 ps at SS ahead of the
+trees. The tester's times refer to the register nearest
 the tree's mean arrival, which the constraints choose when they are read, so every post-route session reads the
 extraction first, as the sign-off does. The post-route ECO routes the whole design again after its repair, and
 what that rerouting takes from hold is given back by the hold touch-up that follows it: a cell on the path takes

@@ -43,7 +43,7 @@ Release 1.3 stays the signed-off release until r22 signs off. The first layout o
 
 In `shift` the clock skew of the one `scan_clk` domain is a miss on r22's clock tree database: 453.7 ps at SS
 and 285.2 ps at FF against 80 ps (placement estimate). The clock switch's nine own flops and the three scan
-lockups behind them take `scan_clk` through the switch's source test muxes, about 430 ps at SS ahead of the
+lockups behind them take `scan_clk` through the switch's source test muxes, over 400 ps at SS ahead of the
 core, rx and `hclk` trees, which the tree stage's test legs balance against each other. The route ECO's shift
 session now balances the two source legs too: on the ECO's repaired database, with placement estimates, the skew
 is 111.6 ps at SS and 44.9 ps at FF, and the latest sink is an rx register. The miss stays listed in
