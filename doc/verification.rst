@@ -96,8 +96,9 @@ Mutants
 -------
 
 Each surviving mutant gets a test that kills it. Two mutants of release 1.5's draw survive, and both are
-equivalent in any zero-delay simulation of the ports and registers. A third survived until ``+test=align`` had a
-case for it:
+equivalent in any zero-delay simulation of the ports and registers. A third is equivalent as well and is proved
+so by the sign-off's own check when its proof ends within its limit, and a fourth survived until
+``+test=align`` had a case for it:
 
 ``lsr_elastic_buffer``, reset value of ``wr_gray`` 0111 changed to 0110
    The reset value is seen only through the core-side synchronizer. Both codes decode to synchronized address 0,
@@ -113,6 +114,15 @@ case for it:
    reaches the outputs only through logic gated by ``active``, which returns only after a new start S, at S + 5,
    after the new session's own rebase at S + 4 has loaded the base again. With a start in that cycle, the start
    sets the slot to 251, and the new session's rebase two edges later loads the same base from the newest tag.
+
+``lsr_sched_checker``, ``back_valid`` set to 1 instead of 0 when a session stops
+   Between the stop and the next start, ``session`` and ``active`` are 0, and ``back_valid`` reaches the outputs
+   only through ``candidate``, ``miss`` and the missing entry's registers, which are all gated by ``active``. The
+   start loads every position of ``back_valid`` again (positions 0 to 2 from the head entries, the rest 0), and
+   ``active`` returns only at slot 255 of the new session, long after the stage registers have been loaded from
+   the reloaded value. The check's proof found the mutant equivalent in CI's run at f2c8bad. At 469c336 the
+   mutant was set aside by rule, and at 7127757 the proof reached its limit of 20 CPU seconds with the machine
+   loaded, so that run counts it as a survivor (28 of 30 caught).
 
 ``lsr_sched_checker``, ``f_token & f_data[31]`` term of ``first_known`` held at 0
    The term marks the first valid entry of a session when none of the three head entries is valid. The draw

@@ -111,7 +111,8 @@ a report, a review or a failing test, named in its commit.
 
 On release 1.5's RTL, coverage is 99.1% of lines and 98.6% of branches, and the mutant check passes with 29 of
 30 and 19 of 20 caught (CI's sign-off run at 469c336). The two survivors are shown equivalent in
-`doc/verification.rst`. The macros have only typical timing views, so every timing and power figure
+`doc/verification.rst`. At 7127757 the check counted 28 of 30, because the proof of a third equivalent mutant
+(a session stop setting `back_valid` to 1), found equivalent at f2c8bad, reached its CPU limit. The macros have only typical timing views, so every timing and power figure
 that involves them is an estimate.
 
 Known weaknesses of the checks: the whole-block switch simulation's late-stop input was chosen at four slots
