@@ -538,7 +538,7 @@ rst_core_n     Clears every core-side register: links disarmed, configuration to
                clk_full, so the core clock runs during reset. The switch's own
                flops have no reset, so during the first core reset after
                power-up clk_half must also run, for at least one of its cycles
-               that begins after the ninth rising edge of clk_full. After that
+               that begins after the tenth rising edge of clk_full. After that
                clk_half may stop while clk_sel_half stays 0. Macro contents are
                kept but no epoch is held. An AHB access to the core ends with an
                error response while the core is in reset.
