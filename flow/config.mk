@@ -94,6 +94,11 @@ export SETUP_SLACK_MARGIN     = 10
 export MIN_ROUTING_LAYER      = M2
 export MAX_ROUTING_LAYER      = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
+# Resistance-aware global routing keeps the core clock trunk's long nets on M6 and M7. Without it r24 routed the
+# west half of the trunk (clknet_trunk_root_west) on M4 and M5: about 60 ps of wire delay and 200 ps of slew at
+# SS, 120 ps of extra latency on the west port registers and a hold repair of 1,526 pass-through inputs that then
+# missed setup. On r24's tree database this mode put all six trunk nets on M6 and M7.
+export ENABLE_RESISTANCE_AWARE = 1
 # Detailed routing stops after six passes. In r05 the count fell from 25,265 to 2,071 by then and only by about
 # 40 a pass after, all of it at the pin edges of the four log macros, which need wider pin channels.
 export DETAILED_ROUTE_END_ITERATION = 5

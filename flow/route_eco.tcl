@@ -315,7 +315,10 @@ eco_report "with changed nets estimated from placement"
 
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -verbose
+# No buffer is removed: removing one merges the global routes of its two nets at its pins, and here those routes
+# come from the stored guides, which need not end at a pin. In r24 the first removal in the full session stopped
+# the session with GRT-0703 (no segment connects to the pin position).
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # Delay cells into long wires, as at the tree stage (flow/shift_hold.tcl), but by distance: hold repair puts its
