@@ -47,9 +47,10 @@ $(FLOW_RESULTS)/4_2_shift_hold.odb: $(FLOW_RESULTS)/4_1_cts.odb flow/shift_hold.
 route: cts
 	$(ORFS) route
 
-# After routing come the post-route ECO, which routes the whole design again, the slew swap and the clock switch
-# trim, in that order. The trim goes last so that the switch pairs keep the wires that it measured, and ORFS
-# finish writes the final views without changing a wire (make check-switch-wires). A stage that does not pass
+# After routing come the post-route ECO, which routes the whole design again, the slew swap, the clock switch
+# trim and the hold fix, in that order. The trim is the last stage that changes a switch net, so that the switch
+# pairs keep the wires that it measured: the hold fix routes only the nets of the registers that it delays, and
+# ORFS finish writes the final views without changing a wire (make check-switch-wires). A stage that does not pass
 # leaves the database of the stage before it in 5_route.odb, and the own checks judge the result.
 final: route
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_4_route_eco.odb || \
@@ -58,6 +59,8 @@ final: route
 	  echo "SLEW SWAP did not finish: the routed database goes on without it ($(FLOW_LOGS)/5_5_*.log)"
 	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_6_switch_trim.odb || \
 	  echo "SWITCH TRIM did not pass: the routed database goes on untrimmed ($(FLOW_WORK)/switch_trim/switch_trim.log)"
+	$(MAKE) --no-print-directory $(FLOW_RESULTS)/5_7_hold_fix.odb || \
+	  echo "HOLD FIX did not pass: the routed database goes on without it ($(FLOW_LOGS)/5_7_*.log)"
 	$(ORFS) finish
 	$(PYTHON_EXE) scripts/base_reuse.py record --results $(FLOW_RESULTS) --record $(FLOW_WORK)/base_inputs.json
 
@@ -162,6 +165,52 @@ $(FLOW_RESULTS)/5_6_switch_trim.odb: $(FLOW_RESULTS)/5_5_slew_swap.odb flow/swit
 	$(MAKE) --no-print-directory -f flow/switch_trim.mk switch-trim ODB=$< TRIMMED=$@ \
 	  SWITCH_TRIM_WORK=$(FLOW_WORK)/switch_trim
 	test -s $@
+	cp $@ $(FLOW_RESULTS)/5_route.odb
+
+# Hold fix (flow/hold_fix.tcl) on the trim's database: a delay cell before each register input whose hold slack
+# in shift is under HOLD_FIX_MARGIN ps at either corner in the flow's extraction (the slew swap's hold margin),
+# sized up to a placement estimate of HOLD_FIX_TARGET ps (the post-route ECO's hold margin), then the changed nets
+# routed alone with every other net held (flow/eco_route.tcl, up to M7, as the main routing), and every mode
+# judged on a new extraction: the stage fails, and the trim's database goes on, if any mode has negative slack
+# or a limit violation. The routing takes 8 threads.
+HOLD_FIX_WORK = $(FLOW_WORK)/hold_fix
+HOLD_FIX_MARGIN = 2
+HOLD_FIX_TARGET = 5
+HOLD_FIX_THREADS = 8
+HOLD_FIX_TOP_LAYER = M7
+# The router does not apply corner spacing against the held nets' special wires, which the checker then finds;
+# each such marker becomes a blockage, widened by this much, for the next of at most three attempts.
+HOLD_FIX_BLOCKAGE_UM = 0.02
+hold_fix = HOLD_FIX_STEP=$(1) $(2) $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=$(3)
+$(FLOW_RESULTS)/5_7_hold_fix.odb: $(FLOW_RESULTS)/5_6_switch_trim.odb flow/hold_fix.tcl flow/eco_route.tcl \
+  flow/route_eco.tcl flow/mode_timing.tcl flow/shift_case.tcl scripts/check_held_wires.py \
+  constraints/oxeye_lsr_full.sdc constraints/oxeye_lsr_half.sdc constraints/oxeye_lsr_shift.sdc
+	rm -rf $(HOLD_FIX_WORK) && mkdir -p $(HOLD_FIX_WORK)/route
+	rm -f $(FLOW_LOGS)/5_7_*.log
+	work=$(abspath $(HOLD_FIX_WORK)); \
+	$(call route_eco,extract,ROUTE_ECO_IN=$(abspath $<) ROUTE_ECO_SPEF=$$work/trimmed.spef,5_7_0_fix_extract) || exit 1; \
+	$(call hold_fix,edit,HOLD_FIX_IN=$(abspath $<) HOLD_FIX_SPEF=$$work/trimmed.spef HOLD_FIX_WORK=$$work \
+	  HOLD_FIX_MARGIN=$(HOLD_FIX_MARGIN) HOLD_FIX_TARGET=$(HOLD_FIX_TARGET),5_7_1_fix_edit) || exit 1; \
+	for attempt in 1 2 3; do \
+	  rm -f $$work/route/new_markers.txt; \
+	  ECO_ROUTE_ODB=$$work/edited.odb ECO_ROUTE_NETS=$$work/changed_nets.txt ECO_ROUTE_REFERENCE=$$work/edited.def \
+	    ECO_ROUTE_OUT=$$work/route/routed.odb ECO_ROUTE_WORK=$$work/route ECO_ROUTE_BLOCKAGES=$$work/route/blockages.txt \
+	    ECO_ROUTE_TOP_LAYER=$(HOLD_FIX_TOP_LAYER) ECO_ROUTE_GDS=0 \
+	    openroad -exit -no_splash -threads $(HOLD_FIX_THREADS) flow/eco_route.tcl \
+	    > $(abspath $(FLOW_LOGS))/5_7_2_fix_route$$attempt.log 2>&1 && break; \
+	  tail -n 12 $(FLOW_LOGS)/5_7_2_fix_route$$attempt.log; \
+	  test $$attempt -lt 3 && test -s $$work/route/new_markers.txt || exit 1; \
+	  awk '{printf "%s %.3f %.3f %.3f %.3f\n", $$1, $$2 - $(HOLD_FIX_BLOCKAGE_UM), $$3 - $(HOLD_FIX_BLOCKAGE_UM), \
+	    $$4 + $(HOLD_FIX_BLOCKAGE_UM), $$5 + $(HOLD_FIX_BLOCKAGE_UM)}' $$work/route/new_markers.txt >> $$work/route/blockages.txt; \
+	done; \
+	$(call route_eco,extract,ROUTE_ECO_IN=$$work/route/routed.odb ROUTE_ECO_SPEF=$$work/fixed.spef,5_7_3_fix_extract) \
+	  || exit 1; \
+	for mode in $(ROUTE_ECO_MODES); do \
+	  $(call hold_fix,report,HOLD_FIX_IN=$$work/route/routed.odb HOLD_FIX_SPEF=$$work/fixed.spef HOLD_FIX_MODE=$$mode,5_7_4_fix_report_$$mode) \
+	    || exit 1; \
+	done
+	grep -h "^Hold fix\|^ECO route\|^HELD WIRES\|^ECO ROUTE PASS" $(FLOW_LOGS)/5_7_*.log > $(FLOW_REPORTS)/5_7_hold_fix.txt
+	cp $(HOLD_FIX_WORK)/route/routed.odb $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb
 
 # Switch nets and cells of the final DEF against the trim's database, which must be the same

@@ -42,7 +42,12 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform $flow_home/platforms/asap7
 set work [file normalize [need_env ECO_ROUTE_WORK]]
 set threads [ord::thread_count]
-set top_layer M5
+# The top routing layer of the changed nets (ECO_ROUTE_TOP_LAYER): M5 for a metal-only edit, whose upper masks
+# stay as released; the post-route hold fix (flow/hold_fix.tcl) takes the main routing's M7.
+set top_layer [expr {[info exists ::env(ECO_ROUTE_TOP_LAYER)] && $::env(ECO_ROUTE_TOP_LAYER) ne "" ?
+  $::env(ECO_ROUTE_TOP_LAYER) : "M5"}]
+# ECO_ROUTE_GDS=0 writes no GDS, where the flow's finish stage streams the result
+set stream_gds [expr {![info exists ::env(ECO_ROUTE_GDS)] || $::env(ECO_ROUTE_GDS) ne "0"}]
 
 # Scratch routing session
 if {[info exists ::env(ECO_ROUTE_STEP)] && $::env(ECO_ROUTE_STEP) eq "route"} {
@@ -475,6 +480,12 @@ puts -nonewline [read $stream]
 close $stream
 if {$failed} {
   eco_fail "the held wires or the changed nets' routes are not as required ($work/check_held_wires.txt)"
+}
+
+if {!$stream_gds} {
+  puts "ECO ROUTE PASS [llength $routed] changed nets routed on M1 to $top_layer, no router or checker marker, every\
+    other net held, no GDS written, in [expr {[clock seconds] - $start}] s"
+  exit 0
 }
 
 # GDS, streamed as ORFS streams 6_final.gds

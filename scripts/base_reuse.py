@@ -19,10 +19,12 @@ import time
 from pathlib import Path
 
 # Inputs of the stages from synthesis to the final database: the sources, the constraints, the flow's settings
-# and hooks, and the scripts that the hooks or stage rules call. The ECO's own files are not among them.
+# and hooks, and the scripts that the hooks or stage rules call. The ECO's own files are not among them, except
+# its routing of changed nets, which the hold fix stage runs too.
 STAGE_INPUTS = ["design.json", "rtl/*", "constraints/*", "flow/config.mk", "flow/switch_trim.mk", "flow/*.tcl",
-                "scripts/corner_libraries.tcl", "scripts/switch_sim.tcl", "scripts/cells_per_module.py"]
-NOT_INPUTS = ["flow/eco_*"]
+                "scripts/corner_libraries.tcl", "scripts/switch_sim.tcl", "scripts/cells_per_module.py",
+                "scripts/check_held_wires.py"]
+NOT_INPUTS = ["flow/eco_map.tcl", "flow/eco_timing.tcl", "flow/eco_views.tcl"]
 
 
 def inputs(root):
