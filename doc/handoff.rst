@@ -106,7 +106,10 @@ after each change of the loads, because the timer does not see a port load that 
 were reduced. ``scripts/handoff_output_tables.py`` then rewrites each output table from these delays and
 transitions. The session records the earliest arrival and transition of each output as well, and the early model's
 tables are written from those in the same way. Table points below the port's own capacitance cannot be reached by
-any load and continue the line from the port's capacitance to the first timed point. The rewrite fails if the model
+any load and continue the line from the port's capacitance to the first timed point, each bound its own line;
+where the two lines cross there, the early value is held at the late one, so that a timer reading such a point
+stays pessimistic for hold (r25: 4 values in FULL at SS, first ``pt_out[73]`` rising at 1.44 fF, where the first
+timed point lay 0.08 fF above the port's capacitance). The rewrite fails if the model
 and the netlist differ by more than 0.05 ps at the port's own capacitance with no load, which would mean that they
 were not timed under the same constraints and corner, or if an earliest arrival lies after the latest.
 

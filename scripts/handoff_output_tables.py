@@ -16,6 +16,8 @@ TREE_REPORT_PS = 0.05
 # The model's own delay at the port's capacitance must equal the netlist's with no load on the port, or the two
 # were not timed under the same constraints and corner.
 ANCHOR_PS = 0.05
+# Early table values below a port's own capacitance held at the late value (see rewrite)
+CLAMPED = []
 
 PIN = re.compile(r'^\s*pin\("?([^")]+)"?\)\s*\{')
 BUS = re.compile(r"^\s*bus\(")
@@ -118,6 +120,17 @@ def rewrite(port, capacitance, table, axis, values, timed):
         if kind == "slew" and min(result) <= 0:
             fail(f"{port} {table}: {bound} transition of {min(result):.3f} ps")
         tables[bound] = result
+    # Below the port's own capacitance each bound continues its own line, and where the first timed point lies
+    # close above the port's capacitance the two slopes can differ enough that the lines cross (r25: pt_out[73]
+    # rising in FULL at SS, whose first timed point, 23.04 fF, lies 0.08 fF above the port's own capacitance).
+    # No load reaches those points;
+    # the early value there is held at most at the late one, so that a timer reading them stays pessimistic for
+    # hold. Timed points are never changed, and the check below still applies to them.
+    if kind == "arrival":
+        for index, point in enumerate(axis):
+            if point <= capacitance and tables["min"][index] > tables["max"][index]:
+                tables["min"][index] = tables["max"][index]
+                CLAMPED.append(f"{port} {table} at {point} fF")
     if kind == "arrival" and any(early > late + 1e-4 for early, late in zip(tables["min"], tables["max"])):
         fail(f"{port} {table}: the earliest arrival lies after the latest")
     return tables["max"], tables["min"]
@@ -291,6 +304,8 @@ def main():
           f"port's own capacitance {spread[0]:.1f} ps ({spread[1]}); {len(used)} clock tree paths, "
           f"{len(changed)} changed; {len(inputs)} inputs at their near capacitance, at most {shielded[0]:.2f} fF "
           f"less ({shielded[1]})")
+    print(f"HANDOFF OUTPUT TABLES {Path(arguments.early_out).name}: {len(CLAMPED)} early values below a port's own "
+          f"capacitance held at the late value" + (f", first {CLAMPED[0]}" if CLAMPED else ""))
 
 
 if __name__ == "__main__":
