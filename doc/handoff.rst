@@ -193,7 +193,7 @@ Layout views
 platform's layer map), both netlists and both SPEF files. It fails on a LEF statement it does not know.
 
 =====================================================  =====================================
-Check                                                  r19
+Check                                                  r25
 =====================================================  =====================================
 LEF macro and GDS top cell have the same name          ``oxeye_lsr``
 LEF outline equals the top cell's box within 1 nm      309.96 x 156.06 um
@@ -203,7 +203,7 @@ Each label lies on a shape of its LEF pin, same layer  all
 Netlist ports equal the LEF signal pins, same dir.     3,532
 Physical netlist ports equal all LEF pins              3,534
 SPEF ports equal the netlist ports, design name        3,532 at each corner
-Physical cells only in the physical netlist            117,079 and 0
+Physical cells only in the physical netlist            118,490 and 0
 =====================================================  =====================================
 
 Constraint read-back
@@ -260,25 +260,26 @@ is 19.9 ps. The tolerance was not changed in release 1.3, so a correct model of 
 on the pessimistic side. That would be a false failure and never a false pass, because the optimistic limit of 3 ps
 still applies. An output has only its clock port's share, at most 8.21 fF (``rx_clk3``) or 17.0 ps.
 
-Largest difference, optimistic and pessimistic, model slack minus netlist slack in ps, run r19 (``make handoff``
-and ``make check-handoff-bad`` on the final database of r19, the closing run of release 1.3):
+Largest difference, optimistic and pessimistic, model slack minus netlist slack in ps, run r25 (``make handoff``
+and ``make check-handoff-bad`` on the final database of r25, the closing run of release 1.5; r19's largest
+pessimism was 19.9 ps on input setup, 12.0 ps on input hold and 9.9 ps on output hold at SS):
 
 =====  ======  ===========  ============  ============  ============  ============
 Model  Corner  Context      Input setup   Input hold    Output setup  Output hold
 =====  ======  ===========  ============  ============  ============  ============
-FULL   SS      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.3 / 0.0    +0.0 / -0.2
-FULL   SS      drivers      +0.0 / -19.9  +0.0 / -12.0  +0.3 / 0.0    +0.0 / -9.9
-FULL   FF      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.1 / 0.0    +0.0 / -0.1
-FULL   FF      drivers      +0.0 / -10.6  +0.0 / -3.1   +0.1 / 0.0    +0.0 / -4.3
-HALF   SS      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.3 / 0.0    +0.0 / -0.2
-HALF   SS      drivers      +0.0 / -19.9  +0.0 / -12.0  +0.2 / -0.1   +0.0 / -9.9
-HALF   FF      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.1 / 0.0    +0.0 / -0.1
-HALF   FF      drivers      +0.0 / -10.6  +0.0 / -3.1   +0.1 / -0.1   +0.0 / -4.3
+FULL   SS      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.4 / 0.0    +0.0 / -0.3
+FULL   SS      drivers      +0.0 / -19.1  +0.0 / -13.9  +0.4 / 0.0    +0.0 / -7.2
+FULL   FF      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.2 / 0.0    +0.0 / -0.1
+FULL   FF      drivers      +0.0 / -10.3  +0.0 / -4.7   +0.2 / 0.0    +0.0 / -3.4
+HALF   SS      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.4 / 0.0    +0.0 / -0.3
+HALF   SS      drivers      +0.0 / -19.1  +0.0 / -13.9  +0.4 / 0.0    +0.0 / -7.0
+HALF   FF      transitions  +0.0 / 0.0    +0.0 / 0.0    +0.2 / 0.0    +0.0 / -0.1
+HALF   FF      drivers      +0.0 / -10.3  +0.0 / -4.7   +0.2 / 0.0    +0.0 / -3.3
 =====  ======  ===========  ============  ============  ============  ============
 
-The check passes on r19 in every context, and the full table is in ``build/handoff/check/timing.txt``. The largest
-pessimism is on ``pcs_rx0_flit[120]`` (input setup), ``fab_tx3_flit[114]`` (input hold) and ``ahb_hrdata[6]``
-(output hold). With one model of the latest timing for both analyses, as handed off up to release 1.2, the same
+The check passes on r25 in every context, and the full table is in ``build/handoff/check/timing.txt``. The largest
+pessimism is on ``pcs_rx0_flit[24]`` (input setup), ``pt_in[342]`` (input hold) and ``fab_rx0_flit[77]``
+(output hold) (r19: ``pcs_rx0_flit[120]``, ``fab_tx3_flit[114]`` and ``ahb_hrdata[6]``). With one model of the latest timing for both analyses, as handed off up to release 1.2, the same
 check on r16 gave output hold +39.1 ps at SS and +20.9 ps at FF with the models' own transitions, +40.0 ps and
 +21.6 ps behind the drivers, and input hold up to +6.8 ps behind the drivers. Output hold was then not judged.
 
@@ -378,5 +379,8 @@ sessions peaked at 2.2 GB (constraints), 1.4 GB (models), 1.1 GB (read-back), 0.
 Releases
 ========
 
-The figures in this document are release 1.3's, from r19's final database. Release 1.5's views are built by the
-same recipes from the final database of its own closing run, and none has been built yet.
+Release 1.5's views are built from r25's final database (``make handoff``: HANDOFF CHECK PASS for the views, the
+constraints of ``full``, ``half`` and ``shift`` and the models of FULL and HALF at SS and FF; ``make
+check-handoff-bad`` rejects its four bad inputs). The layout views table and the read-back table above give
+r25's figures; every other figure in this document that names r19 or an earlier run was not measured again on
+r25. Release 1.3's views came from r19.

@@ -689,9 +689,10 @@ That leaves 0.59 ps of duty-cycle distortion from the port to the root, budgeted
 why the switch and test muxes are built from inverting stages in matched pairs with equal loads.
 
 What routing leaves of the distortion is trimmed on the routed database with dummy loads (``INVx1_ASAP7_75t_SL``,
-output open) on the nets between the paired stages. The trim is the last stage that changes wires. It runs after
-the post-route ECO, which routes the whole design again, and after the slew swap, and the final views are written
-from its database without a change to any wire, so the switch pairs keep the wires on which the trim measured them.
+output open) on the nets between the paired stages. The trim is the last stage that changes a switch net. It runs
+after the post-route ECO, which routes the whole design again, and after the slew swap; the hold fix after it
+routes only the nets of the registers that it delays, and the final views are written without a change to any
+other wire, so the switch pairs keep the wires on which the trim measured them.
 
 Offset between FULL and HALF
 ----------------------------

@@ -96,6 +96,12 @@ r24   137ff4b         make signoff      -62.8 on pt_in        -42.4 ps at SS in 
                       SIGNOFF FAIL                                                lvs clean
                       (routing, slack,
                       clocks)
+r25   9c7e5bf, then   make signoff      +4.7 on one pt_in     +1.3 ps at FF in    0 markers; drc      68,439
+      7d94e32 (hold   from r24's        path (half +180.7)    ``shift``; met in   and lvs clean
+      fix)            clock tree, then                        every mode
+                      the hold fix and
+                      make signoff;
+                      SIGNOFF PASS
 ====  ==============  ================  ====================  ==================  ==================  =======
 
 A commit with + is that commit with RTL edits still in the working tree. The r05 figures are the sign-off
@@ -126,6 +132,10 @@ inputs) when the first start's machine was replaced; its figures are the sign-of
 the SLVT check counts (without taps and fill), and it failed on the switch's select synchronizer, one setup path
 and the record. r24 lays out the two-stage select synchronizer, one ``make signoff`` from an empty build folder;
 its figures are the sign-off command's, its cells are those the SLVT check counts, ``crossings`` passed, and it
-failed on a west clock trunk routed on M4 and M5 and on a post-route ECO that stopped on a router error.
+failed on a west clock trunk routed on M4 and M5 and on a post-route ECO that stopped on a router error. r25 is
+the closing run of release 1.5: ``make signoff`` at 9c7e5bf from r24's stages up to the clock tree (same inputs),
+whose sign-off failed on ``shift`` hold alone (-7.2 ps at FF), then the hold fix of 7d94e32 on its trim's
+database and ``make signoff`` again in the same build folder; its figures are the second sign-off's, its cells
+are those the SLVT check counts, and it ends in SIGNOFF PASS.
 
-Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_, `r15 <r15_slew_swap.rst>`_, `r16 <r16_closing.rst>`_, `r17 <r17_release13_trials.rst>`_, `r18 <r18_closing.rst>`_, `r19 <r19_closing.rst>`_, `r20 <r20_eco_trial.rst>`_, `r21 <r21_release15.rst>`_, `r22 <r22_closing.rst>`_, `r23 <r23_closing.rst>`_, `r24 <r24_closing.rst>`_.
+Records: `r01 <r01_first_placement.rst>`_, `r02 <r02_placement_eb3.rst>`_, `r03 <r03_ci_placement.rst>`_, `r04 <r04_cts_global_route.rst>`_, `r05 <r05_first_full_pass.rst>`_, `r06 <r06_channels_grid_shift.rst>`_, `r07 to r09 <r07_restitch_trunk.rst>`_, `r09 routed <r09_routed.rst>`_, `r10 <r10_closing.rst>`_, `r11 <r11_m5_grid.rst>`_, `r12 <r12_closing.rst>`_, `r13 <r13_closing.rst>`_, `r14 <r14_closing.rst>`_, `r15 <r15_slew_swap.rst>`_, `r16 <r16_closing.rst>`_, `r17 <r17_release13_trials.rst>`_, `r18 <r18_closing.rst>`_, `r19 <r19_closing.rst>`_, `r20 <r20_eco_trial.rst>`_, `r21 <r21_release15.rst>`_, `r22 <r22_closing.rst>`_, `r23 <r23_closing.rst>`_, `r24 <r24_closing.rst>`_, `r25 <r25_closing.rst>`_.
