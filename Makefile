@@ -191,6 +191,9 @@ $(FLOW_RESULTS)/5_7_hold_fix.odb: $(FLOW_RESULTS)/5_6_switch_trim.odb flow/hold_
 	$(call route_eco,extract,ROUTE_ECO_IN=$(abspath $<) ROUTE_ECO_SPEF=$$work/trimmed.spef,5_7_0_fix_extract) || exit 1; \
 	$(call hold_fix,edit,HOLD_FIX_IN=$(abspath $<) HOLD_FIX_SPEF=$$work/trimmed.spef HOLD_FIX_WORK=$$work \
 	  HOLD_FIX_MARGIN=$(HOLD_FIX_MARGIN) HOLD_FIX_TARGET=$(HOLD_FIX_TARGET),5_7_1_fix_edit) || exit 1; \
+	if test -f $$work/nothing.txt; then \
+	  cp $(abspath $<) $$work/route/routed.odb; \
+	else \
 	for attempt in 1 2 3; do \
 	  rm -f $$work/route/new_markers.txt; \
 	  ECO_ROUTE_ODB=$$work/edited.odb ECO_ROUTE_NETS=$$work/changed_nets.txt ECO_ROUTE_REFERENCE=$$work/edited.def \
@@ -208,7 +211,8 @@ $(FLOW_RESULTS)/5_7_hold_fix.odb: $(FLOW_RESULTS)/5_6_switch_trim.odb flow/hold_
 	for mode in $(ROUTE_ECO_MODES); do \
 	  $(call hold_fix,report,HOLD_FIX_IN=$$work/route/routed.odb HOLD_FIX_SPEF=$$work/fixed.spef HOLD_FIX_MODE=$$mode,5_7_4_fix_report_$$mode) \
 	    || exit 1; \
-	done
+	done; \
+	fi
 	grep -h "^Hold fix\|^ECO route\|^HELD WIRES\|^ECO ROUTE PASS" $(FLOW_LOGS)/5_7_*.log > $(FLOW_REPORTS)/5_7_hold_fix.txt
 	cp $(HOLD_FIX_WORK)/route/routed.odb $@
 	cp $@ $(FLOW_RESULTS)/5_route.odb

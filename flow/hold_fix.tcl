@@ -4,7 +4,8 @@
 #   HOLD_FIX_STEP=edit   HOLD_FIX_IN=db HOLD_FIX_SPEF=file HOLD_FIX_WORK=dir
 #       shift's timing on the extraction of the routed design; a delay cell before each endpoint whose hold slack
 #       is under HOLD_FIX_MARGIN ps at either corner, sized up until the estimate reaches HOLD_FIX_TARGET ps, then
-#       placed with every other cell fixed; writes dir/edited.odb, dir/edited.def and dir/changed_nets.txt
+#       placed with every other cell fixed; writes dir/edited.odb, dir/edited.def and dir/changed_nets.txt, or
+#       only dir/nothing.txt when no endpoint is under the margin
 #   HOLD_FIX_STEP=report HOLD_FIX_IN=db HOLD_FIX_SPEF=file HOLD_FIX_MODE=full|half|shift
 #       worst setup and hold slack of one mode at every corner on a new extraction; fails if any is negative
 #
@@ -116,8 +117,13 @@ foreach corner $::env(CORNERS) {
 }
 set endpoints [lsort -unique $endpoints]
 puts "Hold fix: [llength $endpoints] endpoints under $margin ps"
+# With nothing to fix the session writes only dir/nothing.txt, and the stage passes the trim's database on.
 if {![llength $endpoints]} {
-  fix_fail "no endpoint is under the margin, so there is nothing to fix"
+  set stream [open $work/nothing.txt w]
+  puts $stream "no endpoint under $margin ps in shift"
+  close $stream
+  puts "HOLD FIX EDITED 0 endpoints, nothing to fix"
+  exit 0
 }
 
 # Delay cells, slowest threshold voltage, smallest first

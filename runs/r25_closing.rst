@@ -190,6 +190,11 @@ share, now 18.18% of 68,439 standard cells (the 15 delay cells are RVT). Mode po
 only): FULL 135.74 / 129.53 / 152.27 mW at TT / SS / FF, HALF 87.52 / 85.29 / 95.75, SHIFT 52.43 / 52.36 /
 55.30; 98.68% of the pins carry simulated activity in FULL and HALF, 98.62% in SHIFT.
 
+After r25 the stage was changed for the case it never met there: with no endpoint under the margin the edit
+step now writes ``nothing.txt`` and the stage passes the trim's database on, where 7d94e32 failed the stage
+and left the trim's database to go on with a message. The edit step was run that way once, with a margin of
+-100 ps on r25's hold fix database (0 endpoints, HOLD FIX EDITED 0 endpoints, nothing to fix).
+
 The hold fix's report step was seen to fail on a bad input: run on the trim's database with its extraction in
 ``shift``, it printed hold -4.35 ps at SS and -6.38 ps at FF and ended in HOLD FIX FAIL.
 
