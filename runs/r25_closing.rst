@@ -5,7 +5,7 @@ r25: closing run of release 1.5 with the trunk kept on M6 and M7
 Run r25 lays out release 1.5 as r24 did, with two flow changes (commit 9c7e5bf): the global router runs in its
 resistance-aware mode (``ENABLE_RESISTANCE_AWARE = 1``), and the post-route ECO's setup repair removes no buffer.
 It is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of main at 9c7e5bf with the Makefile's 12 threads,
-started at 03:59. The RTL, the constraints and every flow input of the stages up to the clock tree have the
+started at 03:59 on 29 December. The RTL, the constraints and every flow input of the stages up to the clock tree have the
 content that r24 recorded for its build (checked against r24's ``base_inputs.json``: only ``flow/config.mk``
 and ``flow/route_eco.tcl`` differ, and those two are read from global routing on), so the build folder was
 seeded with r24's databases up to ``4_cts.odb`` with their dates, the clone's files were dated before them, and
@@ -16,18 +16,18 @@ checks passed, and 12 register inputs at tester ports missed hold in ``shift`` a
 3.4 ps; 1 at TT, 1.6 ps). Every other check passed, among them ``routing``, ``clocks``, ``crossings``, ``drc``
 and ``lvs``, and every own check passed, the clock report included: the core tree has a skew of 54.1 ps at SS
 and 37.3 ps at FF in ``full``, and ``scan_clk`` 63.5 ps at SS and 44.2 ps at FF in ``shift``, under the 80 ps
-limit. The post-route hold fix (commit 7d94e32, stage 5_7 of ``make final``) was then added and run in the same
-build folder on the trim's database, followed by ``make signoff SIGNOFF_FLAGS=--record`` again, which rebuilt
-only the hold fix, the final views and the sign-off.
+limit. The post-route hold fix (commit 7d94e32, stage 5_7 of ``make final``) was then added and its target
+built in the same build folder on the trim's database, with the scripts of that commit (two earlier attempts
+stopped on the script's own lookup of the endpoint pin and of the new cell, mended before the commit), followed
+by ``make signoff SIGNOFF_FLAGS=--record`` again, which rebuilt only the final views and the sign-off.
 
 The second sign-off ended in SIGNOFF PASS with 28 checks passed (``frozen``, ``antenna``, ``rebuilt``,
-``levels``, ``faults`` and ``record`` not applicable), and every own check passed. ``signoff run signoff/oxeye_lsr.toml --release -j 8`` on the same database, with its
-own output folder, then passed with 29 checks, ``record`` (22 of 22 items) among them; the clone still held
+``levels``, ``faults`` and ``record`` not applicable), and every own check passed. ``signoff run
+signoff/oxeye_lsr.toml --release -j 8`` on the same database, with its own output folder, then passed with 29 checks, ``record`` (22 of 22 items) among them; the clone still held
 ``signoff/pending``'s row of r23's ``scan_clk`` skew, an own check's row that names no sign-off item, and the
 run counted nothing open. ``make handoff`` on the same database ended in HANDOFF CHECK PASS after one change to
 the models' table rewrite (commit ebed39d, see Hand-off), and ``make check-handoff-bad`` rejected its four bad
-inputs. Release 1.5
-is cut from r25.
+inputs. Release 1.5 is cut from r25.
 
 Flow
 ====
